@@ -1,6 +1,6 @@
-=====================
+======================
 Guahayona-CE interface
-=====================
+======================
 
 Guahayona-CE has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
 Every port is sampled or driven on the rising edge of ``clk``.
@@ -163,6 +163,7 @@ Estimate
 ========
 
 An estimate starts when a capture is complete and the previous estimate's last tap has been written to tap memory.
+Tap memory holds the taps of at most two estimates, so with small ``MODE`` settings and a held result chain an estimate also waits until the oldest estimate's last tap has been read out.
 At that moment ``SHIFT`` and ``MODE`` are copied to shadow registers, which the estimate uses throughout.
 A write to ``SHIFT`` or ``MODE`` in the same cycle as the copy takes effect at the next estimate.
 The wait for the previous estimate's last tap matters when the result chain is held, because the final drain then stalls and must still use the old shift.
@@ -198,7 +199,7 @@ Bit 2m is the sign of a (0 for +1, 1 for -1) and bit 2m+1 the sign of b.
 Words 192 to 255 can be written and read but are not used.
 
 The training memory is written only by configuration.
-A training word written while ``STATUS.capture_busy`` is set is discarded and sets ``STATUS.train_error``.
+A training word written while ``STATUS.capture_busy`` or ``STATUS.computing`` is set is discarded and sets ``STATUS.train_error``.
 A training word written in the same cycle as an accepted frame start is kept.
 
 Configuration packets
@@ -317,7 +318,7 @@ Unused bits read as 0, writes to read-only registers and unknown addresses are i
      - 0
 
 ``STATUS.computing`` is set from the start of an estimate until its last tap is written to tap memory.
-``STATUS.taps_pending`` is set while tap memory holds taps that have not been read out for the result chain.
+``STATUS.taps_pending`` is set while tap memory or the drain buffer holds taps that have not yet been handed to the result chain.
 A counter increment and a clearing write in the same cycle leave the counter at 0.
 A sticky bit that is set and cleared in the same cycle stays set.
 
@@ -410,7 +411,7 @@ Outcomes where requests meet
 
    * - Requests
      - Outcome
-   * - training write while ``capture_busy``
+   * - training write while ``capture_busy`` or ``computing``
      - discarded, ``STATUS.train_error`` set
    * - training read while the estimate reads the training memory
      - the estimate goes first; the read waits for a free cycle and returns the memory's contents

@@ -1,0 +1,92 @@
+==========================
+Guahayona-CE design review
+==========================
+
+The plan was reviewed against the requirements before design work started.
+Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the abutment and the corners, the clock and power plans, and the design's own hazards.
+Each fault that could be shown with a failing case is listed below with its fix and the run that covers it.
+Findings R1 to R12 come from the review of the first plan, and S1 and S2 from a second review of the fixed plan.
+Runs named ``+test=...`` are runs of the testbench ``tb/guahayona_ce_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Instance 2 holds ``cfg_in_ready`` low while instance 1 forwards a 16-word packet. Instance 1 lowered its own ready only for its read replies, so with about five words in its registers the sixth word had nowhere to go.
+     - high
+     - Each in-stage is a skid buffer whose ready means only that it has room. Ready falls during reset, while the east neighbor holds the forward path and while a read reply waits.
+     - ``+test=backpressure +seed=1``
+   * - R2
+     - ``SHIFT`` is written from 6 to 8 during burst N, and burst N+1 starts one cycle after the last capture read. With the copy at capture start the final drain used shift 8, so a sum of 1,000 gave 4 instead of 16, with no error flagged.
+     - high
+     - ``SHIFT`` and ``MODE`` are copied to shadow registers when the estimate starts, not when the capture starts.
+     - ``+test=shadow``
+   * - R3
+     - Four instances with aligned bursts at 192 lanes. Plain round-robin gives the east port shares of 1/2, 1/4, 1/8 and 1/8, so instance 0 drains 0.125 words a cycle against the 0.158 it produces and takes 15,361 cycles a channel instead of 14,592.
+     - medium
+     - Weighted round-robin, with the upstream weight equal to the number of instances to the west, taken from ``strap_id``. Each instance then gets a quarter of a saturated east port.
+     - ``+test=wrr``, with ``res_in`` saturated and ``strap_id`` from 0 to 3
+   * - R4
+     - A training write of 8 payload words is cut after word 5 by a neighbor's reset. Words 1 to 4 are already written as one 128-bit word, so the packet cannot be dropped whole.
+     - medium
+     - Completed register writes and training words stay, a partly gathered training word is discarded, and ``DROP_COUNT`` and ``STATUS.drop_seen`` rise.
+     - ``+test=cut``
+   * - R5
+     - Rows in the 12 um channels are about 8 um long after the halos. The stock tap insertion skips rows under 14 um beside a macro, which left about 1,500 row segments of wrapper flops without a tap against the 30 um rule.
+     - high
+     - The floorplan script places a tap in each channel row segment.
+     - early sign-off run on the placed design in CI, ``scripts/check_floorplan.py``
+   * - R6
+     - Clock wires of double width (0.064 um) on M6 and M7 are not in the width table, and the deck flags them as M6.W.3 and M7.W.3, which a stock block does not break.
+     - medium
+     - Non-default rule of minimum width and double spacing, or a width from the width table.
+     - sign-off drc and routing checks on the routed design
+   * - R7
+     - The insertion plan of 130 + 110 + 110 = 350 ps uses the whole cap, and the 5% late derate makes it 367 ps. The 25 fF SRAM clock pins also load their leaves harder than flops.
+     - medium
+     - Plan 320 ps nominal (120, 100 and 100 ps), 336 ps with the derate, and measure with the derates on.
+     - ``scripts/check_clock_tree.tcl`` at each corner, SRAM clock pins included
+   * - R8
+     - Gated lane flops pull the mean clock arrival late while the port registers at the edges are ungated. A tree within 80 ps of skew can still put an out-stage 60 ps early, outside the 30 ps window for port registers.
+     - medium
+     - Port registers are balanced on purpose and reported against the mean arrival.
+     - sign-off clocks check, ``scripts/check_clock_tree.tcl``
+   * - R9
+     - Sizing the lane count to 50,000 cells can give any count from 104 to 184, which still needs two lag blocks. 128 lanes take 27,648 cycles a channel against 26,880 at 96.
+     - low
+     - Only 64, 96 and 192 lanes are used, and the planned size is corrected instead of padded.
+     - ``+test=workload``, ``rx_channel_cycles`` against its goal of 26,880
+   * - R10
+     - The requirements give 322,560 cycles for an estimate, and the plan added a final drain of ``LANES`` cycles and the pipeline without giving the total.
+     - low
+     - The specification states both figures. The testbench measures the spacing of successive received channels.
+     - ``+test=workload``, ``rx_channel_cycles``
+   * - R11
+     - In-stage, parse, forward and out-stage registers put a word on ``cfg_out`` in cycle 4, over the 3-cycle limit.
+     - low
+     - Both chains have three registers from port to port.
+     - ``+test=workload``, ``cfg_pass_cycles`` and ``res_pass_cycles`` against their goal of 3
+   * - R12
+     - 16 chains of 410 flops (6,560) count only the storage table. Control, chains, scaler and drain bring the total to about 7,500.
+     - low
+     - 16 chains of about 470 flops.
+     - scan shift simulation through all 16 chains
+   * - S1
+     - ``SHIFT`` changes during estimate N and ``res_out_ready`` is held low at its end, so the credit interlock stalls the final drain. Burst N+1 completes its capture meanwhile, and with the estimate starting at capture complete the new shift was copied while the last taps of N still waited for the scaler.
+     - high
+     - An estimate starts only after the previous estimate's last tap has been written to tap memory.
+     - ``+test=shadow``
+   * - S2
+     - Instance 1 is reset while it forwards packet A to instance 2, and loses the end of A's payload and the header of packet B. B's payload then reached instance 1 with no packet open and was forwarded, and instance 2, with A still open, took it as A's payload.
+     - high
+     - A word with ``first`` low that arrives with no packet open is discarded, not forwarded, and counted in ``DROP_COUNT``.
+     - ``+test=reset +seed=2``
+
+The review also recomputed the lane arithmetic, the 26,880-cycle schedule, the memory organizations and word counts, the SRAM sharing, the SRAM area and row width, the pins per edge, the SRAM read path, the lane loop, the group-to-lane path and the reset length.
+It found no fault there, and no deadlock between the two chains.

@@ -1,0 +1,460 @@
+==========================
+Guahayona-CE specification
+==========================
+
+Guahayona-CE estimates the 12x12 MIMO channel of a few-mode-fiber link from a training burst.
+It captures 1,024 samples on each of the twelve received channels, correlates each received channel with the twelve transmit training sequences at 192 lags, scales the sums and sends the taps out on the result chain.
+Four instances sit in a row in the receiver DSP, one per wavelength, and connect by abutment through their configuration and result chains.
+
+The block is one flat ASAP7 macro with one clock, ``clk``, at 1.0 GHz.
+It holds about 50,000 cells and ten fakeram_256x128 SRAMs.
+The top module and the sign-off level are both ``guahayona_ce``.
+Ports, registers, packet formats and the outcome of colliding requests are given in the Guahayona-CE interface note, and we do not repeat them here.
+
+Data flow
+=========
+
+A burst arrives on the south bus as one sample of all twelve channels a cycle.
+The sample input registers the bus, gathers four samples of two channels into a 128-bit word and writes that pair's capture SRAM once in four valid samples.
+Once the capture is complete, the sequencer runs the estimate as a series of passes.
+A pass covers one received channel, one transmit channel and one block of 96 lags.
+
+During a pass the feed reads the active capture SRAM once in four cycles and hands one sample a cycle to the head of the shift line at lane 0.
+The sequencer issues one lane command a cycle, carrying the training symbol and the shift, accumulate, first and drain bits.
+The command reaches the lanes through a registered distribution of equal depth, so all lanes see the same symbol in the same cycle.
+At the end of a pass the sums shift out toward lane 0 into the scaler.
+The tap store packs four scaled taps into a word of tap memory, and the drain engine reads the words back in order and passes them to the result chain.
+
+Configuration packets arrive on the 32-bit configuration chain and are addressed by ``strap_id``.
+Results and read replies leave on the 64-bit result chain, which also forwards the words of the instances to the west.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Storage
+   * - Sample input
+     - registers the south bus, gathers four samples of two channels, writes the capture SRAMs
+     - 194-bit input register, six 128-bit gather registers
+   * - Sequencer
+     - loops over received channel, transmit channel and lag block, issues one command a cycle, holds the shadow registers and the tap credits
+     - counters and state
+   * - Feed
+     - reads the active capture SRAM, keeps the active channel's half, supplies one sample a cycle
+     - two 64-bit buffers
+   * - Command distribution
+     - root register, two mid registers and eight group registers, equal depth to all lanes
+     - about 8 bits a stage
+   * - Lane array
+     - 96 lanes in eight groups of 12, one lag each
+     - 56 flops a lane
+   * - Scaler
+     - adds the rounding constant, shifts right by 0 to 15, saturates to 16-bit I and Q
+     - three stages
+   * - Tap store
+     - packs four taps into a word and writes tap memory
+     - one gather register
+   * - Drain engine
+     - reads tap words in write order and forms result words
+     - small output buffer, metadata queue
+   * - Configuration chain
+     - in-stage, header parse, register and training accesses, center register, out-stage
+     - skid buffers, register file
+   * - Result chain
+     - in-stage, weighted round-robin with local words, center register, out-stage
+     - skid buffers, local queue
+
+The SRAMs are instantiated through one wrapper module and the clock gates through another.
+``LANES`` is a package parameter set to 96.
+
+Lane arithmetic
+===============
+
+A training symbol is a + jb with a and b each +1 or -1.
+Multiplying a received sample rI + jrQ by its conjugate needs no multiplier, because the product is a pair of signed sums:
+
+- I accumulates a*rI + b*rQ.
+- Q accumulates a*rQ - b*rI.
+
+Each lane therefore selects the sign of its two sample bytes and adds them to its accumulators.
+The sign selection sits in a carry-save stage ahead of a single 20-bit carry-propagate adder, and no logic follows the accumulator register.
+On the first accumulate cycle of a pass the lane loads the product instead of adding, so the accumulators need no reset.
+
+The sample bytes lie between -128 and 127, so one term lies between -256 and 256.
+Over 1,024 terms a sum lies between -262,144 and 262,144.
+The upper bound is 2^18, one more than a 19-bit signed register holds, so we use 20 bits, which hold the sum with no rounding or saturation.
+
+The scaler adds the rounding constant 2^(s-1) before the arithmetic shift by s.
+The largest result is 262,144 + 16,384 = 278,528, under the 20-bit limit of 524,287, so the add fits the width of the sums and cannot overflow 21 bits either.
+The rounding rule and the saturation are defined in the interface note (Estimate), and the scaler must match the reference model bit for bit.
+
+Pass schedule
+=============
+
+A pass is 96 priming cycles followed by 1,024 accumulation cycles, 1,120 cycles in all.
+Lane l of lag block b holds lag k = 96b + 95 - l.
+The shift line runs from the head through lane 0 to lane 95, and the drain chain runs the other way, from lane 95 through lane 0 into the scaler.
+The head of the line and the tail of the drain chain are therefore both at lane 0.
+
+- Priming cycle i shifts in sample (96b + i) mod 1,024.
+  In the same cycles the previous pass's sums shift out toward lane 0, one lane a cycle.
+  The drain needs no extra flops, because the accumulators are idle while the line fills.
+- Accumulation cycle n uses the line as it stands, with lane l holding sample (n + 96b + 95 - l) mod 1,024, and then shifts in the next sample.
+  Cycle 0 loads the product and the other cycles add.
+
+A pass thus reads 1,120 consecutive samples from sample 96b, which are 280 whole capture words from word 24b.
+Taps leave a pass in descending lag order, from 96b + 95 down to 96b.
+The first pass of an estimate drains nothing, and its drain commands carry no valid tap.
+Passes run back to back, also across received channels.
+
+A stall is a cycle in which the sequencer issues a command with no shift, accumulate or drain bit.
+It travels down the command pipeline like any other command, so the lanes have no separate stall input.
+
+Cycle counts
+------------
+
+With ``res_out_ready`` always high the sequencer does not stall.
+A received channel then takes 12 x 2 x 1,120 = 26,880 cycles, which the testbench measures as ``rx_channel_cycles``.
+A full estimate of twelve received channels takes 12 x 26,880 = 322,560 cycles of passes.
+The final drain adds 96 cycles, 322,656 in all, and the last tap then passes the command distribution (3 cycles), the scaler (3) and the tap gather (1) into tap memory.
+
+Lane count
+----------
+
+The lane count sets the size more than any other choice, and 64 to 192 lanes are acceptable.
+Only the divisors of 192 in that range are used.
+Any other count leaves a lag block partly empty, and it is both larger and slower than the divisor below it.
+
+.. list-table:: Cycles per received channel
+   :header-rows: 1
+
+   * - LANES
+     - Lag blocks
+     - Cycles
+   * - 64
+     - 3
+     - 12 x 3 x 1,088 = 39,168
+   * - 96
+     - 2
+     - 12 x 2 x 1,120 = 26,880
+   * - 128
+     - 2
+     - 12 x 2 x 1,152 = 27,648
+   * - 192
+     - 1
+     - 12 x 1 x 1,216 = 14,592
+
+After the first synthesis the lane count stays at the one of 64, 96 or 192 nearest the planned 50,000 cells.
+If the count is still off, the planned size is corrected, and no logic is added or removed to reach it.
+
+Memories
+========
+
+The ten SRAMs are single-port, 256 words of 128 bits, with read data valid in the cycle after the access.
+
+Capture memory
+  SRAM k holds channel 2k in bits 63:0 and channel 2k+1 in bits 127:64.
+  Word a holds samples 4a to 4a+3, with sample 4a+m at bits 16m+15:16m of its channel's half.
+  All 256 words are used.
+
+Training memory
+  Transmit channel t occupies words 16t to 16t+15, 64 symbols a word, as laid out in the interface note (Training memory).
+  Words 0 to 191 are used.
+  The estimate reads one word every 64 cycles into a double buffer, which leaves most cycles free for configuration reads.
+
+Tap memory
+  The three tap SRAMs form one circular buffer of 576 words, each word holding four taps.
+  Word pointer p selects SRAM p / 192 (integer division) at address p mod 192, and words 192 to 255 are unused.
+  Tap m of a word, counted in drain order, is at bits 32m+31:32m, with I in the upper half.
+  At full size a received channel writes 576 words, so the pointer returns to 0 at each received channel and SRAM j holds transmit channels 4j to 4j+3.
+  With a smaller ``MODE`` the words simply continue around the buffer.
+
+The capture SRAMs are written only during capture and read only by the estimate.
+A new capture may start once the sequencer has issued the last accumulate command, by which time the feed has read its last word, so the two do not meet on one SRAM.
+A tap SRAM is written at most once in four cycles, and a write takes the cycle when a drain read falls on the same SRAM.
+
+Estimate start
+==============
+
+An estimate starts when its capture is complete and the previous estimate's last tap has been written to tap memory.
+At that cycle ``SHIFT`` and ``MODE`` are copied to shadow registers, and the estimate uses the copies throughout.
+
+Capture complete alone is not enough when the result chain is held.
+With ``res_out_ready`` low the tap memory fills, the credit interlock stalls the previous estimate's final drain, and that drain can last any number of cycles.
+Had the next estimate started at capture complete, the shadow copy would have changed ``SHIFT`` under the previous estimate's last taps while they still waited for the scaler.
+Capture start is too early for the same reason.
+
+Taps of several estimates can be in tap memory at once.
+The drain engine takes each estimate's burst number and ``MODE`` from a queue that is filled at estimate start.
+The queue must hold an entry for each estimate with words still in tap memory.
+With ``MODE`` at 0x00 an estimate is 48 words, so a held result chain can leave up to 13 estimates partly or wholly in the 576 words, and we give the queue 16 entries.
+
+Overwrite interlock
+===================
+
+The sequencer keeps a count of tap words that have been issued and not yet read out of tap memory, against 576 credits.
+Before it issues a drain command whose tap starts a new tap word (one drain tap in four), it checks that fewer than 576 words are outstanding, and it stalls otherwise.
+A word is counted at issue, so words in the command, scaler and gather pipeline are covered, and released when the drain engine reads it.
+Each pass ends on a word boundary, because 96 taps make 24 words.
+
+With the result chain always ready the drain engine empties tap memory far faster than the 24 words a pass that are written, and the interlock does not stall.
+When the chain is held, taps back up into tap memory, the sequencer stalls and no tap is lost or reordered.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous, because no ASAP7 scan flop has an asynchronous reset.
+It is registered twice at the pin, and the second register drives the internal reset to control state only.
+Internal reset clears the register file, the counters, the burst number, the valid bits in the chains and pipelines, the packet parser, the capture control, the sequencer, the tap pointers and the credit count.
+Samples, sums, gather registers and word buffers carry no reset, and the SRAMs keep their contents.
+What this means at the ports is given in the interface note (Reset).
+
+The minimum reset is 16 cycles of ``rst_n`` low.
+The pipelines that it must clear have these depths:
+
+- reset pipeline, 2 cycles
+- command distribution, 3 cycles
+- scaler, 3 cycles
+- tap gather, 1 cycle
+
+The valid and command bits of these stages are reset directly, so one cycle of internal reset clears all of them.
+Even if they had to be flushed by idle commands, 2 + 3 + 3 + 1 = 9 cycles would do, so 16 cycles leaves a margin of 7.
+The testbench applies resets of 16 cycles.
+
+Modes and clocks
+================
+
+There is one clock domain and no clock crosses the block.
+
+- ``func`` times ``clk`` at 1.0 GHz with ``scan_en`` held 0, for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0.77 V, 0 C).
+- ``shift`` times the same port at 100 MHz with ``scan_en`` left free, at the same corners.
+
+Both modes use 30 ps of setup and 10 ps of hold uncertainty, with 5% early and late derates on cells and nets.
+The SRAMs have only a typical view, so they take 10% instead.
+Leaving ``scan_en`` free in ``shift`` times both the shift and the slow capture cycle in that mode.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers.
+Data inputs are driven by BUFx4_ASAP7_75t_R, ``clk`` by BUFx8_ASAP7_75t_R, and outputs drive 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``cfg_*``, ``res_*``
+     - 350 ps in and out
+     - 3 ns
+   * - ``smp_*``, ``rst_n``
+     - 500 ps in
+     - 3 ns
+   * - ``scan_*``
+     - 500 ps in and out
+     - 3 ns
+   * - ``strap_id``
+     - set_max_delay 1 ns, hold false path
+     - set_max_delay 1 ns, hold false path
+
+``strap_id`` is tied off at the chip level and changes, if at all, only while the block is in reset.
+Its paths therefore get a bound of 1 ns instead of a single-cycle check, and no hold check.
+
+Chain timing across the abutment
+--------------------------------
+
+An out-stage of one instance and the in-stage of its east neighbor form one path of 1,000 ps.
+Each side is allowed 350 ps of it, our out-stage's clock-to-pin time on one side and the neighbor's pin-to-in-stage time with setup on the other.
+That leaves 300 ps for the wire across the abutment, the clock skew between the two instances and the uncertainty.
+
+Note that the 350 ps input and output delays are the neighbor's share, so the SDC alone would let our side grow to about 620 ps.
+We hold our own side to 350 ps as well, with the in-stages and out-stages placed at the edge, and read it from the timing models at each corner.
+
+Each chain has three registers from port to port, so a word passes an instance in 3 cycles when the path ahead is free (``cfg_pass_cycles`` and ``res_pass_cycles``).
+Because insertion is capped at 350 ps and skew held within 80 ps, the paths between instances close with the clock latency that the block's timing model reports.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is a 2:1 rectangle, long east to west, at 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells (estimate, 50,000 cells)
+     - 6,500 um2
+   * - SRAMs, 10 x 16.72 um x 84 um (abstract)
+     - 14,045 um2
+   * - Sum
+     - 20,545 um2
+   * - Core at 54%
+     - 38,046 um2
+   * - Core at 2:1
+     - 276 um x 138 um
+
+The outline is fixed from the first synthesis's cell area and frozen with the RTL.
+
+SRAM row
+--------
+
+The ten SRAMs stand in one row along the south edge, unrotated, in R0 or MY so that their M4 pin faces meet in pairs.
+From west to east the pairs are:
+
+- [cap0|cap1]
+- [cap2|cap3]
+- [train|tap0]
+- [tap1|tap2]
+- [cap4|cap5]
+
+Each pair shares a channel of about 12 um between its pin faces for the wrapper logic, and pairs stand at least 2 um apart.
+A pair is 2 x 16.72 + 12 = 45.4 um wide, so the row takes 227 um plus the gaps, inside the 276 um core.
+The row is 84 um high, which leaves about 50 um above it for the lanes and the control.
+Halos and soft blockages keep logic out of the first microns at each pin face and out of the gaps between pairs.
+
+Taps
+----
+
+After the halos a channel row is only about 8 um long.
+The stock tap insertion leaves rows under 14 um beside a macro without a tap, which breaks the 30 um tap rule for the wrapper flops.
+The floorplan script places a tap in each channel row segment.
+
+Control and lanes
+-----------------
+
+The control cluster stands above the training and tap pairs at the center of the block.
+It holds the sequencer, the feed, the command root, the scaler, the tap store, the drain engine, the register file and the result arbiter.
+
+The lane array fills the north band as a loop of four arms of 24 lanes around the control cluster.
+Lanes 0 to 23 run east from the center in the lower half of the band, lanes 24 to 47 return west above them, lanes 48 to 71 continue west, and lanes 72 to 95 return east below them to the center.
+Lane 95 thus ends next to lane 0, both ends of the line are at the control cluster, and no lane is more than about 140 um from the command root.
+The eight group registers are placed at their groups' centroids.
+
+The chain in-stages sit at the west edge and the out-stages at the east edge, inside the lane band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - South
+     - ``clk`` and ``rst_n`` at the west end, ``smp_*`` under the capture pairs
+     - 196
+     - M5
+   * - West
+     - ``cfg_in_*``, ``res_in_*``
+     - 101
+     - M4 and M6
+   * - East
+     - ``cfg_out_*``, ``res_out_*``, at the west pins' offsets and layers
+     - 101
+     - M4 and M6
+   * - North
+     - ``strap_id``, ``scan_*``
+     - 37
+     - M5
+
+The data pins of channels 4k to 4k+3 stand under the channel of the capture pair that stores them, so each pair takes 64 pins in its 12 um mouth, about one pin every fourth M5 track.
+The sample input registers stand in the channel mouths.
+West and east pins match in offset and layer, so abutted instances connect without routing.
+
+Clock tree
+==========
+
+The ``clk`` pin is at the southwest corner, and the farthest flops are at the northeast corner, about 400 um away.
+The tree must reach all flops and SRAM clock pins within 350 ps of insertion at SS, with skew within 80 ps.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+
+   * - Level
+     - Plan
+   * - Trunk of SLVT buffers on M7 and M6, pin to the central root (about 210 um)
+     - 120 ps
+   * - H-tree of four levels of placed buffers
+     - 100 ps
+   * - Leaf clusters and one level of clock gates
+     - 100 ps
+   * - Total, nominal
+     - 320 ps
+   * - Total with the 5% late derate
+     - 336 ps
+
+Insertion is measured with the derates on, so the 320 ps plan leaves 14 ps under the 350 ps cap.
+
+- Each lane flop sits behind a lane clock gate, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
+- The SRAM clock pins hang on the register tree, not on a separate macro tree.
+  Each presents 25 fF in the abstract (estimate), more than a flop, so their leaves are sized apart.
+- The registers on port paths are the chain in-stages and out-stages, the sample input registers and the reset pipeline.
+  They are ungated while most lane flops are gated, so they are balanced on purpose to within 30 ps of the mean arrival at each corner.
+- Trunk and H-tree wires use a non-default rule of minimum width and double spacing.
+  Double-width wires are illegal on M6 and M7 in this kit (the deck's M6.W.3 and M7.W.3), and a wider wire must take a width from the technology LEF's width table.
+
+Our clock tree script measures insertion and skew at each corner, SRAM clock pins included, and reports the port registers against the mean.
+SLVT is kept to the tree and the paths that need it, and a script counts it against the limit of 28% of cells.
+
+Power grid
+==========
+
+The block has VDD and VSS only.
+
+- M1 and M2 carry the standard-cell rails.
+- M5 and M6 carry straps, and M5 also runs over the SRAMs to meet their M4 power stripes.
+- M7 straps are the block's supply pins.
+- M8 and M9 belong to the chip, whose straps cross our M7 straps.
+
+The static drop must stay within 3% of the supply on each rail.
+The analysis adds 1.5 mW for each SRAM, taken as accessed every cycle, which is 15 mW for the ten (estimate).
+The logic power comes from the activity of the sustained testbench run.
+The grid is fed at the points where the chip's M8 straps cross our M7 straps.
+The chip's drop above M7 adds to ours, and the 3% is the block's share.
+
+Scan
+====
+
+The block has 16 scan chains of about 470 flops each, about 7,500 flops in all.
+The lanes hold 96 x 56 = 5,376 of them, and the control and the chains hold the rest.
+
+- Flops are swapped to SDFH by a database script after the floorplan.
+- The chains are stitched by location after the first global placement.
+- SDFH has only a QN output, so the chains invert through QN.
+- One clock and one edge need no lockup latches.
+- Clock gates take ``scan_en`` on their test enable, and ``scan_en`` gets a buffer tree.
+
+A scan shift simulation flushes all 16 chains, and a four-state simulation shows that no control output is unknown after reset.
+
+Key paths at SS
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Plan
+   * - Lane accumulate loop (sign select, three-input 20-bit add, load and drain select)
+     - one cycle, under 600 ps, about 425 ps estimated
+   * - Command root to group register
+     - one cycle, about 140 um
+   * - Group register to lane flops and clock gates
+     - one cycle, about 600 loads
+   * - Capture SRAM read to channel register (218 ps typical, estimate, timed with a 10% derate)
+     - one cycle, flop beside the pin face
+   * - Sample pin to input register, chain pin to in-stage
+     - inside the port budget, flop at the edge
+   * - In-stage to center register to out-stage
+     - one cycle a hop, two hops of about 140 um
+
+Synthesis must keep the eight group registers and the two mid registers as separate flops, or it merges them into one.

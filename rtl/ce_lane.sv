@@ -1,0 +1,107 @@
+// One correlation lane holding a sample of the shift line and its I and Q sums.
+module ce_lane
+  import guahayona_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  lane_command_t        command,
+  input  logic [15:0]          sample_in,     // from the lane before, or the head
+  output logic [15:0]          sample,
+  input  logic [SUM_WIDTH-1:0] drain_i_in,    // from the lane after
+  input  logic [SUM_WIDTH-1:0] drain_q_in,
+  output logic [SUM_WIDTH-1:0] sum_i,
+  output logic [SUM_WIDTH-1:0] sum_q
+);
+
+  // CLOCK GATES
+  logic sample_clk;
+  logic sum_clk;
+
+  ce_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (command.shift),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  ce_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (command.accumulate | command.drain),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  // SHIFT LINE
+  always_ff @(posedge sample_clk) begin
+    sample <= sample_in;
+  end
+
+  // SIGN SELECT
+  // The conjugate product is I += a*rI + b*rQ and Q += a*rQ - b*rI. Each negation is an
+  // inversion here and a +1 that enters as a carry below, so no adder sits ahead of the
+  // carry-save stage.
+  logic                 negate_a;
+  logic                 negate_b;
+  logic [SUM_WIDTH-1:0] part_i;
+  logic [SUM_WIDTH-1:0] part_q;
+  logic [SUM_WIDTH-1:0] addend_i_a;
+  logic [SUM_WIDTH-1:0] addend_i_b;
+  logic [SUM_WIDTH-1:0] addend_q_a;
+  logic [SUM_WIDTH-1:0] addend_q_b;
+
+  assign negate_a = command.symbol[0];
+  assign negate_b = command.symbol[1];
+
+  assign part_i = {{(SUM_WIDTH - 8){sample[15]}}, sample[15:8]};
+  assign part_q = {{(SUM_WIDTH - 8){sample[7]}}, sample[7:0]};
+
+  assign addend_i_a = part_i ^ {SUM_WIDTH{negate_a}};
+  assign addend_i_b = part_q ^ {SUM_WIDTH{negate_b}};
+  assign addend_q_a = part_q ^ {SUM_WIDTH{negate_a}};
+  assign addend_q_b = part_i ^ {SUM_WIDTH{~negate_b}};
+
+  // FIRST CYCLE LOAD
+  logic [SUM_WIDTH-1:0] base_i;
+  logic [SUM_WIDTH-1:0] base_q;
+
+  assign base_i = sum_i & {SUM_WIDTH{~command.first}};
+  assign base_q = sum_q & {SUM_WIDTH{~command.first}};
+
+  // CARRY SAVE
+  logic [SUM_WIDTH-1:0] save_i;
+  logic [SUM_WIDTH-1:0] save_q;
+  logic [SUM_WIDTH-2:0] majority_i;
+  logic [SUM_WIDTH-2:0] majority_q;
+  logic [SUM_WIDTH-1:0] carry_i;
+  logic [SUM_WIDTH-1:0] carry_q;
+
+  assign save_i = base_i ^ addend_i_a ^ addend_i_b;
+  assign save_q = base_q ^ addend_q_a ^ addend_q_b;
+  assign majority_i = (base_i[SUM_WIDTH-2:0] & addend_i_a[SUM_WIDTH-2:0])
+                    | (base_i[SUM_WIDTH-2:0] & addend_i_b[SUM_WIDTH-2:0])
+                    | (addend_i_a[SUM_WIDTH-2:0] & addend_i_b[SUM_WIDTH-2:0]);
+  assign majority_q = (base_q[SUM_WIDTH-2:0] & addend_q_a[SUM_WIDTH-2:0])
+                    | (base_q[SUM_WIDTH-2:0] & addend_q_b[SUM_WIDTH-2:0])
+                    | (addend_q_a[SUM_WIDTH-2:0] & addend_q_b[SUM_WIDTH-2:0]);
+  assign carry_i = {majority_i, negate_a};
+  assign carry_q = {majority_q, negate_a};
+
+  // CARRY PROPAGATE
+  logic [SUM_WIDTH-1:0] total_i;
+  logic [SUM_WIDTH-1:0] total_q;
+
+  assign total_i = save_i + carry_i + {{(SUM_WIDTH - 1){1'b0}}, negate_b};
+  assign total_q = save_q + carry_q + {{(SUM_WIDTH - 1){1'b0}}, ~negate_b};
+
+  // SUMS
+  always_ff @(posedge sum_clk) begin
+    if (command.drain) begin
+      sum_i <= drain_i_in;
+      sum_q <= drain_q_in;
+    end else begin
+      sum_i <= total_i;
+      sum_q <= total_q;
+    end
+  end
+
+endmodule
