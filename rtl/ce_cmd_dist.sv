@@ -10,8 +10,8 @@ module ce_cmd_dist
   output logic [15:0]                head_sample
 );
 
-  // Every lane sees its command after root, mid and group registers, and lane 0 sees the
-  // sample after the same three, so the depths must stay equal. Synthesis must keep the
+  // Every lane sees its command after root, mid, group and its own lane register, and lane 0
+  // sees the sample after four registers too, so the depths must stay equal. Synthesis must keep the
   // mid and group registers apart, because they hold equal values.
   localparam int GROUPS_PER_MID = GROUPS / 2;
 
@@ -19,6 +19,7 @@ module ce_cmd_dist
   lane_command_t [1:0]       mid_command;
   logic [15:0]               root_sample;
   logic [15:0]               mid_sample;
+  logic [15:0]               group_sample;
 
   // COMMAND TREE
   always_ff @(posedge clk) begin
@@ -53,7 +54,8 @@ module ce_cmd_dist
   always_ff @(posedge clk) begin
     root_sample <= sample;
     mid_sample <= root_sample;
-    head_sample <= mid_sample;
+    group_sample <= mid_sample;
+    head_sample <= group_sample;
   end
 
 endmodule

@@ -215,13 +215,24 @@ module ce_core
   logic [7:0]           read_address;
   logic [127:0]         read_data;
 
-  // Group 0 holds lane 0, whose sums reach the scaler in the cycle of its drain command.
+  // Lane 0 registers the group 0 command once more, and its sums reach the scaler in the cycle
+  // of that lane register's drain command.
+  logic lane_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_drain <= 1'b0;
+    end else begin
+      lane_drain <= group_command[0].drain;
+    end
+  end
+
   ce_scaler u_scaler (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .shift       (shift),
-    .drain_valid (group_command[0].drain),
+    .drain_valid (lane_drain),
     .drain_i     (drain_i),
     .drain_q     (drain_q),
     .tap_valid   (scaled_valid),

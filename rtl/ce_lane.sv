@@ -13,20 +13,29 @@ module ce_lane
   output logic [SUM_WIDTH-1:0] sum_q
 );
 
+  // LANE COMMAND
+  // Each lane registers its own copy of the group command, so the wire from the group register
+  // and the lane adder fall in separate cycles. The depth counts in the head-sample pipeline.
+  lane_command_t lane_command;
+
+  always_ff @(posedge clk) begin
+    lane_command <= command;
+  end
+
   // CLOCK GATES
   logic sample_clk;
   logic sum_clk;
 
   ce_clock_gate u_sample_gate (
     .clk     (clk),
-    .enable  (command.shift),
+    .enable  (lane_command.shift),
     .scan_en (scan_en),
     .gclk    (sample_clk)
   );
 
   ce_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (command.accumulate | command.drain),
+    .enable  (lane_command.accumulate | lane_command.drain),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
@@ -49,8 +58,8 @@ module ce_lane
   logic [SUM_WIDTH-1:0] addend_q_a;
   logic [SUM_WIDTH-1:0] addend_q_b;
 
-  assign negate_a = command.symbol[0];
-  assign negate_b = command.symbol[1];
+  assign negate_a = lane_command.symbol[0];
+  assign negate_b = lane_command.symbol[1];
 
   assign part_i = {{(SUM_WIDTH - 8){sample[15]}}, sample[15:8]};
   assign part_q = {{(SUM_WIDTH - 8){sample[7]}}, sample[7:0]};
@@ -64,8 +73,8 @@ module ce_lane
   logic [SUM_WIDTH-1:0] base_i;
   logic [SUM_WIDTH-1:0] base_q;
 
-  assign base_i = sum_i & {SUM_WIDTH{~command.first}};
-  assign base_q = sum_q & {SUM_WIDTH{~command.first}};
+  assign base_i = sum_i & {SUM_WIDTH{~lane_command.first}};
+  assign base_q = sum_q & {SUM_WIDTH{~lane_command.first}};
 
   // CARRY SAVE
   logic [SUM_WIDTH-1:0] save_i;
@@ -95,7 +104,7 @@ module ce_lane
 
   // SUMS
   always_ff @(posedge sum_clk) begin
-    if (command.drain) begin
+    if (lane_command.drain) begin
       sum_i <= drain_i_in;
       sum_q <= drain_q_in;
     end else begin
