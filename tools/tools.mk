@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT = $(PROJECT_DIR)/tools/synth.tcl
+
+# Arguments: netlist, report folder, constraints, sources.
+define run_synthesis
+SYNTH_SDC=$(3) $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2) $(4) > $(2)/synth.log 2>&1
+endef
+
+# PLACE AND ROUTE
+# The router takes OpenROAD's command line and scripts, so the flow runs it as OPENROAD_EXE.
+PNR_EXE ?= $(shell command -v laypnr)
+
+# SIMULATION
+SIM_EXE ?= poppy
+
+# EQUIVALENCE
+EQUIV_EXE ?= eqcheck
