@@ -1,0 +1,51 @@
+export DESIGN_NAME = guahayona_ce
+export PLATFORM = asap7
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+export OPENROAD_EXE = $(PNR_EXE)
+
+FAKERAM = fakeram_256x128
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Every stage times setup at the slow corner and hold at the fast one. The SRAM has a
+# typical view only, which stands in at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(FAKERAM).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(FAKERAM).lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(FAKERAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(FAKERAM).lib
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the Makefile passes this list on
+# make's command line. DFFHQx4 has no scan twin, and scan flops and clock gates stay free
+# for repair.
+BLOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+
+# The floorplan script cuts the rows and places the taps itself, so the tap step only
+# finds rows already cut.
+export TAPCELL_TCL =
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
