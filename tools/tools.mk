@@ -16,3 +16,6 @@ SIM_EXE ?= poppy
 
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
+
+# Proves a placed or routed database equal to the RTL: database, work folder, RTL files.
+EQUIV_SCRIPT = $(PROJECT_DIR)/tools/equiv.sh
