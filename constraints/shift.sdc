@@ -23,15 +23,18 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports {rst_n smp_* cfg_in_valid cfg_in_first cfg_in_data* cfg_out_ready res_in_valid res_in_data* res_out_ready strap_id* scan_en scan_in*}]
+set data_inputs [get_ports {rst_n smp_* cfg_in_valid cfg_in_first cfg_in_data* cfg_out_ready res_in_valid res_in_data* res_out_ready scan_en scan_in*}]
 set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Instance straps
-# strap_id is tied at the array level and changes only while the block is held in reset. The bound keeps its wires
-# short, and hold is not checked because the value never changes under a running clock.
+# strap_id is tied at the array level and changes only while the block is held in reset. It takes
+# the clock only so that its paths count as constrained. The bound below replaces the setup check
+# and keeps its wires short, and hold is not checked because the value never changes while the
+# block runs.
+set_input_delay {*}$outside 0 [get_ports strap_id*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports strap_id*]
 # Hold is not checked on the straps, for the reason above.
 set_false_path -hold -from [get_ports strap_id*]

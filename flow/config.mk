@@ -46,6 +46,27 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# The flow's own repair after the tree is skipped, because the port budgets must first be
+# read again against the built tree (post_cts.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+
+# The tree below the root is the tree builder's, in SLVT buffers. With RVT ones each
+# level took 60 to 70 ps at SS, and the tree reached 400 ps.
+export CTS_ARGS = -max_skew 30 -max_slew 60 \
+  -buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_TREE_LAYER = M6
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/guahayona_ce/synth/guahayona_ce.v"
-def = "build/guahayona_ce/final/guahayona_ce.def"
-gds = "build/guahayona_ce/final/guahayona_ce.gds"
+def = "build/guahayona_ce/results/asap7/guahayona_ce/base/6_final.def"
+gds = "build/guahayona_ce/results/asap7/guahayona_ce/base/6_final.gds"
 
 # MODES
 [[mode]]

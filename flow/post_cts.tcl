@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer of its own, a twin of the nearest leaf buffer of the register
+# tree and driven from the same net, so that it is clocked with the registers beside it.
+set leaf_buffers {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [[sta::find_liberty_cell [$master getName]] is_buffer]} {
+      dict set leaf_buffers [$iterm getInst] 1
+    }
+  }
+}
+set leaf_buffers [dict keys $leaf_buffers]
+
+set index 0
+foreach sram $::clock_srams {
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e12
+  foreach buffer $leaf_buffers {
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  $clock_pin connect $feed
+  set name [string map {\\ {}} [$sram getName]]/clk
+  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 2.0}]]
+  insert_buffer -load_pins [get_pins $name] -buffer_cell [[$nearest getMaster] getName] \
+    -location $location -buffer_name sram_clock_$index -net_name sram_clock_$index
+  incr index
+}
+utl::info FLW 930 "hung $index SRAM clock pins on the register tree"
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+# The constraints are read again with the tree built, so that every port budget counts
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+source $::env(PROJECT_DIR)/flow/scan_repair.tcl
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
