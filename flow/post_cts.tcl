@@ -3,6 +3,26 @@ set block [ord::get_db_block]
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own, a twin of the nearest leaf buffer of the register
 # tree and driven from the same net, so that it is clocked with the registers beside it.
+# Only buffers on the free-running part of the tree qualify: a leaf below a clock gate
+# would stop the SRAM's clock whenever that gate is off.
+proc behind_clock_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [sta::find_liberty_cell [[[$driver getInst] getMaster] getName]]
+    if {[string match ICG* [$cell name]]} {
+      return 1
+    }
+    if {![$cell is_buffer] && ![$cell is_inverter]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaf_buffers {}
 foreach pin [all_registers -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -16,7 +36,10 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
-set leaf_buffers [dict keys $leaf_buffers]
+set leaf_buffers [lmap buffer [dict keys $leaf_buffers] {
+  expr {[behind_clock_gate [[$buffer findITerm A] getNet]] ? [continue] : $buffer}
+}]
+utl::info FLW 929 "[llength $leaf_buffers] leaf buffers of the free-running tree can feed an SRAM"
 
 set index 0
 foreach sram $::clock_srams {

@@ -74,13 +74,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set sink [$block findBTerm "scan_out\[$chain\]"]
   set net [$sink getNet]
   set drivers [signal_pins $net out]
+  set sink_is_port 1
   while {[llength $drivers] == 1 && [is_buffer [[lindex $drivers 0] getInst]]} {
+    set sink_is_port 0
     set sink [lindex [signal_pins [[lindex $drivers 0] getInst] in] 0]
     set net [$sink getNet]
     set drivers [signal_pins $net out]
   }
   $sink disconnect
-  $sink connect $previous
+  if {$sink_is_port} {
+    # Synthesis gave the tied port no buffer, so the chain's end gets one here, placed at
+    # the pin for detailed placement to legalize.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $sink connect $port_net
+    set pin_box [[lindex [$sink getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $sink connect $previous
+  }
   lappend tied $net
   utl::info FLW 911 "scan chain $chain has $position flops"
 }
@@ -98,3 +113,6 @@ foreach net [lsort -unique $tied] {
   }
 }
 utl::info FLW 912 "removed $removed tie cells left without loads"
+
+# New buffers need their supply pins joined.
+global_connect
