@@ -14,6 +14,9 @@ PNR_EXE ?= $(shell command -v laypnr)
 # SIMULATION
 SIM_EXE ?= poppy
 
+# Runs a testbench on a gate-level netlist from X: testbench, netlist, work folder, plusargs.
+GATE_SIM = $(PROJECT_DIR)/tools/gate_sim.sh
+
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
 
