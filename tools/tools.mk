@@ -14,6 +14,9 @@ PNR_EXE ?= $(shell command -v laypnr)
 # SIMULATION
 SIM_EXE ?= poppy
 
+# Runs every run of the testbench on the RTL in four states: work folder.
+SIM_SCRIPT = $(PROJECT_DIR)/tools/sim.sh
+
 # Runs a testbench on a gate-level netlist from X: testbench, netlist, work folder, plusargs.
 GATE_SIM = $(PROJECT_DIR)/tools/gate_sim.sh
 
