@@ -31,7 +31,7 @@ define write_def
 ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails equiv early signoff-ci ci clean FORCE
+.PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff sim ci clean FORCE
 all: place
 
 # SYNTHESIS
@@ -121,10 +121,17 @@ gds: $(RESULTS)/6_final.gds
 PICTURE = $(BUILD)/$(DESIGN).png
 
 $(PICTURE): $(RESULTS)/6_final.odb flow/picture.tcl
-	DEF_FILE=$(RESULTS)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture: $(PICTURE)
+
+# The README's picture, at 0.35 um a pixel, is committed.
+doc/layout.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(RESULTS)/6_final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1
+
+readme-picture: doc/layout.png
 
 layout: place gds picture
 
@@ -154,13 +161,21 @@ check-placed-fails: $(RESULTS)/3_place.odb
 	grep "FAIL macros .* overlap" $(BUILD)/check_placed_bad.txt
 
 # The check must fail on a floorplan with a rotated SRAM and an east pin off its west twin.
-check-floorplan-fails:
+check-floorplan-fails: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --config flow/config.mk --floorplan tests/cases/bad_floorplan.def \
 	  --placed tests/cases/bad_floorplan.def > $(BUILD)/check_floorplan_bad.txt; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	grep "SRAM cap3 is placed S" $(BUILD)/check_floorplan_bad.txt
 	grep "cfg_in_valid .* and its east twin .* differ" $(BUILD)/check_floorplan_bad.txt
+	@if $(CHECK_FLOORPLAN) --placed $(RESULTS)/3_place.def --max-slvt-percent 1 > $(BUILD)/check_slvt_bad.txt; then \
+	  echo "the floorplan check passed an SLVT share over its bound"; exit 1; fi
+	grep "SLVT is .* over 1%" $(BUILD)/check_slvt_bad.txt
+
+# The same targets on the final layout: outline, macros, pins, layers, taps, chains and the
+# SLVT share.
+check-final: $(RESULTS)/6_final.odb
+	$(CHECK_FLOORPLAN) --placed $(RESULTS)/6_final.def
 
 # EQUIVALENCE
 # The last netlist of the CI flow, with scan stitched, against the RTL.
@@ -175,10 +190,22 @@ early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The whole sign-off: every stage to the streamed layout, the project's own checks, each
+# shown failing once on a bad input, and the sign-off command over everything.
+OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails \
+  x-reset x-reset-fails check-views check-views-fails
+
+signoff: layout $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# Every testbench run in the simulator, in four states.
+sim:
+	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci flow-ci check-floorplan-fails check-placed-fails equiv early
+ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early
 
 # Insertion, skew and port registers on the final layout, one corner a session.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
@@ -200,3 +227,111 @@ check-clock-tree-fails: $(RESULTS)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# GATE-LEVEL CHECKS
+# The final netlist, without its physical-only cells, is simulated from X with the kit's
+# cell models.
+GATE_DIR = $(BUILD)/gate
+GATE_NETLIST = $(GATE_DIR)/$(DESIGN)_final.v
+SCAN_CHAINS = $(RESULTS)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-fails x-reset x-reset-fails
+
+$(GATE_NETLIST): $(RESULTS)/6_final.odb tests/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(PNR_EXE) -exit tests/write_netlist.tcl > $(GATE_DIR)/write_netlist.log 2>&1
+	grep "^netlist:" $(GATE_DIR)/write_netlist.log
+
+scan-shift: $(GATE_NETLIST)
+	$(GATE_SIM) tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
+	grep -q "^scan shift: PASS" $(GATE_DIR)/scan_shift/sim.log
+
+# The check must fail on chain 5 with the scan inputs of its flops 100 and 300 swapped,
+# which shortens it by 200 flops.
+scan-shift-fails: $(GATE_NETLIST)
+	python3 tests/cases/swap_scan_inputs.py $< $(SCAN_CHAINS) 5 100 300 $(GATE_DIR)/swapped_scan_inputs.v
+	@if $(GATE_SIM) tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
+	  +chains=$(SCAN_CHAINS) > $(GATE_DIR)/scan_shift_swapped.txt; then \
+	  echo "the scan shift check passed a chain with swapped scan inputs"; exit 1; fi
+	grep "scan chain 5: FAIL" $(GATE_DIR)/scan_shift_swapped.txt
+	grep "scan shift: FAIL, 1 of 16 chains" $(GATE_DIR)/scan_shift_swapped.txt
+
+x-reset: $(GATE_NETLIST)
+	$(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
+	grep -q "^x-reset: PASS" $(GATE_DIR)/x_reset/sim.log
+
+# The check must fail when rst_n is low for one cycle only, which leaves the control
+# outputs unknown in the first cycle after it.
+x-reset-fails: $(GATE_NETLIST)
+	@if $(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
+	  > $(GATE_DIR)/x_reset_short.txt; then \
+	  echo "the four-state check passed a reset of one cycle"; exit 1; fi
+	grep "x-reset: FAIL in cycle 0 after reset" $(GATE_DIR)/x_reset_short.txt
+
+# HAND-OFF VIEWS
+# The router writes each timing view in a session of its own, with one corner loaded.
+# The open timer then checks every view against flat timing of the routed netlist.
+VIEWS = $(BUILD)/views
+VIEW_CHECK = $(BUILD)/views_check
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+  VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
+CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
+
+.PHONY: views check-views check-views-fails pin-order
+
+views: $(VIEW_FILES)
+
+# The kit has one set of extraction rules, so every corner takes the final parasitics.
+$(VIEWS)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views_timing.tcl tools/views_timing.tcl \
+  constraints/views.sdc constraints/func.sdc
+	CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(LOGS)/views_timing_$*.log 2>&1
+	grep -q "cell *(\"$(DESIGN)\")" $@
+
+# M8 and M9 belong to the chip, so the abstract must hold no shape on them.
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/views_abstract.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) $(PNR_EXE) -exit flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1
+	! grep -E "LAYER M[89] " $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_CHECK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
+  constraints/views.sdc constraints/func.sdc
+	@mkdir -p $(@D)
+	CORNER_NAME=$* VIEW_SIDE=flat VIEW_TABLES=$(@D) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/flat_$*.log 2>&1
+
+# Arrivals at the outputs, setup and hold times at the inputs and the clock latency must
+# agree with flat timing within 5 ps at every corner.
+check-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/flat_$(corner).txt)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  CORNER_NAME=$$corner VIEW_SIDE=view VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) \
+	    > $(VIEW_CHECK)/views_$$corner.txt 2>&1 || status=1; \
+	  grep -m 20 "^FAIL" $(VIEW_CHECK)/views_$$corner.txt; \
+	  grep -E "^(untimed|worst|views check)" $(VIEW_CHECK)/views_$$corner.txt; \
+	done; exit $$status
+
+# The check must fail on a view whose late rising arc to res_out_data[17] is 8 ps slow.
+check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/flat_SS.txt
+	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 8 $(VIEW_CHECK)/slow_arc_SS.lib
+	@if CORNER_NAME=SS VIEW_SIDE=view VIEW_LABEL=slow_arc VIEW_LIB=$(VIEW_CHECK)/slow_arc_SS.lib \
+	  VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/views_slow_arc.txt 2>&1; then \
+	  echo "the views check passed a view with an arc 8 ps slow"; exit 1; fi
+	grep "^FAIL res_out_data\[17\] arrival max rise: .* over the 5.0 ps tolerance" $(VIEW_CHECK)/views_slow_arc.txt
+	grep "views check FAILED at SS: 1 of" $(VIEW_CHECK)/views_slow_arc.txt
+
+# The pin table of doc/pin_order.rst, from the final DEF.
+pin-order: $(RESULTS)/6_final.odb
+	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst

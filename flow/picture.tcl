@@ -5,4 +5,4 @@ foreach flavor {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
-save_image -resolution 0.1 $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

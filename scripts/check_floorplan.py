@@ -338,12 +338,23 @@ def check_chains(layout, faults):
         faults.append("scan chains are not balanced: %s" % lengths)
 
 
+def check_threshold_mix(layout, limit, faults):
+    cells = [entry["master"] for entry in layout.components.values()
+             if entry["master"].endswith(("_R", "_L", "_SL")) and not re.match(r"(TAPCELL|FILLER|DECAP)", entry["master"])]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    print("threshold mix: %d of %d cells SLVT (%.1f%%)" % (slvt, len(cells), share))
+    if share > limit:
+        faults.append("SLVT is %.1f%% of cells, over %.0f%%" % (share, limit))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement, with the chains stitched")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell sizes; default the platform's")
+    parser.add_argument("--max-slvt-percent", type=float, default=28.0)
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -361,6 +372,7 @@ def main():
     check_layers(placed, settings, faults)
     check_taps(placed, faults)
     check_chains(placed, faults)
+    check_threshold_mix(placed, args.max_slvt_percent, faults)
 
     for fault in faults:
         print("FAIL: %s" % fault)
