@@ -197,8 +197,9 @@ signoff-ci:
 OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails \
   x-reset x-reset-fails check-views check-views-fails
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: layout $(OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Every testbench run in the simulator, in four states.
 sim:
