@@ -45,11 +45,11 @@ Results and read replies leave on the 64-bit result chain, which also forwards t
      - reads the active capture SRAM, keeps the active channel's half, supplies one sample a cycle
      - two 64-bit buffers
    * - Command distribution
-     - root register, two mid registers and eight group registers, equal depth to all lanes
+     - root register, two mid registers, eight group registers and a command register in every lane, equal depth to all lanes
      - about 8 bits a stage
    * - Lane array
      - 96 lanes in eight groups of 12, one lag each
-     - 56 flops a lane
+     - 62 flops a lane
    * - Scaler
      - adds the rounding constant, shifts right by 0 to 15, saturates to 16-bit I and Q
      - three stages
@@ -215,12 +215,13 @@ The minimum reset is 16 cycles of ``rst_n`` low.
 The pipelines that it must clear have these depths:
 
 - reset pipeline, 2 cycles
-- command distribution, 3 cycles
+- command distribution, 4 cycles
 - scaler, 3 cycles
 - tap gather, 1 cycle
 
 The valid and command bits of these stages are reset directly, so one cycle of internal reset clears all of them.
-Even if they had to be flushed by idle commands, 2 + 3 + 3 + 1 = 9 cycles would do, so 16 cycles leaves a margin of 7.
+The lane command registers alone carry no reset, and they take the group registers' cleared value one cycle later.
+Even if every stage had to be flushed by idle commands, 2 + 4 + 3 + 1 = 10 cycles would do, so 16 cycles leaves a margin of 6.
 The testbench applies resets of 16 cycles.
 
 Modes and clocks
@@ -419,13 +420,15 @@ The static drop must stay within 3% of the supply on each rail.
 The analysis adds 1.5 mW for each SRAM, taken as accessed every cycle, which is 15 mW for the ten (estimate).
 The logic power comes from the activity of the sustained testbench run.
 The grid is fed at the points where the chip's M8 straps cross our M7 straps.
+We take the chip's M8 straps at a 43.2 um pitch (four M7 pitches), VDD and VSS alternating, so each rail is fed at 3 rows of 26 points.
 The chip's drop above M7 adds to ours, and the 3% is the block's share.
 
 Scan
 ====
 
-The block has 16 scan chains of about 470 flops each, about 7,500 flops in all.
-The lanes hold 96 x 56 = 5,376 of them, and the control and the chains hold the rest.
+The plan gave 16 scan chains of about 470 flops each, about 7,500 flops in all.
+The built design has 9,309 flops, so the chains hold 581 or 582 flops each.
+The lanes hold 96 x 62 = 5,952 of them (the 16-bit sample, two 20-bit sums and the six-bit lane command register), and the control and the chains hold the rest.
 
 - Flops are swapped to SDFH by a database script after the floorplan.
 - The chains are stitched by location after the first global placement.
@@ -448,8 +451,10 @@ Key paths at SS
      - one cycle, under 600 ps, about 425 ps estimated
    * - Command root to group register
      - one cycle, about 140 um
-   * - Group register to lane flops and clock gates
-     - one cycle, about 600 loads
+   * - Group register to the lane command registers of its twelve lanes
+     - one cycle, 72 loads, about 70 um
+   * - Lane command register to the lane's sums and clock gates
+     - inside the accumulate loop, local to the lane
    * - Capture SRAM read to channel register (218 ps typical, estimate, timed with a 10% derate)
      - one cycle, flop beside the pin face
    * - Sample pin to input register, chain pin to in-stage
@@ -457,4 +462,6 @@ Key paths at SS
    * - In-stage to center register to out-stage
      - one cycle a hop, two hops of about 140 um
 
-Synthesis must keep the eight group registers and the two mid registers as separate flops, or it merges them into one.
+Synthesis must keep the eight group registers, the two mid registers and the lane command registers as separate flops, or it merges them.
+The plan fed the group register straight into the lane adder, and the first placement missed by 17 ps on that path, with about 450 ps spent in the buffer tree to the twelve lanes.
+The lane command register puts the wire and the adder in separate cycles (run record 02).
