@@ -5,7 +5,6 @@ module ce_skid #(
   input  logic             clk,
   input  logic             rst,
   input  logic             rst_early,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -21,8 +20,6 @@ module ce_skid #(
   logic             main_open;
   logic             main_load;
   logic             skid_load;
-  logic             main_clock;
-  logic             skid_clock;
 
   assign main_open = ~out_valid | out_ready;
   assign main_load = main_open & (skid_valid | in_valid);
@@ -47,26 +44,19 @@ module ce_skid #(
   end
 
   // DATA
-  ce_clock_gate u_main_gate (
-    .clk     (clk),
-    .enable  (main_load),
-    .scan_en (scan_en),
-    .gclk    (main_clock)
-  );
-
-  ce_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clock)
-  );
-
-  always_ff @(posedge main_clock) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  // These are port registers, so they run on the free clock with the other port registers,
+  // near the mean clock arrival. A clock gate here would take the port's valid or ready on
+  // its enable and capture it well ahead of the mean.
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule
