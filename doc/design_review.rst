@@ -75,8 +75,8 @@ Runs named ``+test=...`` are runs of the testbench ``tb/guahayona_ce_tb.sv``.
    * - R12
      - 16 chains of 410 flops (6,560) count only the storage table. Control, chains, scaler and drain bring the total to about 7,500.
      - low
-     - 16 chains of about 470 flops.
-     - scan shift simulation through all 16 chains
+     - 16 chains of about 470 flops; the built design has 9,309 flops in chains of 581 and 582.
+     - ``make scan-shift`` (``tests/scan_shift_tb.sv``) through all 16 chains
    * - S1
      - ``SHIFT`` changes during estimate N and ``res_out_ready`` is held low at its end, so the credit interlock stalls the final drain. Burst N+1 completes its capture meanwhile, and with the estimate starting at capture complete the new shift was copied while the last taps of N still waited for the scaler.
      - high
@@ -90,3 +90,42 @@ Runs named ``+test=...`` are runs of the testbench ``tb/guahayona_ce_tb.sv``.
 
 The review also recomputed the lane arithmetic, the 26,880-cycle schedule, the memory organizations and word counts, the SRAM sharing, the SRAM area and row width, the pins per edge, the SRAM read path, the lane loop, the group-to-lane path and the reset length.
 It found no fault there, and no deadlock between the two chains.
+
+Changes after the review
+========================
+
+The changes made to the plan while it was built were reviewed the same way, by working concrete cases through the RTL and the documents.
+The changes were a command register in every lane, a third condition on the estimate start (room in the drain engine's two-entry queue), training writes discarded while computing as well as capturing, one read reply held in the configuration chain, clock-gated chain stages, the trunk and tree builder in place of the H-tree, and the IR feed model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``MODE`` 0x00 with ``res_out_ready`` held low. After estimates A and B the specification started C once B's last tap was written, while the RTL also waits for a free entry of its two-entry queue, which A holds until its last tap leaves.
+     - medium
+     - The specification gives the two-entry queue and the third start condition.
+     - document change; ``+test=shadow`` covers the held chain at full size
+   * - C2
+     - The interface note freed the queue entry when the oldest estimate's last tap had been "read out" of tap memory, while the RTL frees it when the result chain takes that tap. A SHIFT write in the gap would be expected in the wrong estimate.
+     - medium
+     - The interface note says "taken by the result chain", as the RTL does.
+     - document change; not yet a directed run (listed as open)
+   * - C3
+     - Gating the chain stages put ``cfg_in_valid``, ``res_in_valid``, ``cfg_out_ready`` and ``res_out_ready`` on clock-gate enables clocked 28 to 68 ps ahead of the mean arrival at SS, outside the 30 ps port-register window and unseen by the clock check. On ``res_out_ready`` our own share grew to about 326 of its 350 ps.
+     - low
+     - The chain port registers run on the free clock again, as the plan had them.
+     - sign-off clocks and sdc checks; ``make check-clock-tree``; ``make check-views``
+   * - C4
+     - The specification still gave the H-tree, its non-default rule, ungated port registers and a three-deep command pipeline in one place.
+     - low
+     - The specification describes the design as built.
+     - document change
+
+The lane command register (head sample and drain strobe aligned, stalls, reset), the training-write rule, the single read reply (the R1 case, order and the 3-cycle pass-through), the trunk and tree (insertion, skew and the SRAM hookup) and the IR feed points were worked through and held.
+

@@ -163,7 +163,7 @@ Estimate
 ========
 
 An estimate starts when a capture is complete and the previous estimate's last tap has been written to tap memory.
-Tap memory holds the taps of at most two estimates, so with small ``MODE`` settings and a held result chain an estimate also waits until the oldest estimate's last tap has been read out.
+Tap memory holds the taps of at most two estimates, so with small ``MODE`` settings and a held result chain an estimate also waits until the result chain has taken the oldest estimate's last tap.
 At that moment ``SHIFT`` and ``MODE`` are copied to shadow registers, which the estimate uses throughout.
 A write to ``SHIFT`` or ``MODE`` in the same cycle as the copy takes effect at the next estimate.
 The wait for the previous estimate's last tap matters when the result chain is held, because the final drain then stalls and must still use the old shift.

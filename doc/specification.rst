@@ -118,7 +118,7 @@ Cycle counts
 With ``res_out_ready`` always high the sequencer does not stall.
 A received channel then takes 12 x 2 x 1,120 = 26,880 cycles, which the testbench measures as ``rx_channel_cycles``.
 A full estimate of twelve received channels takes 12 x 26,880 = 322,560 cycles of passes.
-The final drain adds 96 cycles, 322,656 in all, and the last tap then passes the command distribution (3 cycles), the scaler (3) and the tap gather (1) into tap memory.
+The final drain adds 96 cycles, 322,656 in all, and the last tap then passes the command distribution (4 cycles), the scaler (3) and the tap gather (1) into tap memory.
 
 Lane count
 ----------
@@ -186,10 +186,11 @@ With ``res_out_ready`` low the tap memory fills, the credit interlock stalls the
 Had the next estimate started at capture complete, the shadow copy would have changed ``SHIFT`` under the previous estimate's last taps while they still waited for the scaler.
 Capture start is too early for the same reason.
 
-Taps of several estimates can be in tap memory at once.
-The drain engine takes each estimate's burst number and ``MODE`` from a queue that is filled at estimate start.
-The queue must hold an entry for each estimate with words still in tap memory.
-With ``MODE`` at 0x00 an estimate is 48 words, so a held result chain can leave up to 13 estimates partly or wholly in the 576 words, and we give the queue 16 entries.
+Taps of two estimates can be in tap memory at once.
+The drain engine takes each estimate's burst number and ``MODE`` from a two-entry queue that is filled at estimate start, and an entry is freed when the result chain takes that estimate's last tap.
+With ``MODE`` at 0x00 an estimate is only 48 words, so a held result chain could leave up to 12 estimates in the 576 words.
+Rather than size the queue for that, an estimate also waits for a free queue entry.
+This third condition shows only when two earlier estimates still have taps waiting, so it never slows a full-size estimate, whose 576 words fill tap memory by themselves.
 
 Overwrite interlock
 ===================
@@ -395,12 +396,17 @@ The tree must reach all flops and SRAM clock pins within 350 ps of insertion at 
 
 Insertion is measured with the derates on, so the 320 ps plan leaves 14 ps under the 350 ps cap.
 
-- Each lane flop sits behind a lane clock gate, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
+As built, the H-tree level is the tree builder's own tree below the root, bounded to 30 ps of skew, in SLVT buffers.
+A placed H-tree gave 141 ps of skew, because the south 60% of the core is SRAM and the lower leaves carried very uneven loads (run record 03).
+The trunk reaches the root in about 110 ps at SS, and the worst insertion on the routed block is about 280 ps with about 33 ps of skew.
+
+- Each lane's sample and sums sit behind lane clock gates, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
+  The six lane command registers of each lane run on the free clock.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree.
   Each presents 25 fF in the abstract (estimate), more than a flop, so their leaves are sized apart.
 - The registers on port paths are the chain in-stages and out-stages, the sample input registers and the reset pipeline.
   They are ungated while most lane flops are gated, so they are balanced on purpose to within 30 ps of the mean arrival at each corner.
-- Trunk and H-tree wires use a non-default rule of minimum width and double spacing.
+- Trunk wires use a non-default rule of minimum width and double spacing.
   Double-width wires are illegal on M6 and M7 in this kit (the deck's M6.W.3 and M7.W.3), and a wider wire must take a width from the technology LEF's width table.
 
 Our clock tree script measures insertion and skew at each corner, SRAM clock pins included, and reports the port registers against the mean.

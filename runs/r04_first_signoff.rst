@@ -1,5 +1,5 @@
 =====================================
-Run 03: first full sign-off run
+Run 04: first full sign-off run
 =====================================
 
 The first routed layout (commit f115ca0) went through the whole sign-off run in 11 minutes.

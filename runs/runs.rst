@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+One line for each run that decided something, newest last.
+Slack is at SS in func mode (setup) and at FF (hold), in ps; a dash means the stage was not reached or the figure was not judged.
+Overflow is global-route overflow in gcell edges, DRC the router's count, area the standard-cell area in um2 without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - b6201f8
+     - synthesis, LANES 64, 96, 192
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,520 (96 lanes)
+     - ``r01_first_synthesis.rst``
+   * - 02
+     - b6201f8
+     - detailed placement
+     - -16.9
+     - -16.9
+     - 
+     - 
+     - 
+     - 
+     - ``r02_first_placement.rst``
+   * - 02
+     - 98b89e0
+     - detailed placement
+     - +49.2
+     - 0
+     - 
+     - 
+     - 
+     - 7,874
+     - ``r02_first_placement.rst``
+   * - 03
+     - f115ca0
+     - routed and streamed, own timing sessions
+     - +34.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 8,429
+     - ``r03_clock_tree_and_routing.rst``
+   * - 04
+     - f115ca0
+     - full sign-off (FAIL)
+     - +43
+     - 0
+     - +4
+     - 0
+     - 0
+     - 8,429
+     - ``r04_first_signoff.rst``
+   * - 05
+     - 0f70b19
+     - full sign-off (PASS)
+     - +42.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 8,499
+     - ``r05_signoff_pass.rst``
+   * - 05
+     - 6c69861
+     - full sign-off (PASS), port registers ungated
+     - +43.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 8,446
+     - ``r05_signoff_pass.rst``
