@@ -41,7 +41,7 @@ An offset is the position of the pin's center along its edge, in microns.
 West and east
 -------------
 
-Offsets are measured up from the south edge of the die (281.893 um by 142.947 um).
+Offsets are measured up from the south edge of the die (282.019 um by 143.010 um).
 
 ===============  ================  =====  ===========
 West pin         East pin          Layer  Offset (um)
@@ -159,200 +159,200 @@ Pin            Direction  Layer  Offset (um)
 =============  =========  =====  ===========
 clk            input      M5     3.084
 rst_n          input      M5     5.004
-smp_data[0]    input      M5     36.060
-smp_data[1]    input      M5     36.252
-smp_data[2]    input      M5     36.444
-smp_data[3]    input      M5     36.636
-smp_data[4]    input      M5     36.828
-smp_data[5]    input      M5     37.020
-smp_data[6]    input      M5     37.212
-smp_data[7]    input      M5     37.404
-smp_data[8]    input      M5     37.596
-smp_data[9]    input      M5     37.788
-smp_data[10]   input      M5     37.980
-smp_data[11]   input      M5     38.172
-smp_data[12]   input      M5     38.364
-smp_data[13]   input      M5     38.556
-smp_data[14]   input      M5     38.748
-smp_data[15]   input      M5     38.940
-smp_data[16]   input      M5     39.132
-smp_data[17]   input      M5     39.324
-smp_data[18]   input      M5     39.516
-smp_data[19]   input      M5     39.708
-smp_data[20]   input      M5     39.900
-smp_data[21]   input      M5     40.092
-smp_data[22]   input      M5     40.284
-smp_data[23]   input      M5     40.476
-smp_data[24]   input      M5     40.668
-smp_data[25]   input      M5     40.860
-smp_data[26]   input      M5     41.052
-smp_data[27]   input      M5     41.244
-smp_data[28]   input      M5     41.436
-smp_data[29]   input      M5     41.628
-smp_data[30]   input      M5     41.820
-smp_data[31]   input      M5     42.012
-smp_data[32]   input      M5     42.204
-smp_data[33]   input      M5     42.396
-smp_data[34]   input      M5     42.588
-smp_data[35]   input      M5     42.780
-smp_data[36]   input      M5     42.972
-smp_data[37]   input      M5     43.164
-smp_data[38]   input      M5     43.356
-smp_data[39]   input      M5     43.548
-smp_data[40]   input      M5     43.740
-smp_data[41]   input      M5     43.932
-smp_data[42]   input      M5     44.124
-smp_data[43]   input      M5     44.316
-smp_data[44]   input      M5     44.508
-smp_data[45]   input      M5     44.700
-smp_data[46]   input      M5     44.892
-smp_data[47]   input      M5     45.084
-smp_data[48]   input      M5     45.276
-smp_data[49]   input      M5     45.468
-smp_data[50]   input      M5     45.660
-smp_data[51]   input      M5     45.852
-smp_data[52]   input      M5     46.044
-smp_data[53]   input      M5     46.236
-smp_data[54]   input      M5     46.428
-smp_data[55]   input      M5     46.620
-smp_data[56]   input      M5     46.812
-smp_data[57]   input      M5     47.004
-smp_data[58]   input      M5     47.196
-smp_data[59]   input      M5     47.388
-smp_data[60]   input      M5     47.580
-smp_data[61]   input      M5     47.772
-smp_data[62]   input      M5     47.964
-smp_data[63]   input      M5     48.156
-smp_data[64]   input      M5     85.260
-smp_data[65]   input      M5     85.452
-smp_data[66]   input      M5     85.644
-smp_data[67]   input      M5     85.836
-smp_data[68]   input      M5     86.028
-smp_data[69]   input      M5     86.220
-smp_data[70]   input      M5     86.412
-smp_data[71]   input      M5     86.604
-smp_data[72]   input      M5     86.796
-smp_data[73]   input      M5     86.988
-smp_data[74]   input      M5     87.180
-smp_data[75]   input      M5     87.372
-smp_data[76]   input      M5     87.564
-smp_data[77]   input      M5     87.756
-smp_data[78]   input      M5     87.948
-smp_data[79]   input      M5     88.140
-smp_data[80]   input      M5     88.332
-smp_data[81]   input      M5     88.524
-smp_data[82]   input      M5     88.716
-smp_data[83]   input      M5     88.908
-smp_data[84]   input      M5     89.100
-smp_data[85]   input      M5     89.292
-smp_data[86]   input      M5     89.484
-smp_data[87]   input      M5     89.676
-smp_data[88]   input      M5     89.868
-smp_data[89]   input      M5     90.060
-smp_data[90]   input      M5     90.252
-smp_data[91]   input      M5     90.444
-smp_data[92]   input      M5     90.636
-smp_data[93]   input      M5     90.828
-smp_data[94]   input      M5     91.020
-smp_data[95]   input      M5     91.212
-smp_data[96]   input      M5     91.404
-smp_data[97]   input      M5     91.596
-smp_data[98]   input      M5     91.788
-smp_data[99]   input      M5     91.980
-smp_data[100]  input      M5     92.172
-smp_data[101]  input      M5     92.364
-smp_data[102]  input      M5     92.556
-smp_data[103]  input      M5     92.748
-smp_data[104]  input      M5     92.940
-smp_data[105]  input      M5     93.132
-smp_data[106]  input      M5     93.324
-smp_data[107]  input      M5     93.516
-smp_data[108]  input      M5     93.708
-smp_data[109]  input      M5     93.900
-smp_data[110]  input      M5     94.092
-smp_data[111]  input      M5     94.284
-smp_data[112]  input      M5     94.476
-smp_data[113]  input      M5     94.668
-smp_data[114]  input      M5     94.860
-smp_data[115]  input      M5     95.052
-smp_data[116]  input      M5     95.244
-smp_data[117]  input      M5     95.436
-smp_data[118]  input      M5     95.628
-smp_data[119]  input      M5     95.820
-smp_data[120]  input      M5     96.012
-smp_data[121]  input      M5     96.204
-smp_data[122]  input      M5     96.396
-smp_data[123]  input      M5     96.588
-smp_data[124]  input      M5     96.780
-smp_data[125]  input      M5     96.972
-smp_data[126]  input      M5     97.164
-smp_data[127]  input      M5     97.356
-smp_valid      input      M5     97.548
-smp_frame      input      M5     97.740
-smp_data[128]  input      M5     233.772
-smp_data[129]  input      M5     233.964
-smp_data[130]  input      M5     234.156
-smp_data[131]  input      M5     234.348
-smp_data[132]  input      M5     234.540
-smp_data[133]  input      M5     234.732
-smp_data[134]  input      M5     234.924
-smp_data[135]  input      M5     235.116
-smp_data[136]  input      M5     235.308
-smp_data[137]  input      M5     235.500
-smp_data[138]  input      M5     235.692
-smp_data[139]  input      M5     235.884
-smp_data[140]  input      M5     236.076
-smp_data[141]  input      M5     236.268
-smp_data[142]  input      M5     236.460
-smp_data[143]  input      M5     236.652
-smp_data[144]  input      M5     236.844
-smp_data[145]  input      M5     237.036
-smp_data[146]  input      M5     237.228
-smp_data[147]  input      M5     237.420
-smp_data[148]  input      M5     237.612
-smp_data[149]  input      M5     237.804
-smp_data[150]  input      M5     237.996
-smp_data[151]  input      M5     238.188
-smp_data[152]  input      M5     238.380
-smp_data[153]  input      M5     238.572
-smp_data[154]  input      M5     238.764
-smp_data[155]  input      M5     238.956
-smp_data[156]  input      M5     239.148
-smp_data[157]  input      M5     239.340
-smp_data[158]  input      M5     239.532
-smp_data[159]  input      M5     239.724
-smp_data[160]  input      M5     239.916
-smp_data[161]  input      M5     240.108
-smp_data[162]  input      M5     240.300
-smp_data[163]  input      M5     240.492
-smp_data[164]  input      M5     240.684
-smp_data[165]  input      M5     240.876
-smp_data[166]  input      M5     241.068
-smp_data[167]  input      M5     241.260
-smp_data[168]  input      M5     241.452
-smp_data[169]  input      M5     241.644
-smp_data[170]  input      M5     241.836
-smp_data[171]  input      M5     242.028
-smp_data[172]  input      M5     242.220
-smp_data[173]  input      M5     242.412
-smp_data[174]  input      M5     242.604
-smp_data[175]  input      M5     242.796
-smp_data[176]  input      M5     242.988
-smp_data[177]  input      M5     243.180
-smp_data[178]  input      M5     243.372
-smp_data[179]  input      M5     243.564
-smp_data[180]  input      M5     243.756
-smp_data[181]  input      M5     243.948
-smp_data[182]  input      M5     244.140
-smp_data[183]  input      M5     244.332
-smp_data[184]  input      M5     244.524
-smp_data[185]  input      M5     244.716
-smp_data[186]  input      M5     244.908
-smp_data[187]  input      M5     245.100
-smp_data[188]  input      M5     245.292
-smp_data[189]  input      M5     245.484
-smp_data[190]  input      M5     245.676
-smp_data[191]  input      M5     245.868
+smp_data[0]    input      M5     36.108
+smp_data[1]    input      M5     36.300
+smp_data[2]    input      M5     36.492
+smp_data[3]    input      M5     36.684
+smp_data[4]    input      M5     36.876
+smp_data[5]    input      M5     37.068
+smp_data[6]    input      M5     37.260
+smp_data[7]    input      M5     37.452
+smp_data[8]    input      M5     37.644
+smp_data[9]    input      M5     37.836
+smp_data[10]   input      M5     38.028
+smp_data[11]   input      M5     38.220
+smp_data[12]   input      M5     38.412
+smp_data[13]   input      M5     38.604
+smp_data[14]   input      M5     38.796
+smp_data[15]   input      M5     38.988
+smp_data[16]   input      M5     39.180
+smp_data[17]   input      M5     39.372
+smp_data[18]   input      M5     39.564
+smp_data[19]   input      M5     39.756
+smp_data[20]   input      M5     39.948
+smp_data[21]   input      M5     40.140
+smp_data[22]   input      M5     40.332
+smp_data[23]   input      M5     40.524
+smp_data[24]   input      M5     40.716
+smp_data[25]   input      M5     40.908
+smp_data[26]   input      M5     41.100
+smp_data[27]   input      M5     41.292
+smp_data[28]   input      M5     41.484
+smp_data[29]   input      M5     41.676
+smp_data[30]   input      M5     41.868
+smp_data[31]   input      M5     42.060
+smp_data[32]   input      M5     42.252
+smp_data[33]   input      M5     42.444
+smp_data[34]   input      M5     42.636
+smp_data[35]   input      M5     42.828
+smp_data[36]   input      M5     43.020
+smp_data[37]   input      M5     43.212
+smp_data[38]   input      M5     43.404
+smp_data[39]   input      M5     43.596
+smp_data[40]   input      M5     43.788
+smp_data[41]   input      M5     43.980
+smp_data[42]   input      M5     44.172
+smp_data[43]   input      M5     44.364
+smp_data[44]   input      M5     44.556
+smp_data[45]   input      M5     44.748
+smp_data[46]   input      M5     44.940
+smp_data[47]   input      M5     45.132
+smp_data[48]   input      M5     45.324
+smp_data[49]   input      M5     45.516
+smp_data[50]   input      M5     45.708
+smp_data[51]   input      M5     45.900
+smp_data[52]   input      M5     46.092
+smp_data[53]   input      M5     46.284
+smp_data[54]   input      M5     46.476
+smp_data[55]   input      M5     46.668
+smp_data[56]   input      M5     46.860
+smp_data[57]   input      M5     47.052
+smp_data[58]   input      M5     47.244
+smp_data[59]   input      M5     47.436
+smp_data[60]   input      M5     47.628
+smp_data[61]   input      M5     47.820
+smp_data[62]   input      M5     48.012
+smp_data[63]   input      M5     48.204
+smp_data[64]   input      M5     85.356
+smp_data[65]   input      M5     85.548
+smp_data[66]   input      M5     85.740
+smp_data[67]   input      M5     85.932
+smp_data[68]   input      M5     86.124
+smp_data[69]   input      M5     86.316
+smp_data[70]   input      M5     86.508
+smp_data[71]   input      M5     86.700
+smp_data[72]   input      M5     86.892
+smp_data[73]   input      M5     87.084
+smp_data[74]   input      M5     87.276
+smp_data[75]   input      M5     87.468
+smp_data[76]   input      M5     87.660
+smp_data[77]   input      M5     87.852
+smp_data[78]   input      M5     88.044
+smp_data[79]   input      M5     88.236
+smp_data[80]   input      M5     88.428
+smp_data[81]   input      M5     88.620
+smp_data[82]   input      M5     88.812
+smp_data[83]   input      M5     89.004
+smp_data[84]   input      M5     89.196
+smp_data[85]   input      M5     89.388
+smp_data[86]   input      M5     89.580
+smp_data[87]   input      M5     89.772
+smp_data[88]   input      M5     89.964
+smp_data[89]   input      M5     90.156
+smp_data[90]   input      M5     90.348
+smp_data[91]   input      M5     90.540
+smp_data[92]   input      M5     90.732
+smp_data[93]   input      M5     90.924
+smp_data[94]   input      M5     91.116
+smp_data[95]   input      M5     91.308
+smp_data[96]   input      M5     91.500
+smp_data[97]   input      M5     91.692
+smp_data[98]   input      M5     91.884
+smp_data[99]   input      M5     92.076
+smp_data[100]  input      M5     92.268
+smp_data[101]  input      M5     92.460
+smp_data[102]  input      M5     92.652
+smp_data[103]  input      M5     92.844
+smp_data[104]  input      M5     93.036
+smp_data[105]  input      M5     93.228
+smp_data[106]  input      M5     93.420
+smp_data[107]  input      M5     93.612
+smp_data[108]  input      M5     93.804
+smp_data[109]  input      M5     93.996
+smp_data[110]  input      M5     94.188
+smp_data[111]  input      M5     94.380
+smp_data[112]  input      M5     94.572
+smp_data[113]  input      M5     94.764
+smp_data[114]  input      M5     94.956
+smp_data[115]  input      M5     95.148
+smp_data[116]  input      M5     95.340
+smp_data[117]  input      M5     95.532
+smp_data[118]  input      M5     95.724
+smp_data[119]  input      M5     95.916
+smp_data[120]  input      M5     96.108
+smp_data[121]  input      M5     96.300
+smp_data[122]  input      M5     96.492
+smp_data[123]  input      M5     96.684
+smp_data[124]  input      M5     96.876
+smp_data[125]  input      M5     97.068
+smp_data[126]  input      M5     97.260
+smp_data[127]  input      M5     97.452
+smp_valid      input      M5     97.644
+smp_frame      input      M5     97.836
+smp_data[128]  input      M5     233.820
+smp_data[129]  input      M5     234.012
+smp_data[130]  input      M5     234.204
+smp_data[131]  input      M5     234.396
+smp_data[132]  input      M5     234.588
+smp_data[133]  input      M5     234.780
+smp_data[134]  input      M5     234.972
+smp_data[135]  input      M5     235.164
+smp_data[136]  input      M5     235.356
+smp_data[137]  input      M5     235.548
+smp_data[138]  input      M5     235.740
+smp_data[139]  input      M5     235.932
+smp_data[140]  input      M5     236.124
+smp_data[141]  input      M5     236.316
+smp_data[142]  input      M5     236.508
+smp_data[143]  input      M5     236.700
+smp_data[144]  input      M5     236.892
+smp_data[145]  input      M5     237.084
+smp_data[146]  input      M5     237.276
+smp_data[147]  input      M5     237.468
+smp_data[148]  input      M5     237.660
+smp_data[149]  input      M5     237.852
+smp_data[150]  input      M5     238.044
+smp_data[151]  input      M5     238.236
+smp_data[152]  input      M5     238.428
+smp_data[153]  input      M5     238.620
+smp_data[154]  input      M5     238.812
+smp_data[155]  input      M5     239.004
+smp_data[156]  input      M5     239.196
+smp_data[157]  input      M5     239.388
+smp_data[158]  input      M5     239.580
+smp_data[159]  input      M5     239.772
+smp_data[160]  input      M5     239.964
+smp_data[161]  input      M5     240.156
+smp_data[162]  input      M5     240.348
+smp_data[163]  input      M5     240.540
+smp_data[164]  input      M5     240.732
+smp_data[165]  input      M5     240.924
+smp_data[166]  input      M5     241.116
+smp_data[167]  input      M5     241.308
+smp_data[168]  input      M5     241.500
+smp_data[169]  input      M5     241.692
+smp_data[170]  input      M5     241.884
+smp_data[171]  input      M5     242.076
+smp_data[172]  input      M5     242.268
+smp_data[173]  input      M5     242.460
+smp_data[174]  input      M5     242.652
+smp_data[175]  input      M5     242.844
+smp_data[176]  input      M5     243.036
+smp_data[177]  input      M5     243.228
+smp_data[178]  input      M5     243.420
+smp_data[179]  input      M5     243.612
+smp_data[180]  input      M5     243.804
+smp_data[181]  input      M5     243.996
+smp_data[182]  input      M5     244.188
+smp_data[183]  input      M5     244.380
+smp_data[184]  input      M5     244.572
+smp_data[185]  input      M5     244.764
+smp_data[186]  input      M5     244.956
+smp_data[187]  input      M5     245.148
+smp_data[188]  input      M5     245.340
+smp_data[189]  input      M5     245.532
+smp_data[190]  input      M5     245.724
+smp_data[191]  input      M5     245.916
 =============  =========  =====  ===========
 
 North
@@ -371,35 +371,35 @@ scan_in[2]    input      M5     44.508
 scan_out[2]   output     M5     46.428
 scan_in[3]    input      M5     61.884
 scan_out[3]   output     M5     63.804
-scan_in[4]    input      M5     79.212
-scan_out[4]   output     M5     81.132
-scan_in[5]    input      M5     96.588
-scan_out[5]   output     M5     98.508
-scan_in[6]    input      M5     113.964
-scan_out[6]   output     M5     115.884
-scan_in[7]    input      M5     131.340
-scan_out[7]   output     M5     133.260
-strap_id[3]   input      M5     137.148
-strap_id[2]   input      M5     139.068
-strap_id[1]   input      M5     140.988
-strap_id[0]   input      M5     142.908
-scan_en       input      M5     144.828
-scan_in[8]    input      M5     148.668
-scan_out[8]   output     M5     150.588
-scan_in[9]    input      M5     166.044
-scan_out[9]   output     M5     167.964
-scan_in[10]   input      M5     183.420
-scan_out[10]  output     M5     185.340
-scan_in[11]   input      M5     200.796
-scan_out[11]  output     M5     202.716
-scan_in[12]   input      M5     218.124
-scan_out[12]  output     M5     220.044
-scan_in[13]   input      M5     235.500
-scan_out[13]  output     M5     237.420
-scan_in[14]   input      M5     252.876
-scan_out[14]  output     M5     254.796
-scan_in[15]   input      M5     270.252
-scan_out[15]  output     M5     272.172
+scan_in[4]    input      M5     79.260
+scan_out[4]   output     M5     81.180
+scan_in[5]    input      M5     96.636
+scan_out[5]   output     M5     98.556
+scan_in[6]    input      M5     114.012
+scan_out[6]   output     M5     115.932
+scan_in[7]    input      M5     131.388
+scan_out[7]   output     M5     133.308
+strap_id[3]   input      M5     137.196
+strap_id[2]   input      M5     139.116
+strap_id[1]   input      M5     141.036
+strap_id[0]   input      M5     142.956
+scan_en       input      M5     144.876
+scan_in[8]    input      M5     148.764
+scan_out[8]   output     M5     150.684
+scan_in[9]    input      M5     166.140
+scan_out[9]   output     M5     168.060
+scan_in[10]   input      M5     183.468
+scan_out[10]  output     M5     185.388
+scan_in[11]   input      M5     200.844
+scan_out[11]  output     M5     202.764
+scan_in[12]   input      M5     218.220
+scan_out[12]  output     M5     220.140
+scan_in[13]   input      M5     235.596
+scan_out[13]  output     M5     237.516
+scan_in[14]   input      M5     252.972
+scan_out[14]  output     M5     254.892
+scan_in[15]   input      M5     270.348
+scan_out[15]  output     M5     272.268
 ============  =========  =====  ===========
 
 .. Generated pin table ends
