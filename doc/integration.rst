@@ -1,0 +1,111 @@
+==============================
+Guahayona-CE integration notes
+==============================
+
+These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
+The figures come from the signed-off layout of commit 6c69861 (run record 05).
+
+Placement in the row
+====================
+
+- The four instances stand in one row at the same y, unrotated, with no gap between them.
+  Instance k is placed at k times the die width (282.019 um), and its ``strap_id`` is tied to k.
+- The east chain pins of one instance meet the west chain pins of its east neighbor by abutment, on the same layers at the same offsets (Guahayona-CE pin order).
+- The south edge takes the clock, the reset and the sample bus of each instance, and the north edge its straps and scan ports.
+
+Chain ends
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin of the row
+     - Connection
+   * - ``cfg_in_*`` of instance 0
+     - the DSP's configuration source; ``cfg_in_ready`` is its ready
+   * - ``res_in_valid`` of instance 0
+     - tied low; ``res_in_data`` may be tied to any value and ``res_in_ready`` left open
+   * - ``cfg_out_*`` of instance 3
+     - the configuration source's return path, or ``cfg_out_ready`` tied high so that forwarded words are dropped
+   * - ``res_out_*`` of instance 3
+     - the DSP's result sink
+
+A configuration word passes each instance in 3 cycles and a result word likewise.
+With ``strap_id`` numbered from 0 at the west end, the weighted round-robin gives each instance a quarter of a saturated east port.
+
+Clock
+=====
+
+``clk`` enters on M5 at the southwest corner.
+The block's tree takes the clock to the registers with these mean insertion delays, which the timing views carry as clock latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers
+     - Skew inside the block
+   * - SS
+     - 230 ps
+     - 31 ps
+   * - TT
+     - 181 ps
+     - 25 ps
+   * - FF
+     - 155 ps
+     - 24 ps
+
+The chip's tree must bring ``clk`` to the four instances with matched delay, because the chain budgets across each abutment (350 ps on each side of the 1,000 ps cycle) leave 300 ps for the neighbor's wire and for clock skew between neighbors.
+The port budgets count from the mean arrival at the block's registers.
+
+Reset and straps
+================
+
+- ``rst_n`` is synchronous and active low, and must stay low for at least 16 cycles of ``clk``.
+  It is registered twice at the pin, so it may come from a reset controller with the 500 ps input budget.
+- Each instance may be reset alone. Words held in its chains are lost, and the configuration packets that they belonged to are dropped and counted by the instances that consume them.
+- ``strap_id`` may change only while ``rst_n`` is low. The constraints bound it by a 1 ns maximum delay and do not check its hold.
+
+Power
+=====
+
+- The supply pins are the M7 straps, VDD and VSS alternating at a 10.8 um pitch (VDD at x = 4.724 + 10.8k um, VSS at x = 4.052 + 10.8k um).
+- M8 and M9 carry no shape of the block. The chip's M8 straps must cross the M7 straps and connect to them with vias.
+- The block's static drop, 1.43% of the supply at the workload, assumes M8 straps at a 43.2 um pitch that feed each rail at 78 points. The chip's own drop above M7 comes on top of it, and the block's share of the drop budget is 3%.
+- Each SRAM is taken to draw 1.5 mW (estimate), and the block draws 73.7 mW in the sustained workload at TT.
+
+Scan
+====
+
+Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge, with ``scan_en`` shared.
+Chains 0, 5 and 10 hold 581 flops and the others 582.
+Every stage inverts through SDFH's QN output, so chains of odd length (0, 5 and 10) give out the complement of what was shifted in.
+Shift is timed at 100 MHz with 3 ns budgets on every port.
+The chains of the four instances may be run in parallel or joined at the chip level.
+
+Views and constraints
+=====================
+
+``make views`` builds the hand-off views into ``build/guahayona_ce/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``guahayona_ce.lef``
+     - abstract, signal pins on M4 to M6, supply pins on M7, blockage through M7
+   * - ``guahayona_ce_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views from routed parasitics, func mode, one corner each
+   * - ``guahayona_ce.v``
+     - final netlist
+   * - ``guahayona_ce_SS.spef`` and the others
+     - parasitics; the kit has one set of extraction rules, so the three files are equal
+   * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc``
+     - the block's constraints by mode
+
+Each port's arrival, required time and clock latency in the views agrees with flat analysis of the block within 0.85 ps at every corner (``make check-views``).
+The views are written from constraints without the driving-cell lines, so a view's arcs hold no driver delay of their own.
+The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port budgets, so a chip flow that reads them needs that file, or the budgets rewritten against its own clock.
+Timing through the SRAMs rests on their typical-only view and is an estimate.
+Shift-mode views are not written.
