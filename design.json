@@ -52,6 +52,7 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=shadow",
+      "+test=queue",
       "+test=wrr",
       "+test=cut",
       "+test=interface",

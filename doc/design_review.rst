@@ -115,7 +115,7 @@ The changes were a command register in every lane, a third condition on the esti
      - The interface note freed the queue entry when the oldest estimate's last tap had been "read out" of tap memory, while the RTL frees it when the result chain takes that tap. A SHIFT write in the gap would be expected in the wrong estimate.
      - medium
      - The interface note says "taken by the result chain", as the RTL does.
-     - document change; not yet a directed run (listed as open)
+     - ``+test=queue``, with ``SHIFT`` written after 188 and after 191 of the oldest estimate's taps have left ``res_out``
    * - C3
      - Gating the chain stages put ``cfg_in_valid``, ``res_in_valid``, ``cfg_out_ready`` and ``res_out_ready`` on clock-gate enables clocked 28 to 68 ps ahead of the mean arrival at SS, outside the 30 ps port-register window and unseen by the clock check. On ``res_out_ready`` our own share grew to about 326 of its 350 ps.
      - low

@@ -164,6 +164,7 @@ Estimate
 
 An estimate starts when a capture is complete and the previous estimate's last tap has been written to tap memory.
 Tap memory holds the taps of at most two estimates, so with small ``MODE`` settings and a held result chain an estimate also waits until the result chain has taken the oldest estimate's last tap.
+The result chain takes a local word into its center register, so when such an estimate starts up to three of the oldest estimate's taps can still wait in the center register and the out-stage, short of ``res_out``.
 At that moment ``SHIFT`` and ``MODE`` are copied to shadow registers, which the estimate uses throughout.
 A write to ``SHIFT`` or ``MODE`` in the same cycle as the copy takes effect at the next estimate.
 The wait for the previous estimate's last tap matters when the result chain is held, because the final drain then stalls and must still use the old shift.
