@@ -4,7 +4,8 @@ Run 05: sign-off passes
 
 With the SRAM clocks on the free-running tree and port buffers on the scan outputs (run 04), ``make signoff`` on commit 0f70b19 ended in SIGNOFF PASS.
 A review of the changes since the plan then found the chain port registers behind clock gates whose enables took the port's valid or ready (design review C3).
-They run on the free clock again, and ``make signoff`` on commit 6c69861 passed too.
+They run on the free clock again, and ``make signoff`` on commit 6c69861 passed too, with ``--record``.
+The directed run for the estimate queue followed (commit f28f0b6), and ``make signoff`` there gave the same figures and ``SIGNOFF PASS guahayona_ce: 29 passed``, the record check included.
 
 .. code-block:: text
 

@@ -89,3 +89,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,446
      - ``r05_signoff_pass.rst``
+   * - 05
+     - f28f0b6
+     - full sign-off (PASS), record check included
+     - +43.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 8,446
+     - ``r05_signoff_pass.rst``
