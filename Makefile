@@ -160,7 +160,8 @@ check-placed-fails: $(RESULTS)/3_place.odb
 	  echo "the placed design check passed two overlapping SRAMs"; exit 1; fi
 	grep "FAIL macros .* overlap" $(BUILD)/check_placed_bad.txt
 
-# The check must fail on a floorplan with a rotated SRAM and an east pin off its west twin.
+# The check must fail on a floorplan with a rotated SRAM and an east pin off its west twin, on
+# an SLVT share over its bound, and on an outline moved by 0.54 um.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --config flow/config.mk --floorplan tests/cases/bad_floorplan.def \
@@ -171,6 +172,11 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	@if $(CHECK_FLOORPLAN) --placed $(RESULTS)/3_place.def --max-slvt-percent 1 > $(BUILD)/check_slvt_bad.txt; then \
 	  echo "the floorplan check passed an SLVT share over its bound"; exit 1; fi
 	grep "SLVT is .* over 1%" $(BUILD)/check_slvt_bad.txt
+	python3 tests/cases/move_outline.py $(RESULTS)/3_place.def 0.54 $(BUILD)/moved_outline.def
+	@if $(CHECK_FLOORPLAN) --placed $(BUILD)/moved_outline.def > $(BUILD)/check_outline_bad.txt; then \
+	  echo "the floorplan check passed a moved outline"; exit 1; fi
+	grep "placed die is .* not DIE_AREA" $(BUILD)/check_outline_bad.txt
+	grep "placed rows span .* not CORE_AREA" $(BUILD)/check_outline_bad.txt
 
 # The same targets on the final layout: outline, macros, pins, layers, taps, chains and the
 # SLVT share.

@@ -284,7 +284,7 @@ Floorplan
 Size
 ----
 
-The outline is a 2:1 rectangle, long east to west, at 54% utilization.
+The outline is a 2:1 rectangle, long east to west, sized for 54% utilization at the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,27 @@ The outline is a 2:1 rectangle, long east to west, at 54% utilization.
    * - Core at 2:1
      - 276 um x 138 um
 
-The outline is fixed from the first synthesis's cell area and frozen with the RTL.
+The outline was frozen with the RTL at commit 6c69861 and no longer follows the netlist.
+It is derived once, from the frozen netlist, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells and SRAMs of the frozen netlist
+     - 20,869.6 um2 (6,824.6 um2 of 47,219 cells, 14,045.0 um2 of SRAMs)
+   * - Core box at 54%
+     - 38,647.4 um2
+   * - Core box at 2:1
+     - 278.019 um x 139.010 um
+   * - Die, with a 2 um margin on each side
+     - 282.019 um x 143.010 um = 40,331.5 um2, from (0, 0)
+   * - Core, corner snapped to the 0.054 um x 0.270 um placement grid
+     - (2.052, 2.160) to (279.990, 140.940), 277.938 um x 138.780 um = 38,572.2 um2
+
+The flow sets the die and core boxes of the last two rows (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check holds the floorplan, the placed layout and the final layout to them.
+The die area is a goal of the sign-off limits, between 40,331 and 40,332 um2.
 
 SRAM row
 --------

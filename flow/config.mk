@@ -27,9 +27,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(FAKERAM).lib
 BLOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # FLOORPLAN
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 2
+# The outline was frozen with the RTL. The core is the 54% box at 2:1 around the frozen
+# netlist's 20,870 um2 of cells and SRAMs, 2 um inside the die, with its corner snapped to
+# the placement grid (specification, Floorplan, Size).
+export DIE_AREA = 0 0 282.019 143.010
+export CORE_AREA = 2.052 2.160 279.990 140.940
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -9,7 +9,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PAIRS = [("cap0", "cap1"), ("cap2", "cap3"), ("train", "tap0"), ("tap1", "tap2"), ("cap4", "cap5")]
 CHAINS = 16
 TAP_REACH = 30.0
-UTILIZATION_TOLERANCE = 1.0
+ASPECT_RATIO = 0.5
+ROW_HEIGHT = 0.27
+OUTLINE_TOLERANCE = 0.001
 CHANNEL_WIDTH = (11.0, 13.0)
 PAIR_GAP_MIN = 2.0
 
@@ -138,23 +140,42 @@ def sram_roles(layout):
     return roles
 
 
+def core_of(layout):
+    left = min(row[0] for row in layout.rows)
+    bottom = min(row[1] for row in layout.rows)
+    right = max(row[2] for row in layout.rows)
+    top = max(row[1] for row in layout.rows) + ROW_HEIGHT
+    return left, bottom, right, top
+
+
+def box_setting(settings, name):
+    return [float(value) for value in settings[name].split()]
+
+
+# The die must equal DIE_AREA, and the rows must fill CORE_AREA to its edges.
+def check_outline(layout, label, settings, faults):
+    die = box_setting(settings, "DIE_AREA")
+    core = box_setting(settings, "CORE_AREA")
+    if any(abs(found - wanted) > OUTLINE_TOLERANCE for found, wanted in zip(layout.die, die)):
+        faults.append("%s die is (%.3f %.3f) (%.3f %.3f), not DIE_AREA %s" % ((label,) + tuple(layout.die) + (settings["DIE_AREA"],)))
+    rows = core_of(layout)
+    if any(abs(found - wanted) > OUTLINE_TOLERANCE for found, wanted in zip(rows, core)):
+        faults.append("%s rows span (%.3f %.3f) (%.3f %.3f), not CORE_AREA %s" % ((label,) + rows + (settings["CORE_AREA"],)))
+    return rows
+
+
 def check_floorplan(layout, settings, faults):
-    core_left = min(row[0] for row in layout.rows)
-    core_bottom = min(row[1] for row in layout.rows)
-    core_right = max(row[2] for row in layout.rows)
-    core_top = max(row[1] for row in layout.rows) + 0.27
+    core_left, core_bottom, core_right, core_top = check_outline(layout, "floorplan", settings, faults)
+    die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
     core_area = (core_right - core_left) * (core_top - core_bottom)
     used = sum(entry["width"] * entry["height"] for entry in layout.components.values()
                if not entry["master"].startswith("TAPCELL"))
-    utilization = 100.0 * used / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    print("floorplan: core %.1f x %.1f um, utilization %.2f%% of cells and macros" %
-          (core_right - core_left, core_top - core_bottom, utilization))
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        faults.append("utilization %.2f%% is not within %.1f of %.0f%%" % (utilization, UTILIZATION_TOLERANCE, target))
+    print("floorplan: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, utilization %.2f%% of cells and macros" %
+          (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1], die_area,
+           core_right - core_left, core_top - core_bottom, 100.0 * used / core_area))
     aspect = (core_top - core_bottom) / (core_right - core_left)
-    if abs(aspect - float(settings["CORE_ASPECT_RATIO"])) > 0.02:
-        faults.append("core height over width is %.3f, not %s" % (aspect, settings["CORE_ASPECT_RATIO"]))
+    if abs(aspect - ASPECT_RATIO) > 0.02:
+        faults.append("core height over width is %.3f, not %.2f" % (aspect, ASPECT_RATIO))
     return core_left, core_bottom, core_right, core_top
 
 
@@ -367,6 +388,7 @@ def main():
     floorplan = Layout(args.floorplan, sizes)
     core = check_floorplan(floorplan, settings, faults)
     placed = Layout(args.placed, sizes)
+    check_outline(placed, "placed", settings, faults)
     roles = check_macros(placed, settings, core, faults)
     check_pins(placed, roles, faults)
     check_layers(placed, settings, faults)
