@@ -342,3 +342,18 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/
 # The pin table of doc/pin_order.rst, from the final DEF.
 pin-order: $(RESULTS)/6_final.odb
 	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst
+
+# FINAL PATHS AND ADDED CELLS
+# The worst endpoints of the last sign-off run by class, and the cells that each stage
+# adds to the placed design.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+PATH_TABLES = $(BUILD)/path_tables.rst
+
+.PHONY: path-tables
+path-tables: $(RESULTS)/6_final.odb
+	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --count 10 > $(PATH_TABLES)
+	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --count 10 >> $(PATH_TABLES)
+	python3 scripts/path_table.py $(SIGNOFF_OUT) shift SS setup --count 5 >> $(PATH_TABLES)
+	python3 scripts/path_table.py $(SIGNOFF_OUT) shift FF hold --count 5 >> $(PATH_TABLES)
+	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
+	  grt=$(RESULTS)/5_1_grt.def final=$(RESULTS)/6_final.def | tee $(BUILD)/added_cells.txt
