@@ -79,7 +79,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(BUILD)/cts.hash: FORCE | $(RESULTS)/3_place.odb
-	$(call hash_inputs,$(BUILD)/global.hash flow/cts.tcl flow/post_cts.tcl flow/scan_repair.tcl constraints/shift.sdc)
+	$(call hash_inputs,$(BUILD)/global.hash flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_repair.tcl constraints/shift.sdc)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(BUILD)/cts.hash
 	$(ORFS) do-4_1_cts do-4_cts

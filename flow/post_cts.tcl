@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own, a twin of the nearest leaf buffer of the register
-# tree and driven from the same net, so that it is clocked with the registers beside it.
-# Only buffers on the free-running part of the tree qualify: a leaf below a clock gate
-# would stop the SRAM's clock whenever that gate is off.
+# tree. Only buffers on the free-running part of the tree qualify: a leaf below a clock
+# gate would stop the SRAM's clock whenever that gate is off.
+# The twin is driven from the net that feeds the leaf's own driver, so the SRAM is clocked
+# one buffer ahead of the registers beside it. Every SRAM input needs 50 ps of hold, and
+# its write and address paths have over 200 ps of setup slack at SS.
 proc behind_clock_gate {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -55,10 +57,10 @@ foreach sram $::clock_srams {
       set nearest $buffer
     }
   }
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal]} {
-      set feed [$iterm getNet]
-    }
+  set feed [[$nearest findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [[sta::find_liberty_cell [[[$parent getInst] getMaster] getName]] is_buffer]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
   }
   $clock_pin connect $feed
   set name [string map {\\ {}} [$sram getName]]/clk
@@ -69,6 +71,8 @@ foreach sram $::clock_srams {
 }
 utl::info FLW 930 "hung $index SRAM clock pins on the register tree"
 detailed_placement
+
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 
 # PORT BUDGETS ON THE TREE
 # The constraints are read again with the tree built, so that every port budget counts

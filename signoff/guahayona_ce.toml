@@ -1,10 +1,14 @@
 include = "signoff/guahayona_ce.limits.toml"
 design = "design.json"
 
+# A layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build/guahayona_ce"
+
 [files]
-synth = "build/guahayona_ce/synth/guahayona_ce.v"
-def = "build/guahayona_ce/results/asap7/guahayona_ce/base/6_final.def"
-gds = "build/guahayona_ce/results/asap7/guahayona_ce/base/6_final.gds"
+synth = "$build/synth/guahayona_ce.v"
+def = "$build/results/asap7/guahayona_ce/base/6_final.def"
+gds = "$build/results/asap7/guahayona_ce/base/6_final.gds"
 
 # MODES
 [[mode]]
