@@ -201,7 +201,10 @@ Words 192 to 255 can be written and read but are not used.
 
 The training memory is written only by configuration.
 A training word written while ``STATUS.capture_busy`` or ``STATUS.computing`` is set is discarded and sets ``STATUS.train_error``.
-A training word written in the same cycle as an accepted frame start is kept.
+A training write that meets an accepted frame start is ordered by the cycles in which the two are taken at the ports.
+A training word whose last payload word is taken at ``cfg_in`` at least one cycle before the frame start is taken on ``smp_valid`` and ``smp_frame`` is kept, and that burst's estimate uses it.
+A word whose last payload word is taken in the same cycle as the frame start, or later, is discarded and sets ``STATUS.train_error``.
+This holds when nothing stops the configuration chain ahead of the write, because a waiting read reply or a held forward path delays the cycle in which the write is acted on.
 
 Configuration packets
 =====================
@@ -246,6 +249,9 @@ A packet is a header word (``cfg_in_first`` high) followed by ``count`` payload 
 
 An instance consumes a packet whose instance field equals ``strap_id`` and forwards every other packet, header and payload, unchanged and in order.
 A broadcast packet is both consumed and forwarded.
+Straps 0 to 14 give an instance an address of its own.
+An instance strapped to 15 has none, so it consumes broadcast packets only, each once, and forwards every packet.
+Its read replies and tap words carry instance 15.
 
 A header that arrives while a packet is still open ends that packet.
 For a packet that this instance consumes:
@@ -256,6 +262,10 @@ For a packet that this instance consumes:
 
 A forwarded packet cut this way is forwarded as far as it came, and the instance that consumes it counts the drop.
 The new header then opens its own packet.
+
+A register or training read with payload still due is cut the same way, whether its reply has left or still waits.
+From the read's header until its reply has left for the result chain no later word is acted on, so the cutting header waits behind the reply, and a write that it opens never shows in that reply.
+A read with no payload is complete at its header, so a header behind it is no cut.
 
 A word with ``first`` low that arrives with no packet open is discarded and not forwarded; ``DROP_COUNT`` rises by one and ``STATUS.drop_seen`` is set.
 This covers the words that follow a reset, and payload whose header was lost in a neighbor's reset, so such words can never be taken as part of another packet.
@@ -423,7 +433,11 @@ Outcomes where requests meet
    * - header in mid-packet
      - see Configuration packets
    * - broadcast
-     - consumed by every instance and forwarded to the end of the row; each instance replies to a broadcast read
+     - consumed by every instance and forwarded to the end of the row; each instance replies to a broadcast read, an instance strapped to 15 once
+   * - training write and frame start in one cycle
+     - see Training memory; kept only if its last word is taken at ``cfg_in`` before the frame start, else discarded with ``STATUS.train_error``
+   * - header while a read reply waits
+     - the header waits behind the reply, which a write behind it never changes; a read with payload still due counts as cut
    * - read reply while ``res_out_ready`` is low
      - the reply waits; the configuration chain stops behind it and ``cfg_in_ready`` falls; nothing is lost
    * - tap write and drain read on one tap SRAM in one cycle
