@@ -56,6 +56,8 @@
       "+test=wrr",
       "+test=cut",
       "+test=interface",
+      "+test=meet",
+      "+test=strap15",
       "+test=reset +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4"
