@@ -129,3 +129,38 @@ The changes were a command register in every lane, a third condition on the esti
 
 The lane command register (head sample and drain strobe aligned, stalls, reset), the training-write rule, the single read reply (the R1 case, order and the 3-cycle pass-through), the trunk and tree (insertion, skew and the SRAM hookup) and the IR feed points were worked through and held.
 
+
+Findings from verification
+==========================
+
+The testbench and coverage runs after RTL freeze found the following, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The interface note kept a training word written "in the same cycle as an accepted frame start", a cycle that is not visible at the ports. A write whose last word is taken at ``cfg_in`` in the same cycle as the frame start on ``smp_frame`` is discarded with ``STATUS.train_error``, because configuration acts on it one cycle later than the sample input acts on the frame start.
+     - low
+     - The interface note gives the rule in port cycles. Both outcomes are safe, because a discarded word always sets ``train_error``.
+     - ``+test=meet``, last word taken 2 and 1 cycles before, in the cycle of and 1 cycle after the frame start, against model case 1
+   * - V2
+     - With ``strap_id`` 15 the note both consumed a packet addressed to the instance without forwarding it and forwarded every broadcast. The RTL consumes once and forwards, and the testbench's own parser model dropped the forward.
+     - low
+     - The interface note says that an instance strapped to 15 has no address of its own, and the parser model forwards every broadcast.
+     - ``+test=strap15``
+   * - V3
+     - The note did not say whether a read with payload still due counts as cut when a header arrives, or whether a write opened by that header can show in a reply that still waits for the result chain.
+     - low
+     - The interface note states both: the read counts as cut, and the header waits behind the reply.
+     - ``+test=meet``, with 0 to 3 replies ahead and behind held taps of model case 0
+   * - V4
+     - Coverage leaves the ``default`` arm of the reply sequence in ``rtl/ce_reply.sv`` (lines 96 and 97) unreached. ``phase`` has three bits for five states, reset sets it to ``IDLE``, and every other assignment writes one of the five named states, so codes 5 to 7 can only be present before the first reset or after a scan shift, never in functional operation.
+     - low
+     - None in the frozen RTL. The arm is dead code that only returns an unreset code to ``IDLE``, which reset does anyway, so a later RTL change can remove it with no change at the ports.
+     - sign-off coverage, 601 of 603 lines and 276 of 277 branches; no run can reach it
