@@ -62,7 +62,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # PLACEMENT
 # Scan flops are swapped in before the first global placement and stitched after it.
 $(BUILD)/global.hash: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call hash_inputs,$(BUILD)/floorplan.hash flow/scan_swap.tcl flow/scan_stitch.tcl)
+	$(call hash_inputs,$(BUILD)/floorplan.hash flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+	  flow/lane_arms.tcl flow/group_registers.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(BUILD)/global.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

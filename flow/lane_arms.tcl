@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# LANE BAND
+# The band runs from the SRAM row's halo to the core's top edge, split into a lower and an
+# upper half. The control cluster keeps the middle of the lower half.
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set band_bottom [expr {$sram_top + $::env(MACRO_ROWS_HALO_Y)}]
+set band_middle [expr {($band_bottom + $core_top) / 2}]
+set center [expr {($core_left + $core_right) / 2}]
+set control_half_width 30.0
+
+# ARMS
+# Lanes 0 to 23 run east from the control cluster in the lower half, 24 to 47 return west
+# above them, 48 to 71 continue west, and 72 to 95 return east below them to the cluster.
+# Each group of twelve lanes takes the half of its arm that its lane numbers reach first.
+set arms [list \
+  [list [expr {$center + $control_half_width}] $band_bottom $core_right $band_middle east] \
+  [list $center $band_middle $core_right $core_top west] \
+  [list $core_left $band_middle $center $core_top west] \
+  [list $core_left $band_bottom [expr {$center - $control_half_width}] $band_middle east]]
+
+set group_boxes {}
+foreach arm $arms {
+  lassign $arm left bottom right top direction
+  set half [expr {($left + $right) / 2}]
+  if {$direction eq "east"} {
+    lappend group_boxes [list $left $bottom $half $top] [list $half $bottom $right $top]
+  } else {
+    lappend group_boxes [list $half $bottom $right $top] [list $left $bottom $half $top]
+  }
+}
+
+# REGIONS
+# A lane group's registers must stay inside its box, and other cells may enter it.
+set regions {}
+set group 0
+foreach box $group_boxes {
+  set region [odb::dbRegion_create $block lane_group_$group]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  lappend regions $region
+  incr group
+}
+
+set members [lrepeat [llength $regions] 0]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_lane_array\.g_group\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> group]} {
+    [lindex $regions $group] addInst $inst
+    lset members $group [expr {[lindex $members $group] + 1}]
+  }
+}
+utl::info FLW 950 "lane group regions hold [join $members {, }] registers"
