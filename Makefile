@@ -336,3 +336,30 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/
 # The pin table of doc/pin_order.rst, from the final DEF.
 pin-order: $(RESULTS)/6_final.odb
 	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst
+
+# LANE GROUPS
+# Place, reach and command-path slack of every lane group on the final layout, at SS.
+# Each run writes the table (lane_groups.rst) and the summary (lane_groups.txt).
+LANE_REPORT = $(BUILD)/lane_groups
+LANE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+LANE_GROUPS = openroad -no_splash -exit scripts/lane_groups.tcl
+
+.PHONY: lane-groups lane-groups-fails
+
+lane-groups: $(RESULTS)/6_final.odb
+	@mkdir -p $(LANE_REPORT)
+	@$(LANE_ENV) LANE_REPORT_DIR=$(LANE_REPORT) $(LANE_GROUPS) > $(LANE_REPORT)/lane_groups.log 2>&1 || \
+	  { tail -3 $(LANE_REPORT)/lane_groups.log; exit 1; }
+	@sed -n '/^group /,/^$$/p' $(LANE_REPORT)/lane_groups.txt
+	@grep -E "^(command root|farthest lane|lengths)" $(LANE_REPORT)/lane_groups.txt
+
+# The measure must stop when a group has no command register, here group 2, whose
+# register bits 12 to 17 are renamed in a copy of the final DEF.
+lane-groups-fails: $(RESULTS)/6_final.odb
+	@mkdir -p $(LANE_REPORT)/unnamed
+	python3 tests/cases/rename_group_register.py $(RESULTS)/6_final.def 12 17 $(LANE_REPORT)/unnamed/6_final.def
+	@if $(LANE_ENV) LANE_DEF=$(LANE_REPORT)/unnamed/6_final.def LANE_REPORT_DIR=$(LANE_REPORT)/unnamed \
+	  $(LANE_GROUPS) > $(LANE_REPORT)/unnamed/lane_groups.log 2>&1; then \
+	  echo "the lane group measure ran on a group without a command register"; exit 1; fi
+	grep "lane groups FAILED: group 2 has no command register" $(LANE_REPORT)/unnamed/lane_groups.log
+	rm $(LANE_REPORT)/unnamed/6_final.def
