@@ -363,3 +363,18 @@ lane-groups-fails: $(RESULTS)/6_final.odb
 	  echo "the lane group measure ran on a group without a command register"; exit 1; fi
 	grep "lane groups FAILED: group 2 has no command register" $(LANE_REPORT)/unnamed/lane_groups.log
 	rm $(LANE_REPORT)/unnamed/6_final.def
+
+# FLOORPLAN PICTURE
+# The final layout with every cell colored by its unit: a large picture for run records,
+# a small one for the README, and the legend again as caption text.
+FLOORPLAN = $(BUILD)/floorplan
+FLOORPLAN_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/$(FAKERAM).lef
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(RESULTS)/6_final.odb
+	@mkdir -p $(FLOORPLAN)
+	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	  --picture $(FLOORPLAN)/floorplan.png 2800 --picture $(FLOORPLAN)/floorplan_small.png 800 \
+	  --caption $(FLOORPLAN)/floorplan.txt
