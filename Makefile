@@ -358,3 +358,45 @@ path-tables: $(RESULTS)/6_final.odb
 	python3 scripts/path_table.py $(SIGNOFF_OUT) shift FF hold --count 5 >> $(PATH_TABLES)
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(RESULTS)/6_final.def | tee $(BUILD)/added_cells.txt
+
+# LANE GROUPS
+# Place, reach and command-path slack of every lane group on the final layout, at SS.
+# Each run writes the table (lane_groups.rst) and the summary (lane_groups.txt).
+LANE_REPORT = $(BUILD)/lane_groups
+LANE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+LANE_GROUPS = openroad -no_splash -exit scripts/lane_groups.tcl
+
+.PHONY: lane-groups lane-groups-fails
+
+lane-groups: $(RESULTS)/6_final.odb
+	@mkdir -p $(LANE_REPORT)
+	@$(LANE_ENV) LANE_REPORT_DIR=$(LANE_REPORT) $(LANE_GROUPS) > $(LANE_REPORT)/lane_groups.log 2>&1 || \
+	  { tail -3 $(LANE_REPORT)/lane_groups.log; exit 1; }
+	@sed -n '/^group /,/^$$/p' $(LANE_REPORT)/lane_groups.txt
+	@grep -E "^(command root|farthest lane|lengths)" $(LANE_REPORT)/lane_groups.txt
+
+# The measure must stop when a group has no command register, here group 2, whose
+# register bits 12 to 17 are renamed in a copy of the final DEF.
+lane-groups-fails: $(RESULTS)/6_final.odb
+	@mkdir -p $(LANE_REPORT)/unnamed
+	python3 tests/cases/rename_group_register.py $(RESULTS)/6_final.def 12 17 $(LANE_REPORT)/unnamed/6_final.def
+	@if $(LANE_ENV) LANE_DEF=$(LANE_REPORT)/unnamed/6_final.def LANE_REPORT_DIR=$(LANE_REPORT)/unnamed \
+	  $(LANE_GROUPS) > $(LANE_REPORT)/unnamed/lane_groups.log 2>&1; then \
+	  echo "the lane group measure ran on a group without a command register"; exit 1; fi
+	grep "lane groups FAILED: group 2 has no command register" $(LANE_REPORT)/unnamed/lane_groups.log
+	rm $(LANE_REPORT)/unnamed/6_final.def
+
+# FLOORPLAN PICTURE
+# The final layout with every cell colored by its unit: a large picture for run records,
+# a small one for the README, and the legend again as caption text.
+FLOORPLAN = $(BUILD)/floorplan
+FLOORPLAN_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/$(FAKERAM).lef
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(RESULTS)/6_final.odb
+	@mkdir -p $(FLOORPLAN)
+	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	  --picture $(FLOORPLAN)/floorplan.png 2800 --picture $(FLOORPLAN)/floorplan_small.png 800 \
+	  --caption $(FLOORPLAN)/floorplan.txt
