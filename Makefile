@@ -305,9 +305,23 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The hand-off constraints are the sign-off ones with each port budget as a number against
+# clk, one a corner. A session for each corner measures the clock arrival that sign-off
+# counts the budgets from, the three at once.
+VIEW_SDC_DIR = $(BUILD)/views_sdc
+VIEW_SDC = sta -no_splash -exit flow/views_sdc.tcl
+VIEW_SDC_ENV = VIEWS_DIR=$(VIEWS) ARRIVAL_DIR=$(VIEW_SDC_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $(VIEW_SDC_DIR)
+	@pids=; for corner in $(VIEW_CORNERS); do \
+	  MODE_NAME=$* CORNER_NAME=$$corner $(VIEW_SDC_ENV) $(VIEW_SDC) > $(VIEW_SDC_DIR)/arrival_$*_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^views sdc" $(foreach corner,$(VIEW_CORNERS),$(VIEW_SDC_DIR)/arrival_$*_$(corner).log); exit $$status
+	MODE_NAME=$* $(VIEW_SDC_ENV) $(VIEW_SDC) > $(VIEW_SDC_DIR)/write_$*.log 2>&1
+	grep "^views sdc $*: wrote" $(VIEW_SDC_DIR)/write_$*.log
 
 $(VIEW_CHECK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
   constraints/views.sdc constraints/func.sdc

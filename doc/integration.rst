@@ -102,10 +102,20 @@ Views and constraints
    * - ``guahayona_ce_SS.spef`` and the others
      - parasitics; the kit has one set of extraction rules, so the three files are equal
    * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, one set of port budgets for each corner
 
 Each port's arrival, required time and clock latency in the views agrees with flat analysis of the block within 0.85 ps at every corner (``make check-views``).
 The views are written from constraints without the driving-cell lines, so a view's arcs hold no driver delay of their own.
-The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port budgets, so a chip flow that reads them needs that file, or the budgets rewritten against its own clock.
+The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
+The port budgets count from the mean clock arrival at the block's registers, and that arrival differs by corner.
+Each budget is therefore written as three numbers against the ``clk`` port, one for each corner, with the arrival of that corner folded in.
+The Tcl variable ``guahayona_ce_corner`` selects the corner and must be set to ``SS``, ``TT`` or ``FF`` before the file is read, or reading stops with an error:
+
+.. code-block:: tcl
+
+   set guahayona_ce_corner SS
+   read_sdc guahayona_ce_func.sdc
+
+The files set ``clk`` propagated, because the numbers hold the routed tree's arrival, so one corner is timed in each session.
 Timing through the SRAMs rests on their typical-only view and is an estimate.
 Shift-mode views are not written.
