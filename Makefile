@@ -350,3 +350,49 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/
 # The pin table of doc/pin_order.rst, from the final DEF.
 pin-order: $(RESULTS)/6_final.odb
 	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst
+
+# HAND-OFF CONSTRAINTS CHECK
+# The hand-off constraints, read alone in the open timer, must give every port's setup and
+# hold slack, and the worst of the block, within 1 ps of the sign-off constraints on the same
+# netlist and parasitics, with no object unmatched and nothing left untimed. Each mode is
+# checked at the slow and the fast corner, the four cases at once.
+HANDOFF_CHECK = $(BUILD)/handoff_sdc_check
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS FF
+HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/reference_$(mode)_$(corner).txt))
+CHECK_HANDOFF_SDC = sta -no_splash -exit scripts/check_handoff_sdc.tcl
+HANDOFF_ENV = VIEWS_DIR=$(VIEWS) CHECK_TABLES=$(HANDOFF_CHECK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fails
+
+$(HANDOFF_REFERENCES) &: $(VIEWS)/$(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+  constraints/func.sdc constraints/shift.sdc scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=reference $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
+	    > $(HANDOFF_CHECK)/reference_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^reference side" $(HANDOFF_CHECK)/reference_*.log; exit $$status
+
+check-handoff-sdc: $(HANDOFF_REFERENCES) $(foreach mode,$(HANDOFF_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=handoff $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
+	    > $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  grep -m 20 "^FAIL" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt; \
+	  grep -E "^(worst|hand-off sdc check)" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt || \
+	    { echo "no result for $$mode at $$corner in $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt"; status=1; }; \
+	done; done; exit $$status
+
+# The check must fail on hand-off constraints whose fast-corner hold budget for the chain
+# inputs is 0 ps, as if the clock arrival had not been folded into it.
+check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_func_FF.txt $(VIEWS)/$(DESIGN)_func.sdc
+	python3 tests/cases/change_sdc_budget.py $(VIEWS)/$(DESIGN)_func.sdc '^set_input_delay .* -min .* \$$chain_inputs$$' \
+	  FF 0 $(HANDOFF_CHECK)/changed_budget_func.sdc
+	@if MODE_NAME=func CORNER_NAME=FF CHECK_SIDE=handoff CHECK_LABEL=changed_budget HANDOFF_SDC=$(HANDOFF_CHECK)/changed_budget_func.sdc \
+	  $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) > $(HANDOFF_CHECK)/handoff_changed_budget.txt 2>&1; then \
+	  echo "the hand-off sdc check passed a hold budget without the clock arrival"; exit 1; fi
+	grep -m 3 "^FAIL cfg_in_.* hold .* with the hand-off constraints" $(HANDOFF_CHECK)/handoff_changed_budget.txt
+	grep "^FAIL worst hold: " $(HANDOFF_CHECK)/handoff_changed_budget.txt
+	grep "hand-off sdc check FAILED for func at FF" $(HANDOFF_CHECK)/handoff_changed_budget.txt

@@ -117,5 +117,6 @@ The Tcl variable ``guahayona_ce_corner`` selects the corner and must be set to `
    read_sdc guahayona_ce_func.sdc
 
 The files set ``clk`` propagated, because the numbers hold the routed tree's arrival, so one corner is timed in each session.
+Read so in the open timer, they give every port's setup and hold slack and the block's worst within 1 ps of the sign-off constraints on the same netlist and parasitics, in both modes at SS and FF, with no unmatched object and no unconstrained port or endpoint (``make check-handoff-sdc``).
 Timing through the SRAMs rests on their typical-only view and is an estimate.
 Shift-mode views are not written.
