@@ -396,3 +396,41 @@ check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_func_FF.txt $(VIEWS)/$(DESIG
 	grep -m 3 "^FAIL cfg_in_.* hold .* with the hand-off constraints" $(HANDOFF_CHECK)/handoff_changed_budget.txt
 	grep "^FAIL worst hold: " $(HANDOFF_CHECK)/handoff_changed_budget.txt
 	grep "hand-off sdc check FAILED for func at FF" $(HANDOFF_CHECK)/handoff_changed_budget.txt
+
+# ROW TIMING
+# Two and then four instances abutted in a row, built from the hand-off views and clocked
+# from one chip clock. Every chain path across an abutment is timed for setup at SS and
+# hold at FF, and each of its two sides is held to its 350 ps share. ROW_SKEW (ps) is the
+# largest difference in clock arrival between the clk pins of two instances, either way.
+ROW_DIR = $(BUILD)/row_timing
+ROW_SKEW ?= 0
+ROW_SIZES = 2 4
+ROW_TIMING = sta -no_splash -exit scripts/row_timing.tcl
+ROW_ENV = VIEWS_DIR=$(VIEWS) ROW_DIR=$(ROW_DIR) ROW_SKEW=$(ROW_SKEW) ROW_ARRIVAL=$(VIEW_SDC_DIR)/arrival_func_SS.txt
+
+.PHONY: row-timing row-timing-fails
+
+row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+	@mkdir -p $(ROW_DIR)
+	@status=0; for count in $(ROW_SIZES); do \
+	  for corner in SS FF; do \
+	    CORNER_NAME=$$corner ROW_INSTANCES=$$count $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/row$${count}_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(ROW_DIR)/row$${count}_$$corner.log; \
+	  done; \
+	  ROW_INSTANCES=$$count $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/row$$count.log 2>&1 || status=1; \
+	  cat $(ROW_DIR)/row$$count.log; \
+	done; exit $$status
+
+# The check must fail on a view whose late rising arc to res_out_data[17] is 400 ps slow,
+# past the 350 ps share of its side.
+row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+	@mkdir -p $(ROW_DIR)
+	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 400 $(ROW_DIR)/slow_arc_SS.lib
+	CORNER_NAME=SS ROW_INSTANCES=2 ROW_LABEL=slow_arc ROW_LIB=$(ROW_DIR)/slow_arc_SS.lib $(ROW_ENV) $(ROW_TIMING) \
+	  > $(ROW_DIR)/slow_arc_SS.log 2>&1
+	CORNER_NAME=FF ROW_INSTANCES=2 ROW_LABEL=slow_arc $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/slow_arc_FF.log 2>&1
+	@if ROW_INSTANCES=2 ROW_LABEL=slow_arc $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/slow_arc.log 2>&1; then \
+	  echo "the row timing passed a view with an arc 400 ps slow"; exit 1; fi
+	grep "^FAIL u0/res_out_data\[17\]: launch side .* over the 350 ps share" $(ROW_DIR)/slow_arc.log
+	grep "^FAIL u0/res_out_data\[17\] to u1/res_in_data\[17\]: setup slack -.* at SS" $(ROW_DIR)/slow_arc.log
+	grep "^skew allowance" $(ROW_DIR)/slow_arc.log
