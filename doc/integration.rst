@@ -55,8 +55,75 @@ The block's tree takes the clock to the registers with these mean insertion dela
      - 155 ps
      - 24 ps
 
-The chip's tree must bring ``clk`` to the four instances with matched delay, because the chain budgets across each abutment (350 ps on each side of the 1,000 ps cycle) leave 300 ps for the neighbor's wire and for clock skew between neighbors.
+The chip's tree must bring ``clk`` to abutted instances within 91.4 ps of each other, the skew that the chain paths between them tolerate (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
+
+Chain timing in the row
+=======================
+
+``make row-timing`` builds rows of two and of four instances from the SS and FF timing views, drives every ``clk`` pin from one chip clock, and times every chain path across an abutment.
+Setup is timed at SS with 30 ps of uncertainty and hold at FF with 10 ps, with the block's 5% derates on the views.
+The abutment adds no wire, and the clock reaches every ``clk`` pin with the same edge unless ``ROW_SKEW`` (ps) is given.
+That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
+
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.8 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
+The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path across the abutment
+     - Launch side at SS
+     - Receiving side at SS
+     - Setup slack at SS
+     - Hold slack at FF
+   * - ``cfg_out_valid`` to ``cfg_in_valid``
+     - 250.3 ps
+     - 357.1 ps
+     - 362.6 ps
+     - 129.4 ps
+   * - ``cfg_out_first`` to ``cfg_in_first``
+     - 206.1 ps
+     - 346.4 ps
+     - 417.5 ps
+     - 129.1 ps
+   * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
+     - 253.0 ps
+     - 358.2 ps
+     - 405.8 ps
+     - 91.4 ps
+   * - ``res_out_valid`` to ``res_in_valid``
+     - 283.9 ps
+     - 378.9 ps
+     - 307.2 ps
+     - 128.9 ps
+   * - ``res_out_data`` to ``res_in_data`` (64 bits)
+     - 325.4 ps
+     - 352.4 ps
+     - 365.9 ps
+     - 102.1 ps
+   * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
+     - 375.0 ps
+     - 428.2 ps
+     - 166.8 ps
+     - 167.6 ps
+   * - ``res_in_ready`` to ``res_out_ready`` (west)
+     - 393.2 ps
+     - 389.1 ps
+     - 187.7 ps
+     - 173.3 ps
+
+With no skew, each of the three boundaries has 166.8 ps of setup slack at SS (on ``cfg_in_ready``) and 91.4 ps of hold slack at FF (on ``cfg_in_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 91.4 ps, set by hold at FF.
+
+The specification holds each side to 350 ps, and the views show that the block misses that share on several paths:
+
+- the ready handshake in both directions, 375.0 and 393.2 ps on the launch side and 428.2 and 389.1 ps on the receiving side,
+- the receiving side of both valids, 357.1 and 378.9 ps, and of 4 of the 96 data bits, up to 358.2 ps.
+
+The boundaries still close, because the two sides of each path together stay within the 970 ps that the uncertainty leaves (803.2 ps at most, on the configuration ready).
+``make row-timing`` therefore fails, and the miss is listed as pending for sign-off.
 
 Reset and straps
 ================
