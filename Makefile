@@ -412,6 +412,7 @@ ROW_ENV = VIEWS_DIR=$(VIEWS) ROW_DIR=$(ROW_DIR) ROW_SKEW=$(ROW_SKEW) ROW_ARRIVAL
 
 row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
 	@mkdir -p $(ROW_DIR)
+	@rm -f $(foreach count,$(ROW_SIZES),$(ROW_DIR)/row$(count)_SS.txt $(ROW_DIR)/row$(count)_FF.txt)
 	@status=0; for count in $(ROW_SIZES); do \
 	  for corner in SS FF; do \
 	    CORNER_NAME=$$corner ROW_INSTANCES=$$count $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/row$${count}_$$corner.log 2>&1 || status=1; \
@@ -425,6 +426,7 @@ row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIG
 # past the 350 ps share of its side.
 row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
 	@mkdir -p $(ROW_DIR)
+	@rm -f $(ROW_DIR)/slow_arc_SS.txt $(ROW_DIR)/slow_arc_FF.txt
 	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 400 $(ROW_DIR)/slow_arc_SS.lib
 	CORNER_NAME=SS ROW_INSTANCES=2 ROW_LABEL=slow_arc ROW_LIB=$(ROW_DIR)/slow_arc_SS.lib $(ROW_ENV) $(ROW_TIMING) \
 	  > $(ROW_DIR)/slow_arc_SS.log 2>&1
