@@ -65,6 +65,7 @@ Chain timing in the row
 Setup is timed at SS with 30 ps of uncertainty and hold at FF with 10 ps, with the block's 5% derates on the views.
 The abutment adds no wire, and the clock reaches every ``clk`` pin with the same edge unless ``ROW_SKEW`` (ps) is given.
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
+The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is 44.5 ps optimistic at SS.
 
 Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.8 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
