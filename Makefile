@@ -312,9 +312,23 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The hand-off constraints are the sign-off ones with each port budget as a number against
+# clk, one a corner. A session for each corner measures the clock arrival that sign-off
+# counts the budgets from, the three at once.
+VIEW_SDC_DIR = $(BUILD)/views_sdc
+VIEW_SDC = sta -no_splash -exit flow/views_sdc.tcl
+VIEW_SDC_ENV = VIEWS_DIR=$(VIEWS) ARRIVAL_DIR=$(VIEW_SDC_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $(VIEW_SDC_DIR)
+	@pids=; for corner in $(VIEW_CORNERS); do \
+	  MODE_NAME=$* CORNER_NAME=$$corner $(VIEW_SDC_ENV) $(VIEW_SDC) > $(VIEW_SDC_DIR)/arrival_$*_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^views sdc" $(foreach corner,$(VIEW_CORNERS),$(VIEW_SDC_DIR)/arrival_$*_$(corner).log); exit $$status
+	MODE_NAME=$* $(VIEW_SDC_ENV) $(VIEW_SDC) > $(VIEW_SDC_DIR)/write_$*.log 2>&1
+	grep "^views sdc $*: wrote" $(VIEW_SDC_DIR)/write_$*.log
 
 $(VIEW_CHECK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
   constraints/views.sdc constraints/func.sdc
@@ -400,3 +414,89 @@ floorplan-picture: $(RESULTS)/6_final.odb
 	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
 	  --picture $(FLOORPLAN)/floorplan.png 2800 --picture $(FLOORPLAN)/floorplan_small.png 800 \
 	  --caption $(FLOORPLAN)/floorplan.txt
+
+# HAND-OFF CONSTRAINTS CHECK
+# The hand-off constraints, read alone in the open timer, must give every port's setup and
+# hold slack, and the worst of the block, within 1 ps of the sign-off constraints on the same
+# netlist and parasitics, with no object unmatched and nothing left untimed. Each mode is
+# checked at the slow and the fast corner, the four cases at once.
+HANDOFF_CHECK = $(BUILD)/handoff_sdc_check
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS FF
+HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/reference_$(mode)_$(corner).txt))
+CHECK_HANDOFF_SDC = sta -no_splash -exit scripts/check_handoff_sdc.tcl
+HANDOFF_ENV = VIEWS_DIR=$(VIEWS) CHECK_TABLES=$(HANDOFF_CHECK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fails
+
+$(HANDOFF_REFERENCES) &: $(VIEWS)/$(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+  constraints/func.sdc constraints/shift.sdc scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=reference $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
+	    > $(HANDOFF_CHECK)/reference_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^reference side" $(HANDOFF_CHECK)/reference_*.log; exit $$status
+
+check-handoff-sdc: $(HANDOFF_REFERENCES) $(foreach mode,$(HANDOFF_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=handoff $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
+	    > $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  grep -m 20 "^FAIL" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt; \
+	  grep -E "^(worst|hand-off sdc check)" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt || \
+	    { echo "no result for $$mode at $$corner in $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt"; status=1; }; \
+	done; done; exit $$status
+
+# The check must fail on hand-off constraints whose fast-corner hold budget for the chain
+# inputs is 0 ps, as if the clock arrival had not been folded into it.
+check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_func_FF.txt $(VIEWS)/$(DESIGN)_func.sdc
+	python3 tests/cases/change_sdc_budget.py $(VIEWS)/$(DESIGN)_func.sdc '^set_input_delay .* -min .* \$$chain_inputs$$' \
+	  FF 0 $(HANDOFF_CHECK)/changed_budget_func.sdc
+	@if MODE_NAME=func CORNER_NAME=FF CHECK_SIDE=handoff CHECK_LABEL=changed_budget HANDOFF_SDC=$(HANDOFF_CHECK)/changed_budget_func.sdc \
+	  $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) > $(HANDOFF_CHECK)/handoff_changed_budget.txt 2>&1; then \
+	  echo "the hand-off sdc check passed a hold budget without the clock arrival"; exit 1; fi
+	grep -m 3 "^FAIL cfg_in_.* hold .* with the hand-off constraints" $(HANDOFF_CHECK)/handoff_changed_budget.txt
+	grep "^FAIL worst hold: " $(HANDOFF_CHECK)/handoff_changed_budget.txt
+	grep "hand-off sdc check FAILED for func at FF" $(HANDOFF_CHECK)/handoff_changed_budget.txt
+
+# ROW TIMING
+# Two and then four instances abutted in a row, built from the hand-off views and clocked
+# from one chip clock. Every chain path across an abutment is timed for setup at SS and
+# hold at FF, and each of its two sides is held to its 350 ps share. ROW_SKEW (ps) is the
+# largest difference in clock arrival between the clk pins of two instances, either way.
+ROW_DIR = $(BUILD)/row_timing
+ROW_SKEW ?= 0
+ROW_SIZES = 2 4
+ROW_TIMING = sta -no_splash -exit scripts/row_timing.tcl
+ROW_ENV = VIEWS_DIR=$(VIEWS) ROW_DIR=$(ROW_DIR) ROW_SKEW=$(ROW_SKEW) ROW_ARRIVAL=$(VIEW_SDC_DIR)/arrival_func_SS.txt
+
+.PHONY: row-timing row-timing-fails
+
+row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+	@mkdir -p $(ROW_DIR)
+	@rm -f $(foreach count,$(ROW_SIZES),$(ROW_DIR)/row$(count)_SS.txt $(ROW_DIR)/row$(count)_FF.txt)
+	@status=0; for count in $(ROW_SIZES); do \
+	  for corner in SS FF; do \
+	    CORNER_NAME=$$corner ROW_INSTANCES=$$count $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/row$${count}_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(ROW_DIR)/row$${count}_$$corner.log; \
+	  done; \
+	  ROW_INSTANCES=$$count $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/row$$count.log 2>&1 || status=1; \
+	  cat $(ROW_DIR)/row$$count.log; \
+	done; exit $$status
+
+# The check must fail on a view whose late rising arc to res_out_data[17] is 400 ps slow,
+# past the 350 ps share of its side.
+row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+	@mkdir -p $(ROW_DIR)
+	@rm -f $(ROW_DIR)/slow_arc_SS.txt $(ROW_DIR)/slow_arc_FF.txt
+	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 400 $(ROW_DIR)/slow_arc_SS.lib
+	CORNER_NAME=SS ROW_INSTANCES=2 ROW_LABEL=slow_arc ROW_LIB=$(ROW_DIR)/slow_arc_SS.lib $(ROW_ENV) $(ROW_TIMING) \
+	  > $(ROW_DIR)/slow_arc_SS.log 2>&1
+	CORNER_NAME=FF ROW_INSTANCES=2 ROW_LABEL=slow_arc $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/slow_arc_FF.log 2>&1
+	@if ROW_INSTANCES=2 ROW_LABEL=slow_arc $(ROW_ENV) $(ROW_TIMING) > $(ROW_DIR)/slow_arc.log 2>&1; then \
+	  echo "the row timing passed a view with an arc 400 ps slow"; exit 1; fi
+	grep "^FAIL u0/res_out_data\[17\]: launch side .* over the 350 ps share" $(ROW_DIR)/slow_arc.log
+	grep "^FAIL u0/res_out_data\[17\] to u1/res_in_data\[17\]: setup slack -.* at SS" $(ROW_DIR)/slow_arc.log
+	grep "^skew allowance" $(ROW_DIR)/slow_arc.log
