@@ -7,13 +7,13 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 # LANE BAND
 # The band runs from the SRAM row's halo to the core's top edge, split into a lower and an
 # upper half. The control cluster keeps the middle of the lower half.
-set sram_top 0
+set band_bottom 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set sram_top [expr {max($sram_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    set top [expr {[[$inst getBBox] yMax] + [[$inst getHalo] yMax]}]
+    set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns $top])}]
   }
 }
-set band_bottom [expr {$sram_top + $::env(MACRO_ROWS_HALO_Y)}]
 set band_middle [expr {($band_bottom + $core_top) / 2}]
 set center [expr {($core_left + $core_right) / 2}]
 set control_half_width 30.0
@@ -40,7 +40,7 @@ foreach arm $arms {
 }
 
 # REGIONS
-# A lane group's registers must stay inside its box, and other cells may enter it.
+# A lane group's cells must stay inside its box, and other cells may enter it.
 set regions {}
 set group 0
 foreach box $group_boxes {
@@ -53,11 +53,59 @@ foreach box $group_boxes {
   incr group
 }
 
-set members [lrepeat [llength $regions] 0]
+# Registers are found by name. A flat cell joins a group when every register that it
+# feeds, through other flat cells, belongs to that group, so each lane's adders and
+# selects go with its sums. Cells that feed several groups stay free.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]]
+}
+
+set owner [dict create]
+set queue {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_core\.u_lane_array\.g_group\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> group]} {
+    dict set owner $inst $group
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] $group]
+      }
+    }
+  }
+}
+set registers [dict size $owner]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net group
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    continue
+  }
+  if {[dict exists $owner $inst]} {
+    set previous [dict get $owner $inst]
+    if {$previous eq $group || $previous eq "shared"} {
+      continue
+    }
+    dict set owner $inst shared
+    set group shared
+  } else {
+    dict set owner $inst $group
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] $group]
+    }
+  }
+}
+
+set members [lrepeat [llength $regions] 0]
+dict for {inst group} $owner {
+  if {$group ne "shared"} {
     [lindex $regions $group] addInst $inst
     lset members $group [expr {[lindex $members $group] + 1}]
   }
 }
-utl::info FLW 950 "lane group regions hold [join $members {, }] registers"
+utl::info FLW 950 "lane group regions hold [join $members {, }] cells, $registers of them registers"
