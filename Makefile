@@ -63,7 +63,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Scan flops are swapped in before the first global placement and stitched after it.
 $(BUILD)/global.hash: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call hash_inputs,$(BUILD)/floorplan.hash flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
-	  flow/lane_arms.tcl flow/group_registers.tcl)
+	  flow/pre_global_place.tcl flow/region_cells.tcl flow/chain_stages.tcl flow/lane_arms.tcl flow/group_registers.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(BUILD)/global.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -80,7 +80,8 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 $(BUILD)/cts.hash: FORCE | $(RESULTS)/3_place.odb
-	$(call hash_inputs,$(BUILD)/global.hash flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_repair.tcl constraints/shift.sdc)
+	$(call hash_inputs,$(BUILD)/global.hash flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_repair.tcl constraints/shift.sdc \
+	  constraints/chain_share.sdc)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(BUILD)/cts.hash
 	$(ORFS) do-4_1_cts do-4_cts

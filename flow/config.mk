@@ -43,15 +43,14 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
-# The lanes are left to the placer. LANE_ARRANGEMENT = arms holds each lane group to its
-# half of an arm of the specification's loop and puts the group registers at the
-# centroids of their lanes, for comparison.
+# The chain stages are held to the edges, and the lanes are left to the placer.
+# LANE_ARRANGEMENT = arms holds each lane group to its half of an arm of the
+# specification's loop and puts the group registers at the centroids of their lanes,
+# for comparison.
 export LANE_ARRANGEMENT ?= placer
-ifeq ($(LANE_ARRANGEMENT),arms)
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lane_arms.tcl
-endif
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

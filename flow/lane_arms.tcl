@@ -40,72 +40,12 @@ foreach arm $arms {
 }
 
 # REGIONS
-# A lane group's cells must stay inside its box, and other cells may enter it.
 set regions {}
 set group 0
 foreach box $group_boxes {
-  set region [odb::dbRegion_create $block lane_group_$group]
-  $region setRegionType INCLUSIVE
-  lassign $box left bottom right top
-  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-  lappend regions $region
+  lappend regions [inclusive_region $block lane_group_$group $box]
   incr group
 }
-
-# Registers are found by name. A flat cell joins a group when every register that it
-# feeds, through other flat cells, belongs to that group, so each lane's adders and
-# selects go with its sums. Cells that feed several groups stay free.
-proc is_register {inst} {
-  return [regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]]
-}
-
-set owner [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_core\.u_lane_array\.g_group\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> group]} {
-    dict set owner $inst $group
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] ne "NULL"} {
-        lappend queue [list [$iterm getNet] $group]
-      }
-    }
-  }
-}
-set registers [dict size $owner]
-while {[llength $queue]} {
-  set queue [lassign $queue entry]
-  lassign $entry net group
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[is_register $inst]} {
-    continue
-  }
-  if {[dict exists $owner $inst]} {
-    set previous [dict get $owner $inst]
-    if {$previous eq $group || $previous eq "shared"} {
-      continue
-    }
-    dict set owner $inst shared
-    set group shared
-  } else {
-    dict set owner $inst $group
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [list [$iterm getNet] $group]
-    }
-  }
-}
-
-set members [lrepeat [llength $regions] 0]
-dict for {inst group} $owner {
-  if {$group ne "shared"} {
-    [lindex $regions $group] addInst $inst
-    lset members $group [expr {[lindex $members $group] + 1}]
-  }
-}
-utl::info FLW 950 "lane group regions hold [join $members {, }] cells, $registers of them registers"
+set patterns [lmap group {0 1 2 3 4 5 6 7} {format {^u_core\.u_lane_array\.g_group\[%d\]\.} $group}]
+set members [fill_regions [group_cells $block $patterns] $regions]
+utl::info FLW 950 "lane group regions hold [join $members {, }] cells"

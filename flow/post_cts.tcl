@@ -79,6 +79,7 @@ source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 # from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
+source $::env(PROJECT_DIR)/constraints/chain_share.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -10,4 +10,5 @@ set_propagated_clock [all_clocks]
 repair_design_helper
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(BLOCK_SDC)
+source $::env(PROJECT_DIR)/constraints/chain_share.sdc
 set_propagated_clock [all_clocks]
