@@ -203,11 +203,13 @@ signoff-ci:
 # The whole sign-off: every stage to the streamed layout, the project's own checks, each
 # shown failing once on a bad input, and the sign-off command over everything.
 OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails \
-  x-reset x-reset-fails check-views check-views-fails
+  x-reset x-reset-fails check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails \
+  row-timing row-timing-fails lane-groups lane-groups-fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: layout $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory path-tables floorplan-picture
 
 # Every testbench run in the simulator, in four states.
 sim:
