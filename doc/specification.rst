@@ -273,7 +273,8 @@ Each side is allowed 350 ps of it, our out-stage's clock-to-pin time on one side
 That leaves 300 ps for the wire across the abutment, the clock skew between the two instances and the uncertainty.
 
 Note that the 350 ps input and output delays are the neighbor's share, so the SDC alone would let our side grow to about 620 ps.
-We hold our own side to 350 ps as well, with the in-stages and out-stages placed at the edge, and read it from the timing models at each corner.
+We hold our own side to 350 ps as well, with the in-stages and out-stages placed at the edge, and read it from the timing models at each corner (``make row-timing``).
+Repair in the flow times the chain ports against 620 ps of outside delay, which leaves our side 350 ps, while sign-off reads the 350 ps budgets of the table above.
 
 Each chain has three registers from port to port, so a word passes an instance in 3 cycles when the path ahead is free (``cfg_pass_cycles`` and ``res_pass_cycles``).
 Because insertion is capped at 350 ps and skew held within 80 ps, the paths between instances close with the clock latency that the block's timing model reports.
@@ -354,12 +355,18 @@ Control and lanes
 The control cluster stands above the training and tap pairs at the center of the block.
 It holds the sequencer, the feed, the command root, the scaler, the tap store, the drain engine, the register file and the result arbiter.
 
-The lane array fills the north band as a loop of four arms of 24 lanes around the control cluster.
-Lanes 0 to 23 run east from the center in the lower half of the band, lanes 24 to 47 return west above them, lanes 48 to 71 continue west, and lanes 72 to 95 return east below them to the center.
-Lane 95 thus ends next to lane 0, both ends of the line are at the control cluster, and no lane is more than about 140 um from the command root.
-The eight group registers are placed at their groups' centroids.
+The plan had the lane array fill the north band as a loop of four arms of 24 lanes around the control cluster, with lanes 0 to 23 running east from the center in the lower half of the band, 24 to 47 returning west above them, 48 to 71 continuing west and 72 to 95 returning east below them to the center, and the eight group registers at their groups' centroids.
+As built, the lanes are left to the global placer, which forms the same loop mirrored east to west (run record 06).
+Lanes 0 to 23 run west from the center in the lower half of the band, 24 to 71 run east along its top, and 72 to 95 return west below them to lane 95, about 37 um from lane 0.
+The loop encloses the group and mid registers, not the control cluster, whose sequencer and register file stand between lane 0 and lane 95 and whose feed, training reads, tap store and drain engine fill the SRAM channels below.
+The group registers sit at the loop's inner edge, 9 to 51 um from their groups' centroids, and the farthest lane is about 170 um from the command root.
+The command paths have over 500 ps of slack at SS at every stage, so neither figure binds.
 
-The chain in-stages sit at the west edge and the out-stages at the east edge, inside the lane band.
+The flow keeps the plan's arrangement as an option (``LANE_ARRANGEMENT = arms``), which holds each lane group and the flat cells that feed only its registers to its half of an arm by an inclusive region, and moves the group registers to their lanes' centroids.
+It lengthened the routed wire and cost setup slack inside the lanes, so the placer's arrangement is kept (run record 06).
+
+The chain in-stages are held to a 10 um strip at the west edge beside their pins, and the out-stages to one at the east edge, each with the flat cells that feed only its registers.
+Left to the placer, the stages stood near the center and our side of the chain paths reached 428 ps (Chain timing across the abutment).
 
 Pins
 ----
@@ -418,12 +425,13 @@ Insertion is measured with the derates on, so the 320 ps plan leaves 14 ps under
 
 As built, the H-tree level is the tree builder's own tree below the root, bounded to 30 ps of skew, in SLVT buffers.
 A placed H-tree gave 141 ps of skew, because the south 60% of the core is SRAM and the lower leaves carried very uneven loads (run record 03).
-The trunk reaches the root in about 110 ps at SS, and the worst insertion on the routed block is about 280 ps with about 33 ps of skew.
+The trunk reaches the root in about 110 ps at SS, and the worst insertion on the routed block is about 280 ps, with about 50 ps of skew when the SRAMs, which are clocked one buffer early, are counted.
 
 - Each lane's sample and sums sit behind lane clock gates, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
   The six lane command registers of each lane run on the free clock.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree.
-  Each presents 25 fF in the abstract (estimate), more than a flop, so their leaves are sized apart.
+  Each SRAM gets a buffer of its own, a twin of the nearest free-running leaf buffer, driven from the net one level above that leaf, so the SRAM is clocked one buffer ahead of the registers beside it.
+  Every SRAM input needs 50 ps of hold (estimate), and the write and address paths have over 200 ps of setup slack, so the early clock halves the hold buffers in front of the SRAMs (run record 07).
 - The registers on port paths are the chain in-stages and out-stages, the sample input registers and the reset pipeline.
   They are ungated while most lane flops are gated, so they are balanced on purpose to within 30 ps of the mean arrival at each corner.
 - Trunk wires use a non-default rule of minimum width and double spacing.
@@ -458,6 +466,8 @@ The lanes hold 96 x 62 = 5,952 of them (the 16-bit sample, two 20-bit sums and t
 
 - Flops are swapped to SDFH by a database script after the floorplan.
 - The chains are stitched by location after the first global placement.
+- After the clock tree, each chain keeps its flops but visits the flops of one clock net in a row, so that only about 550 of the 9,293 hops cross between leaves of the tree.
+  Stitched by location alone, 5,660 hops crossed, and each carried the skew between two leaves into a hold check with no logic in it.
 - SDFH has only a QN output, so the chains invert through QN.
 - One clock and one edge need no lockup latches.
 - Clock gates take ``scan_en`` on their test enable, and ``scan_en`` gets a buffer tree.

@@ -22,11 +22,14 @@ set control_half_width 30.0
 # Lanes 0 to 23 run east from the control cluster in the lower half, 24 to 47 return west
 # above them, 48 to 71 continue west, and 72 to 95 return east below them to the cluster.
 # Each group of twelve lanes takes the half of its arm that its lane numbers reach first.
+# The arms stop short of the chain stages' strips at the edges.
+set west [expr {$core_left + $stage_depth}]
+set east [expr {$core_right - $stage_depth}]
 set arms [list \
-  [list [expr {$center + $control_half_width}] $band_bottom $core_right $band_middle east] \
-  [list $center $band_middle $core_right $core_top west] \
-  [list $core_left $band_middle $center $core_top west] \
-  [list $core_left $band_bottom [expr {$center - $control_half_width}] $band_middle east]]
+  [list [expr {$center + $control_half_width}] $band_bottom $east $band_middle east] \
+  [list $center $band_middle $east $core_top west] \
+  [list $west $band_middle $center $core_top west] \
+  [list $west $band_bottom [expr {$center - $control_half_width}] $band_middle east]]
 
 set group_boxes {}
 foreach arm $arms {
