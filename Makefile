@@ -128,12 +128,13 @@ $(PICTURE): $(RESULTS)/6_final.odb flow/picture.tcl
 
 picture: $(PICTURE)
 
-# The README's picture, at 0.35 um a pixel, is committed.
-doc/layout.png: $(RESULTS)/6_final.odb flow/picture.tcl
-	DEF_FILE=$(RESULTS)/6_final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1
+# The README's picture is the small floorplan picture, committed.
+doc/floorplan.png: $(RESULTS)/6_final.odb scripts/floorplan_picture.py
+	@mkdir -p $(FLOORPLAN)
+	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	  --picture $@ 800 --caption $(FLOORPLAN)/readme_floorplan.txt
 
-readme-picture: doc/layout.png
+readme-picture: doc/floorplan.png
 
 layout: place gds picture
 
@@ -204,7 +205,7 @@ signoff-ci:
 # shown failing once on a bad input, and the sign-off command over everything.
 OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails \
   x-reset x-reset-fails check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails \
-  row-timing row-timing-fails lane-groups lane-groups-fails
+  row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: layout $(OWN_CHECKS)
@@ -291,7 +292,7 @@ VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(RESULTS) VIEW
   VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
 CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
-.PHONY: views check-views check-views-fails pin-order
+.PHONY: views check-views check-views-fails pin-order check-pin-order check-pin-order-fails
 
 views: $(VIEW_FILES)
 
@@ -361,6 +362,26 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/
 pin-order: $(RESULTS)/6_final.odb
 	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst
 
+# The committed pin tables must be those of the final DEF, and every pin must stand in
+# the LEF abstract on the layer and at the offset that they give.
+PIN_CHECK = $(BUILD)/pin_order
+
+check-pin-order: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(PIN_CHECK)
+	cp doc/pin_order.rst $(PIN_CHECK)/pin_order.rst
+	python3 scripts/pin_table.py $(RESULTS)/6_final.def $(PIN_CHECK)/pin_order.rst
+	@cmp -s doc/pin_order.rst $(PIN_CHECK)/pin_order.rst || \
+	  { echo "doc/pin_order.rst differs from the final DEF's pins (make pin-order)"; exit 1; }
+	python3 scripts/check_pin_order.py doc/pin_order.rst $(VIEWS)/$(DESIGN).lef
+
+# The check must fail on a document in which one west pin and its east twin are 0.36 um off.
+check-pin-order-fails: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(PIN_CHECK)
+	python3 tests/cases/shift_pin_offset.py doc/pin_order.rst "cfg_in_data[5]" 0.36 $(PIN_CHECK)/shifted.rst
+	@if python3 scripts/check_pin_order.py $(PIN_CHECK)/shifted.rst $(VIEWS)/$(DESIGN).lef > $(PIN_CHECK)/shifted.txt; then \
+	  echo "the pin order check passed a pin 0.36 um off"; exit 1; fi
+	grep "FAIL pin cfg_in_data\[5\] is M4 at 129.852 um in the LEF, M4 at 130.212 um in the document" $(PIN_CHECK)/shifted.txt
+
 # FINAL PATHS AND ADDED CELLS
 # The worst endpoints of the last sign-off run by class, and the cells that each stage
 # adds to the placed design.
@@ -373,6 +394,8 @@ path-tables: $(RESULTS)/6_final.odb
 	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --count 10 >> $(PATH_TABLES)
 	python3 scripts/path_table.py $(SIGNOFF_OUT) shift SS setup --count 5 >> $(PATH_TABLES)
 	python3 scripts/path_table.py $(SIGNOFF_OUT) shift FF hold --count 5 >> $(PATH_TABLES)
+	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --by-class >> $(PATH_TABLES)
+	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --by-class >> $(PATH_TABLES)
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(RESULTS)/6_final.def | tee $(BUILD)/added_cells.txt
 
@@ -381,7 +404,7 @@ path-tables: $(RESULTS)/6_final.odb
 # Each run writes the table (lane_groups.rst) and the summary (lane_groups.txt).
 LANE_REPORT = $(BUILD)/lane_groups
 LANE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
-LANE_GROUPS = openroad -no_splash -exit scripts/lane_groups.tcl
+LANE_GROUPS = $(PNR_EXE) -exit scripts/lane_groups.tcl
 
 .PHONY: lane-groups lane-groups-fails
 

@@ -6,6 +6,7 @@ The plan was reviewed against the requirements before design work started.
 Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across the abutment and the corners, the clock and power plans, and the design's own hazards.
 Each fault that could be shown with a failing case is listed below with its fix and the run that covers it.
 Findings R1 to R12 come from the review of the first plan, and S1 and S2 from a second review of the fixed plan.
+Later sections keep the findings of verification (V) and of closure (L).
 Runs named ``+test=...`` are runs of the testbench ``tb/guahayona_ce_tb.sv``.
 
 .. list-table::
@@ -129,7 +130,6 @@ The changes were a command register in every lane, a third condition on the esti
 
 The lane command register (head sample and drain strobe aligned, stalls, reset), the training-write rule, the single read reply (the R1 case, order and the 3-cycle pass-through), the trunk and tree (insertion, skew and the SRAM hookup) and the IR feed points were worked through and held.
 
-
 Findings from verification
 ==========================
 
@@ -164,3 +164,49 @@ The testbench and coverage runs after RTL freeze found the following, in the sam
      - low
      - None in the frozen RTL. The arm is dead code that only returns an unreset code to ``IDLE``, which reset does anyway, so a later RTL change can remove it with no change at the ports.
      - sign-off coverage, 601 of 603 lines and 276 of 277 branches; no run can reach it
+
+
+Findings from closure
+=====================
+
+A reading of the signed-off layout as its owner found the following after RTL freeze, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The flow derived the die from utilization and aspect ratio, so any later netlist would have moved the outline, the pins and the SRAM row after freeze.
+     - medium
+     - The die and core boxes are set from the frozen figures (specification, Size), and the floorplan check holds the floorplan, placed and final layouts to them.
+     - ``make check-floorplan-fails`` (outline moved by 0.54 um); sign-off's die-area goal
+   * - L2
+     - The specification put the lanes in a loop around the control cluster with the group registers at their centroids, but no script placed them. The placer made the loop mirrored, around the group registers, with the group registers 9 to 51 um off their centroids.
+     - low
+     - The specification describes the placer's arrangement. The plan's arrangement, imposed by regions, lengthened the wire by 11% and was not kept.
+     - ``make lane-groups``; run record 06
+   * - L3
+     - The chain stages stood near the center and 40 to 85 um from the east edge, so our side of the chain paths across the abutment reached 428 ps (``cfg_out_ready``) against the 350 ps share, while sign-off, which allows our side 620 ps, passed.
+     - medium
+     - Regions hold each stage at its edge, and the flow repairs the chain ports against 620 ps of outside delay.
+     - ``make row-timing`` and ``make row-timing-fails``; run record 07
+   * - L4
+     - The hand-off constraints sourced a helper of the sign-off command from a path on this machine, which chip integration does not have.
+     - medium
+     - The hand-off constraints are generated with every budget as a number against ``clk`` for each corner.
+     - ``make check-handoff-sdc`` and ``make check-handoff-sdc-fails``
+   * - L5
+     - Hold repair added 6,576 buffers, 11.6% of the placed cells: 3,513 in front of SRAM inputs clocked with their launching registers, and 2,374 on scan hops between leaves of the tree.
+     - low
+     - Each SRAM is clocked one buffer early, and the chains are reordered by clock net after the tree.
+     - ``make path-tables``; run record 07
+
+The fixes of L3 and L5 change the clock and the layout, so they were worked through in turn.
+The early SRAM clock takes one buffer delay from the SRAM write and address paths, which had over 200 ps of setup slack at SS, and gives it to the read paths; with the SRAMs counted, skew rises from 31 to about 50 ps at SS, within the 80 ps limit.
+The reordered chains keep their flops, lengths and ports, so the scan shift run holds as before, and every chain's order is written again for it.
+The tighter chain budget in the flow changes no sign-off constraint, and the row timing reads our side from the views.

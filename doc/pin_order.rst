@@ -34,6 +34,7 @@ Pin tables
 
 The tables below are generated from the final DEF by ``scripts/pin_table.py`` (``make pin-order``) and are not edited by hand.
 The script also fails when a chain pin is off its edge, or when a west pin and its east twin differ in layer or offset.
+``make check-pin-order`` holds the committed tables to the final DEF and to the LEF abstract, pin by pin.
 An offset is the position of the pin's center along its edge, in microns.
 
 .. Generated pin table begins

@@ -1,51 +1,86 @@
-============================================
-Run 06: lane arrangement in the final layout
-============================================
+=====================================
+Run 06: lane arrangement, two layouts
+=====================================
 
-No flow script places the lanes, so the arrangement of the 96 lanes is the global placer's.
-We measured it on the main build's final layout of commit d371142, taken as a snapshot, with ``make lane-groups`` and ``make floorplan-picture`` and ``RESULTS`` pointed at the snapshot.
-Every figure in this record comes from that snapshot, and no stage of the flow was run again.
+No flow script placed the lanes, while the specification (Floorplan, Control and lanes) planned a loop of four arms of 24 lanes around the control cluster with the group registers at their groups' centroids.
+We built both arrangements from commit b1db296, with the chain stages at the edges (run record 07), and judged them at global route and on the routed layout:
 
-.. image:: r06_floorplan_small.png
-   :width: 800
+- placer: the lanes left to the global placer (``LANE_ARRANGEMENT = placer``, the default), the layout of commit b1db296, which the release rebuilds unchanged;
+- arms: each lane group, with the flat cells that feed only its registers, held by an inclusive region to its half of an arm of the plan's loop, and the group registers moved to their lanes' centroids after global placement (``LANE_ARRANGEMENT = arms``, from the floorplan on in a build folder of its own).
 
-The final layout with every cell colored by its unit (``r06_floorplan.png`` is the same picture at 2800 px).
-Lanes 0 to 95 are joined in shift-line order, framed squares mark the group command registers in their group's color, and white squares mark the six command root bits and the twelve mid register bits.
-Both pictures and their legend are written by ``make floorplan-picture``.
+A first arms run held only the lane registers to the regions.
+Global placement then left the adders and selects behind, the wire grew from 403,208 to 1,355,196 um at global route, and routing overflowed, so the regions now take the flat cells too.
+
+Comparison
+==========
+
+Slack is sign-off's (``signoff run --only slack,routing`` on each layout), the rest comes from the flow's logs and ``make lane-groups``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placer
+     - arms
+   * - Global route wire length (um)
+     - 419,854
+     - 464,776
+   * - Global route usage, gcell edges over capacity
+     - 12.67%, 1
+     - 14.38%, 8
+   * - Routed wire length, sign-off (um)
+     - 322,000
+     - 365,210
+   * - Setup slack at SS, worst / 10th / 100th endpoint (ps)
+     - +24.5 / +44.3 / +54.5
+     - +35.0 / +41.0 / +49.6
+   * - Endpoints under 50 ps of setup slack
+     - 50
+     - 105
+   * - Hold slack at FF (ps)
+     - +10.2
+     - +10.2
+   * - Root to group, routed (um)
+     - 74 to 196
+     - 87 to 149
+   * - Group register from its centroid (um)
+     - 8 to 63
+     - 18 to 43
+
+The plan's loop takes 11% more wire and eight gcell edges over capacity against one.
+It is ahead only at the single worst endpoint: the placer layout's lane 66 carries a 36 ps hold buffer at ``sum_i[19]/D`` on its accumulate path (run record 07), and from the second endpoint on the placer layout has as much slack or more.
+We keep the placer's arrangement.
+The group registers that the arms run moved to their centroids ended 18 to 43 um from them in the final layout, after legalization and repair, so neither run has them where the plan put them; the command paths have over 500 ps of setup slack at SS in both.
 
 What the placer made
 ====================
 
-The lanes form one closed loop of four arms of 24, as the specification (section Floorplan, Control and lanes) asks, but mirrored east to west:
+.. image:: r06_floorplan.png
+   :width: 800
 
-- Lanes 0 to 23 run west from lane 0 (118.5, 101.1 um) in the lower half of the lane band and turn north along the west edge.
-- Lanes 24 to 47 run east along the top of the band, from x 25 to 150 um, and lanes 48 to 71 continue east to the east edge and turn south.
-- Lanes 72 to 95 return west in the lower half to lane 95 (145.2, 111.5 um), 37 um from lane 0.
+The placer layout with every cell colored by its unit, written by ``make floorplan-picture``.
+Lanes 0 to 95 are joined in shift-line order, framed squares mark the group registers and white squares the command root and the mid registers.
 
-The direction of the loop changes neither function nor timing, since only the neighbors along the line and the two ends at the center matter.
-At the east turn, lanes 73 to 76 drop into the 19 um strip between cap5 and the east edge, down to y 65 um, and come back up, so group 6 reaches 51 um, well below the top of the SRAM row at 86.2 um.
+The lanes again form one closed loop of four arms of 24 around the group and mid registers, not around the control cluster:
 
-The loop does not go around the control cluster.
-The sequencer, the scaler and the register file stand in the gap between lane 0 and lane 95, just above the SRAM row (y 88 to 110 um).
-The feed, the training reads, the tap store and the drain engine fill the SRAM channels below, mostly train|tap0 and tap1|tap2, so the cluster as a whole has its centroid at (143.9, 48.0 um), among the SRAMs.
-Inside the loop, a band about 15 um high holds the group registers, the mid registers and most chain stages.
+- Lanes 0 to 35 run west from lane 0 near x 200 um along the lower half of the lane band, and lanes 36 to 47 turn north along the west edge.
+- Lanes 48 to 83 run east along the top of the band.
+- Lanes 84 to 95 drop into the strip between cap5 and the east edge, down to y 36 um, and come back up to lane 95 beside lane 0.
 
-The command root is split.
-Its shift, accumulate, first and drain bits sit above the training SRAM at y 91 to 102 um, while both symbol bits sit 40 um lower in the train|tap0 channel, at (140.7, 53 um), next to the training memory's reads.
-The twelve mid register bits stand in the mouth of the loop, between lane 0 and lane 95, at x 132 to 161 um.
+The sequencer, the register file and the command root stand between the loop and the SRAM row, and the feed, training reads, tap store and drain engine fill the SRAM channels below.
+The chain stages hold their 10 um strips at the west and east edges.
 
-The group registers are not at their groups' centroids.
-Every one was pulled to the inner edge of the loop, toward the mid registers (y 108 to 116 um), from 8.8 um (group 0) to 51.3 um (group 1) away from its centroid.
+.. image:: r06_arms_small.png
+   :width: 800
 
-Reach and slack
-===============
+The arms layout in the same colors: lanes 0 to 23 run east from the center in the lower half, 24 to 71 return west along the top and 72 to 95 come back east below them, as planned.
 
-The table was written by ``make lane-groups`` on the snapshot.
-Routed lengths follow the routed wire of every net on the worst setup path, from the driver's pin to the load's, through the buffers, with vias counted as zero length.
-Direct lengths are pin-to-pin Manhattan distances between the registers, root to mid plus mid to group in the root column.
-All 1,505 net hops were measured on the routed wire.
-Slack is setup at SS in func mode, with propagated clocks and the flow's final parasitics.
-The in-lane column covers the paths from each lane's command register to its sums and clock gates.
+Group table, placer layout
+==========================
+
+Written by ``make lane-groups`` on the placer layout.
+Routed lengths follow the routed wire of every net of the worst setup path, through the buffers, with vias counted as zero length, and direct lengths are pin-to-pin Manhattan distances.
+Slack is setup at SS in func mode with the flow's final parasitics, so it reads a few ps from sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -64,152 +99,109 @@ The in-lane column covers the paths from each lane's command register to its sum
      - Slack in the lanes (ps)
    * - 0
      - 0 to 11
-     - 87.1, 100.4
-     - 49.4 to 124.4, 88.3 to 112.6
-     - 86.0, 108.1
-     - 8.8
-     - 139.9 / 124.2
-     - 73.6 / 56.4
-     - 11
-     - +674.6
-     - +731.7
-     - +39.8
+     - 193.9, 107.5
+     - 160.2 to 225.8, 92.6 to 122.0
+     - 149.0, 99.5
+     - 52.9
+     - 77.9 / 78.6
+     - 82.5 / 73.9
+     - 0
+     - +706.6
+     - +625.4
+     - +34.6
    * - 1
      - 12 to 23
-     - 20.2, 101.6
-     - 2.2 to 55.5, 75.9 to 132.8
-     - 65.0, 108.1
-     - 51.3
-     - 146.4 / 130.1
-     - 100.5 / 75.3
+     - 127.5, 108.6
+     - 92.7 to 164.9, 95.0 to 121.0
+     - 127.9, 101.2
+     - 7.8
+     - 74.1 / 74.8
+     - 61.4 / 49.9
      - 23
-     - +674.6
-     - +647.2
-     - +44.2
+     - +674.8
+     - +727.2
+     - +36.9
    * - 2
      - 24 to 35
-     - 55.3, 126.4
-     - 21.4 to 90.2, 116.6 to 138.5
-     - 75.2, 115.6
-     - 30.7
-     - 128.1 / 128.0
-     - 63.0 / 52.6
-     - 24
-     - +674.6
-     - +728.3
-     - +42.7
+     - 62.9, 98.4
+     - 23.3 to 96.0, 64.0 to 116.6
+     - 73.1, 99.7
+     - 11.6
+     - 144.3 / 143.4
+     - 64.6 / 51.3
+     - 35
+     - +631.9
+     - +727.0
+     - +36.2
    * - 3
      - 36 to 47
-     - 120.9, 126.8
-     - 89.1 to 154.7, 115.3 to 140.7
-     - 97.7, 115.2
-     - 34.8
-     - 108.1 / 107.8
-     - 65.4 / 64.6
-     - 47
-     - +674.6
-     - +731.3
-     - +38.5
+     - 20.9, 100.3
+     - 2.2 to 48.3, 55.4 to 138.0
+     - 51.1, 101.1
+     - 31.1
+     - 171.5 / 170.6
+     - 111.5 / 80.1
+     - 37
+     - +633.1
+     - +650.7
+     - +40.7
    * - 4
      - 48 to 59
-     - 190.0, 128.3
-     - 153.9 to 226.7, 118.5 to 140.1
-     - 207.7, 115.4
-     - 30.6
-     - 129.0 / 128.9
-     - 63.3 / 56.9
+     - 81.1, 128.4
+     - 46.4 to 117.9, 119.1 to 139.9
+     - 136.4, 120.6
+     - 63.0
+     - 97.3 / 97.5
+     - 101.4 / 96.7
      - 48
-     - +601.2
-     - +744.4
-     - +40.6
+     - +673.9
+     - +625.7
+     - +39.7
    * - 5
      - 60 to 71
-     - 254.7, 119.2
-     - 223.6 to 279.9, 91.8 to 139.3
-     - 226.9, 114.7
-     - 32.3
-     - 149.1 / 147.2
-     - 76.1 / 59.2
+     - 157.2, 130.6
+     - 116.4 to 200.7, 122.3 to 140.7
+     - 151.6, 121.6
+     - 14.6
+     - 108.6 / 107.8
+     - 54.0 / 54.6
      - 71
-     - +602.4
-     - +737.9
-     - +39.6
+     - +653.7
+     - +736.1
+     - +19.5
    * - 6
      - 72 to 83
-     - 254.1, 86.2
-     - 218.2 to 279.9, 51.0 to 108.5
-     - 226.9, 108.3
-     - 49.3
-     - 153.5 / 143.9
-     - 99.7 / 93.2
-     - 76
-     - +602.4
-     - +677.9
-     - +40.7
+     - 233.6, 124.5
+     - 198.7 to 268.6, 102.3 to 140.9
+     - 220.3, 116.9
+     - 20.9
+     - 174.0 / 168.9
+     - 54.1 / 52.3
+     - 83
+     - +616.6
+     - +735.9
+     - +44.0
    * - 7
      - 84 to 95
-     - 181.9, 107.3
-     - 138.9 to 221.0, 88.6 to 120.7
-     - 203.0, 113.0
-     - 26.8
-     - 129.5 / 127.6
-     - 78.7 / 65.3
-     - 95
-     - +601.8
-     - +645.9
-     - +40.6
+     - 261.3, 74.6
+     - 224.0 to 279.9, 35.9 to 104.8
+     - 225.8, 102.3
+     - 63.3
+     - 195.8 / 156.1
+     - 110.1 / 108.9
+     - 88
+     - +609.5
+     - +636.9
+     - +40.2
 
 .. code-block:: text
 
-   command root centroid 134.8, 81.7 um; control cluster centroid 143.9, 48.0 um, box 38.6 to 243.1, 2.2 to 117.2 um
-   farthest lane from the command root: lane 67, 171.4 um (Manhattan, centroids)
-   lengths: 1505 hops along the routed wire, 0 at pin-to-pin Manhattan distance
-
-The command distribution has more than 600 ps to spare at every stage, so the longer reach costs nothing.
-The worst paths of the lane groups are inside the lanes (+38.5 ps in group 3), from the lane command register through the sign select and the adder, and they do not depend on where a lane stands in the loop.
-The design's worst setup slack read +37.1 ps in this session, from the flow's parasitics, against +43.6 ps in sign-off (run record 05), which extracts its own.
-
-Plan and layout
-===============
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Specification
-     - Final layout
-   * - Lane loop
-     - four arms of 24, lanes 0 to 23 east from the center in the lower half
-     - four arms of 24, mirrored, lanes 0 to 23 west from the center in the lower half
-   * - Ends of the shift line
-     - next to each other at the control cluster
-     - 37 um apart, with the sequencer, the scaler and the mid registers between them
-   * - What the loop surrounds
-     - the control cluster
-     - the group and mid registers and most chain stages, while most of the control cluster lies in the SRAM channels below
-   * - Farthest lane from the command root
-     - about 140 um
-     - 171 um (lane 67), Manhattan from the centroid of the root bits
-   * - Command root to group register
-     - about 140 um
-     - 108 to 154 um routed
-   * - Group register to the lane command registers
-     - about 70 um
-     - 63 to 101 um routed, the longest at the west and east turns (groups 1 and 6)
-   * - Group registers
-     - at their groups' centroids
-     - on the inner edge of the loop, 9 to 51 um from the centroids
-
-The specification's sentences on the loop's direction, the group registers at the centroids and the 140 um reach describe a placement that the flow does not make.
-Either a placement script arranges the lanes, or the specification is brought to what the placer makes.
-This record changes neither.
+   command root centroid 137.3, 75.6 um; control cluster centroid 146.8, 47.6 um, box 12.1 to 243.4, 2.2 to 124.2 um
+   farthest lane from the command root: lane 89, 164.1 um (Manhattan, centroids)
+   lengths: 1580 hops along the routed wire, 0 at pin-to-pin Manhattan distance
 
 Not checked
 ===========
 
-- Hold, other corners and shift mode were not measured on these paths.
-- The chain stages are not where the specification (section Floorplan, Control and lanes) puts them.
-  The configuration and result in-stages sit near the center (x 127.5 and 133.3 um) and the out-stages at x 240.8 and 195.4 um, not at the west and east edges.
-  The port budgets pass in sign-off, and we left the stages as they are.
-- In the picture, registers and clock gates are colored by name and combinational cells by the cells they share nets with.
-  Of these, 906 cells stayed unassigned, nearly all of them buffers of the clock tree and the scan enable tree.
+- Hold, the other corners and shift mode were not compared between the two layouts.
+- In the pictures, combinational cells take the color most common among the cells they share nets with; 844 cells of the placer layout stayed unassigned, nearly all of them clock and scan enable buffers.

@@ -39,10 +39,12 @@ def path_class(start, end):
         return "SRAM write"
     if ".u_cmd_dist." in start_name or ".u_cmd_dist." in end_name or ".lane_command" in end_name:
         return "command distribution"
-    if ".u_lane." in end_name and re.search(r"\.sum_[iq]", end_name):
-        return "lane accumulate"
     if ".u_lane." in end_name:
-        return "lane shift line"
+        if ".u_lane." in start_name and short(start).split(".")[0] != short(end).split(".")[0]:
+            return "lane to lane"
+        if re.search(r"\.sum_[iq]", end_name):
+            return "lane accumulate"
+        return "lane control"
     return "control"
 
 
@@ -53,6 +55,7 @@ def main():
     parser.add_argument("corner")
     parser.add_argument("kind", choices=sorted(KINDS))
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--by-class", action="store_true", help="the worst endpoint of each class instead")
     args = parser.parse_args()
 
     table = os.path.join(args.signoff_dir, "timing", args.mode, args.corner, "sta.tsv")
@@ -68,8 +71,16 @@ def main():
         print("path table FAILED: no %s slacks in %s" % (args.kind, table))
         return 1
     rows.sort()
+    title = "the %d worst endpoints" % args.count
+    if args.by_class:
+        worst = {}
+        for slack, start, end in rows:
+            worst.setdefault(path_class(start, end), (slack, start, end))
+        rows = sorted(worst.values())
+        args.count = len(rows)
+        title = "the worst endpoint of each class"
 
-    print(".. list-table:: %s, %s at %s, the %d worst endpoints" % (args.mode, args.kind, args.corner, args.count))
+    print(".. list-table:: %s, %s at %s, %s" % (args.mode, args.kind, args.corner, title))
     print("   :header-rows: 1")
     print()
     for cells in [("Slack (ps)", "Class", "Start", "End")] + [
