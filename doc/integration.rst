@@ -3,7 +3,7 @@ Guahayona-CE integration notes
 ==============================
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
-The figures come from the signed-off layout of commit 6c69861 (run record 05).
+The figures come from the layout of the release, commit b1db296's flow rebuilt at release 1.0 (run record 08), unless a section says otherwise.
 
 Placement in the row
 ====================
@@ -37,25 +37,26 @@ Clock
 =====
 
 ``clk`` enters on M5 at the southwest corner.
-The block's tree takes the clock to the registers with these mean insertion delays, which the timing views carry as clock latency:
+The block's tree takes the clock to the registers with these mean arrivals, which the timing views carry as clock latency:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Mean arrival at the registers
-     - Skew inside the block
+     - Skew inside the block, SRAMs included
    * - SS
-     - 230 ps
-     - 31 ps
+     - 238 ps
+     - 42 ps
    * - TT
-     - 181 ps
-     - 25 ps
+     - 187 ps
+     - 31 ps
    * - FF
-     - 155 ps
-     - 24 ps
+     - 161 ps
+     - 27 ps
 
-The chip's tree must bring ``clk`` to abutted instances within 91.4 ps of each other, the skew that the chain paths between them tolerate (see Chain timing in the row).
+The SRAMs are clocked one buffer ahead of the registers beside them, which is most of the skew above.
+The chip's tree must bring ``clk`` to abutted instances within 84.6 ps of each other, the skew that the chain paths between them tolerate (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
 
 Chain timing in the row
@@ -65,10 +66,11 @@ Chain timing in the row
 Setup is timed at SS with 30 ps of uncertainty and hold at FF with 10 ps, with the block's 5% derates on the views.
 The abutment adds no wire, and the clock reaches every ``clk`` pin with the same edge unless ``ROW_SKEW`` (ps) is given.
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
-The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is 44.5 ps optimistic at SS.
+The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is about 45 ps optimistic at SS.
 
-Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.8 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (236.5 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
+Each side must stay within 350 ps (specification, Chain timing across the abutment), and the check fails otherwise.
 The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
 
 .. list-table::
@@ -79,52 +81,45 @@ The table gives the worst bit of each signal, which is the same at every boundar
      - Receiving side at SS
      - Setup slack at SS
      - Hold slack at FF
-   * - ``cfg_out_valid`` to ``cfg_in_valid``
-     - 250.3 ps
-     - 357.1 ps
-     - 362.6 ps
-     - 129.4 ps
-   * - ``cfg_out_first`` to ``cfg_in_first``
-     - 206.1 ps
-     - 346.4 ps
-     - 417.5 ps
-     - 129.1 ps
    * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
-     - 253.0 ps
-     - 358.2 ps
-     - 405.8 ps
-     - 91.4 ps
-   * - ``res_out_valid`` to ``res_in_valid``
-     - 283.9 ps
-     - 378.9 ps
-     - 307.2 ps
-     - 128.9 ps
+     - 188.4 ps
+     - 298.2 ps
+     - 490.4 ps
+     - 86.5 ps
+   * - ``cfg_out_first`` to ``cfg_in_first``
+     - 167.9 ps
+     - 287.8 ps
+     - 514.3 ps
+     - 86.9 ps
+   * - ``cfg_out_valid`` to ``cfg_in_valid``
+     - 163.8 ps
+     - 288.3 ps
+     - 517.9 ps
+     - 91.0 ps
    * - ``res_out_data`` to ``res_in_data`` (64 bits)
-     - 325.4 ps
-     - 352.4 ps
-     - 365.9 ps
-     - 102.1 ps
+     - 196.7 ps
+     - 303.6 ps
+     - 491.1 ps
+     - 84.6 ps
+   * - ``res_out_valid`` to ``res_in_valid``
+     - 181.5 ps
+     - 306.0 ps
+     - 482.5 ps
+     - 95.2 ps
    * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
-     - 375.0 ps
-     - 428.2 ps
-     - 166.8 ps
-     - 167.6 ps
+     - 202.6 ps
+     - 272.2 ps
+     - 495.2 ps
+     - 102.8 ps
    * - ``res_in_ready`` to ``res_out_ready`` (west)
-     - 393.2 ps
-     - 389.1 ps
-     - 187.7 ps
-     - 173.3 ps
+     - 205.9 ps
+     - 279.8 ps
+     - 484.4 ps
+     - 104.8 ps
 
-With no skew, each of the three boundaries has 166.8 ps of setup slack at SS (on ``cfg_in_ready``) and 91.4 ps of hold slack at FF (on ``cfg_in_data``).
-Skew between two neighbors takes from both one for one, so the row tolerates 91.4 ps, set by hold at FF.
-
-The specification holds each side to 350 ps, and the views show that the block misses that share on several paths:
-
-- the ready handshake in both directions, 375.0 and 393.2 ps on the launch side and 428.2 and 389.1 ps on the receiving side,
-- the receiving side of both valids, 357.1 and 378.9 ps, and of 4 of the 96 data bits, up to 358.2 ps.
-
-The boundaries still close, because the two sides of each path together stay within the 970 ps that the uncertainty leaves (803.2 ps at most, on the configuration ready).
-``make row-timing`` therefore fails, and the miss is listed as pending for sign-off.
+With no skew, each of the three boundaries has 482.5 ps of setup slack at SS and 84.6 ps of hold slack at FF (on ``res_in_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 84.6 ps, set by hold at FF.
+Every side is within 306 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share.
 
 Reset and straps
 ================
@@ -139,8 +134,8 @@ Power
 
 - The supply pins are the M7 straps, VDD and VSS alternating at a 10.8 um pitch (VDD at x = 4.724 + 10.8k um, VSS at x = 4.052 + 10.8k um).
 - M8 and M9 carry no shape of the block. The chip's M8 straps must cross the M7 straps and connect to them with vias.
-- The block's static drop, 1.43% of the supply at the workload, assumes M8 straps at a 43.2 um pitch that feed each rail at 78 points. The chip's own drop above M7 comes on top of it, and the block's share of the drop budget is 3%.
-- Each SRAM is taken to draw 1.5 mW (estimate), and the block draws 73.7 mW in the sustained workload at TT.
+- The block's static drop, 1.26% of the supply at the workload, assumes M8 straps at a 43.2 um pitch that feed each rail at 78 points. The chip's own drop above M7 comes on top of it, and the block's share of the drop budget is 3%.
+- Each SRAM is taken to draw 1.5 mW (estimate), and the block draws 73.5 mW in the sustained workload at TT (estimate, 43.2 mW of it in the SRAMs).
 
 Scan
 ====
@@ -148,32 +143,40 @@ Scan
 Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge, with ``scan_en`` shared.
 Chains 0, 5 and 10 hold 581 flops and the others 582.
 Every stage inverts through SDFH's QN output, so chains of odd length (0, 5 and 10) give out the complement of what was shifted in.
+The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port.
 The chains of the four instances may be run in parallel or joined at the chip level.
 
 Views and constraints
 =====================
 
-``make views`` builds the hand-off views into ``build/guahayona_ce/views/``:
+``make views`` builds the hand-off views into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Made by
+     - Checked by
+   * - ``results/asap7/guahayona_ce/base/6_final.gds``
+     - the flow's GDS merge in KLayout, from the final DEF and the kit's cell GDS
+     - sign-off's drc (87 of the die's 435 windows) and lvs (metal and vias traced to pins) checks
    * - ``guahayona_ce.lef``
-     - abstract, signal pins on M4 to M6, supply pins on M7, blockage through M7
+     - the router's abstract writer: signal pins on M4 to M6, supply pins on M7, blockage through M7
+     - ``make check-pin-order`` against the final DEF; the Makefile fails on any M8 or M9 shape
    * - ``guahayona_ce_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views from routed parasitics, func mode, one corner each
+     - the router's timing model writer, func mode, one corner in a session of its own, from constraints without the driving-cell lines
+     - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.42 ps at every corner; ``make row-timing``
    * - ``guahayona_ce.v``
-     - final netlist
+     - the final netlist of the flow
+     - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
    * - ``guahayona_ce_SS.spef`` and the others
-     - parasitics; the kit has one set of extraction rules, so the three files are equal
+     - the router's extraction of the final layout; the kit has one set of extraction rules, so the three files are equal
+     - used by ``make check-views`` and ``make check-handoff-sdc``; sign-off extracts its own parasitics
    * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc``
-     - the block's constraints by mode, one set of port budgets for each corner
+     - ``flow/views_sdc.tcl``, from the sign-off constraints, with each port budget as a number for each corner
+     - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints
 
-Each port's arrival, required time and clock latency in the views agrees with flat analysis of the block within 0.85 ps at every corner (``make check-views``).
-The views are written from constraints without the driving-cell lines, so a view's arcs hold no driver delay of their own.
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
 The port budgets count from the mean clock arrival at the block's registers, and that arrival differs by corner.
 Each budget is therefore written as three numbers against the ``clk`` port, one for each corner, with the arrival of that corner folded in.
@@ -185,6 +188,13 @@ The Tcl variable ``guahayona_ce_corner`` selects the corner and must be set to `
    read_sdc guahayona_ce_func.sdc
 
 The files set ``clk`` propagated, because the numbers hold the routed tree's arrival, so one corner is timed in each session.
-Read so in the open timer, they give every port's setup and hold slack and the block's worst within 1 ps of the sign-off constraints on the same netlist and parasitics, in both modes at SS and FF, with no unmatched object and no unconstrained port or endpoint (``make check-handoff-sdc``).
-Timing through the SRAMs rests on their typical-only view and is an estimate.
-Shift-mode views are not written.
+Read so in the open timer, they give every port's setup and hold slack and the block's worst within 1 ps of the sign-off constraints on the same netlist and parasitics, in both modes at SS and FF, with no unmatched object and no unconstrained port or endpoint.
+The straps keep their 1 ns maximum delay and their hold exception, with the reason written beside them.
+
+Not checked, or checked only in part:
+
+- The SRAMs are black boxes in DRC and LVS, and LVS on ASAP7 traces metal to pins without extracting devices.
+- The SRAM view is typical only, so every figure through an SRAM is an estimate.
+- Timing views are written for func mode only; shift mode is timed by the hand-off SDC on the netlist.
+- The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
+- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+19.8 against +24.5 ps of setup at SS); the 1 ps comparison uses the same SPEF on both sides.
