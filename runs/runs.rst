@@ -99,3 +99,33 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,446
      - ``r05_signoff_pass.rst``
+   * - 06
+     - b1db296
+     - routed, lanes left to the placer (kept)
+     - +24.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 0
+     - 8,156
+     - ``r06_lane_arrangement.rst``
+   * - 06
+     - b1db296
+     - routed, lanes in the plan's arms
+     - +35.0
+     - 0
+     - +10.2
+     - 8 edges
+     - 0
+     - 
+     - ``r06_lane_arrangement.rst``
+   * - 07
+     - b1db296
+     - full sign-off (FAIL on the record check only, figures changed), early SRAM clocks, reordered chains, chain stages at the edges
+     - +24.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 0
+     - 8,156
+     - ``r07_closure.rst``
