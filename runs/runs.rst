@@ -129,3 +129,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,156
      - ``r07_closure.rst``
+   * - 08
+     - 24a33f8
+     - full sign-off (PASS) from a clean build, release 1.0, with ``--record``
+     - +24.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 0
+     - 8,156
+     - ``r08_release.rst``
