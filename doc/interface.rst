@@ -57,7 +57,7 @@ Ports
      - out
      - 1, 1, 32
      - east
-     - configuration word to the east neighbor
+     - configuration word to the east neighbor; ``first`` is low while ``valid`` is low
    * - ``cfg_out_ready``
      - in
      - 1
@@ -101,6 +101,8 @@ Ports
 
 A transfer on either chain takes place in a cycle in which valid and ready are both high.
 A sender keeps valid, first and data steady until the transfer.
+``cfg_out_first`` is low in every cycle in which ``cfg_out_valid`` is low, so the east neighbor's ``cfg_in_first`` is known from the first cycle of internal reset on.
+``cfg_out_data`` and ``res_out_data`` are free while their valid is low.
 Ready may rise and fall in any cycle and does not wait for valid.
 ``cfg_in_ready`` and ``res_in_ready`` mean only that the in-stage has room.
 
@@ -114,10 +116,12 @@ It covers the two reset registers, the command pipeline to the lanes and the sca
 While the internal reset is active:
 
 - ``cfg_in_ready`` and ``res_in_ready`` are low, so no transfer is taken.
-- ``cfg_out_valid`` and ``res_out_valid`` are low.
+- ``cfg_out_valid``, ``cfg_out_first`` and ``res_out_valid`` are low.
 - Samples are ignored.
 
 Internal reset follows ``rst_n`` two cycles late.
+The rule for ``cfg_out_first`` holds from release 1.1.
+Release 1.0 showed the flag of the last word sent, which is unknown until the first word after reset.
 ``cfg_in_ready`` and ``res_in_ready`` are high at most three cycles after the first rising edge that samples ``rst_n`` high, and a transfer in that first cycle is taken.
 
 Reset clears the registers to the values in the register table, the counters, the burst number, every valid bit in the chains and pipelines, the packet parser, the capture and the sequencer.

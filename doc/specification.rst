@@ -210,6 +210,7 @@ Reset
 It is registered twice at the pin, and the second register drives the internal reset to control state only.
 Internal reset clears the register file, the counters, the burst number, the valid bits in the chains and pipelines, the packet parser, the capture control, the sequencer, the tap pointers and the credit count.
 Samples, sums, gather registers and word buffers carry no reset, and the SRAMs keep their contents.
+The out-stage of the configuration chain carries the first flag with the data word, so from release 1.1 ``cfg_out_first`` is the flag ANDed with ``cfg_out_valid`` (Release 1.1, below).
 What this means at the ports is given in the interface note (Reset).
 
 The minimum reset is 16 cycles of ``rst_n`` low.
@@ -473,6 +474,9 @@ The lanes hold 96 x 62 = 5,952 of them (the 16-bit sample, two 20-bit sums and t
 - Clock gates take ``scan_en`` on their test enable, and ``scan_en`` gets a buffer tree.
 
 A scan shift simulation flushes all 16 chains, and a four-state simulation shows that no control output is unknown after reset.
+The control outputs are ``cfg_in_ready``, ``res_in_ready``, ``cfg_out_valid``, ``res_out_valid`` and, from release 1.1, ``cfg_out_first``.
+They are low during internal reset and known in every cycle after it.
+The data outputs are judged only while their valid is high, and ``scan_out`` only in shift.
 
 Key paths at SS
 ===============
@@ -501,3 +505,30 @@ Key paths at SS
 Synthesis must keep the eight group registers, the two mid registers and the lane command registers as separate flops, or it merges them.
 The plan fed the group register straight into the lane adder, and the first placement missed by 17 ps on that path, with about 450 ps spent in the buffer tree to the twelve lanes.
 The lane command register puts the wire and the adder in separate cycles (run record 02).
+
+Release 1.1
+===========
+
+In release 1.0 ``cfg_out_first`` came straight from the flag bit of the out-stage's data register, which has no reset.
+While ``cfg_out_valid`` was low after reset the flag was unknown, and the east neighbor reads it as ``cfg_in_first``, so a four-state simulation of the row saw X on ``cfg_in_first`` of instances 1 to 3.
+Release 1.1 shows the flag only with valid:
+
+.. code-block:: systemverilog
+
+   assign out_first = out_word_first & out_valid;
+
+This is the smallest change that gives the rule, for these reasons:
+
+- It is one two-input gate on the port side of the out-stage, in ``ce_cfg_chain`` alone.
+- It changes no register, so every register of release 1.0 keeps its next-state function and its name, and equivalence pairs them as before.
+- A reset on the flag bit instead would need a new parameter or port on the skid buffer that all four chain stages share, a new load on the internal reset net and a new next-state function for a register.
+  It would also still show the flag of the last word while valid is low, a weaker rule for the neighbor.
+- ``valid`` is already a register output at the same edge, so the gate adds one gate delay to the ``cfg_out_first`` port path and nothing to any other path.
+
+No other control output has the gap: both readies and both valids are flags of the skid buffers, which reset clears, and the result chain carries no first flag.
+
+The change is made as an ECO on the routed database of release 1.0, so that the RTL, scripts and constraints of release 1.0 still rebuild that database.
+The RTL and testbench change is a patch in ``eco/``, which make applies to a copy of the checkout.
+The layout script finds the port buffers of ``cfg_out_first`` and ``cfg_out_valid`` by connection, inserts an ``AND2x2`` between the flag's net and its port buffer with the valid net as the second input, places it in the nearest gap of filler cells that it fills exactly, and routes again only the three nets whose pins changed.
+The ECO's layout is the flow variant ``eco`` and has a sign-off configuration of its own.
+
