@@ -14,6 +14,27 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 
+# VARIANTS
+# The flow builds the base layout, release 1.0. The checks, the hand-off set and sign-off
+# judge the layout of VARIANT: by default the ECO's, release 1.1 (see ECO below), with the
+# patched testbenches and its results in a folder of its own; VARIANT=base judges release 1.0.
+VARIANT ?= eco
+FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
+FINAL_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
+ifeq ($(VARIANT),base)
+CHECKS_DIR = $(BUILD)
+TB_ROOT = .
+SIGNOFF_NAME = $(DESIGN)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+else
+CHECKS_DIR = $(BUILD)/$(VARIANT)
+TB_ROOT = $(BUILD_DIR)/$(VARIANT)/src
+SIGNOFF_NAME = $(DESIGN)-$(VARIANT)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_$(VARIANT).toml
+VARIANT_SOURCES = eco-src eco-synth
+VARIANT_CHECKS = eco-equiv eco-equiv-fails eco-x-reset-fails
+endif
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BLOCK_DONT_USE)"
@@ -31,7 +52,8 @@ define write_def
 ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff sim ci clean FORCE
+.PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff \
+  signoff-variant sim ci clean FORCE
 all: place
 
 # SYNTHESIS
@@ -118,20 +140,20 @@ final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-gds: $(RESULTS)/6_final.gds
+gds: $(FINAL_RESULTS)/6_final.gds
 
-PICTURE = $(BUILD)/$(DESIGN).png
+PICTURE = $(CHECKS_DIR)/$(DESIGN).png
 
-$(PICTURE): $(RESULTS)/6_final.odb flow/picture.tcl
-	DEF_FILE=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+$(PICTURE): $(FINAL_RESULTS)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(FINAL_RESULTS)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FINAL_LOGS)/picture.log 2>&1
 
 picture: $(PICTURE)
 
 # The README's picture is the small floorplan picture, committed.
-doc/floorplan.png: $(RESULTS)/6_final.odb scripts/floorplan_picture.py
+doc/floorplan.png: $(FINAL_RESULTS)/6_final.odb scripts/floorplan_picture.py
 	@mkdir -p $(FLOORPLAN)
-	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	python3 scripts/floorplan_picture.py --def $(FINAL_RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
 	  --picture $@ 800 --caption $(FLOORPLAN)/readme_floorplan.txt
 
 readme-picture: doc/floorplan.png
@@ -183,8 +205,8 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 
 # The same targets on the final layout: outline, macros, pins, layers, taps, chains and the
 # SLVT share.
-check-final: $(RESULTS)/6_final.odb
-	$(CHECK_FLOORPLAN) --placed $(RESULTS)/6_final.def
+check-final: $(FINAL_RESULTS)/6_final.odb
+	$(CHECK_FLOORPLAN) --placed $(FINAL_RESULTS)/6_final.def
 
 # EQUIVALENCE
 # The last netlist of the CI flow, with scan stitched, against the RTL.
@@ -192,14 +214,12 @@ equiv: $(RESULTS)/3_place.odb
 	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv $(RTL_FILES)
 
 # SIGN-OFF
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # The whole sign-off: every stage to the streamed layout, the project's own checks, each
 # shown failing once on a bad input, and the sign-off command over everything.
@@ -207,8 +227,13 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
   x-reset x-reset-fails check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails \
   row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: layout $(OWN_CHECKS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The base layout is judged first, then the
+# ECO's, each with its own configuration and checks.
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base signoff-variant
+	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
+
+signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory path-tables floorplan-picture
 
@@ -217,25 +242,25 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early
+ci: signoff-ci sim eco-signoff-ci eco-sim flow-ci check-floorplan-fails check-placed-fails equiv early
 
 # Insertion, skew and port registers on the final layout, one corner a session.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
 CLOCK_CORNERS = SS TT FF
 
-check-clock-tree: $(RESULTS)/6_final.odb
+check-clock-tree: $(FINAL_RESULTS)/6_final.odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CORNER_NAME=$$corner RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(CHECK_CLOCK_TREE) > $(BUILD)/clock_tree_$$corner.txt 2>&1 || status=1; \
-	  grep -E "^(insertion|skew|port|clock tree)" $(BUILD)/clock_tree_$$corner.txt; \
+	  CORNER_NAME=$$corner RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_$$corner.txt 2>&1 || status=1; \
+	  grep -E "^(insertion|skew|port|clock tree)" $(CHECKS_DIR)/clock_tree_$$corner.txt; \
 	done; exit $$status
 
 # The check must fail when a limit is tightened below what the layout reaches.
-check-clock-tree-fails: $(RESULTS)/6_final.odb
-	@if CORNER_NAME=SS RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_MAX_SKEW=5 \
-	  $(CHECK_CLOCK_TREE) > $(BUILD)/clock_tree_tight.txt 2>&1; then \
+check-clock-tree-fails: $(FINAL_RESULTS)/6_final.odb
+	@if CORNER_NAME=SS RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_MAX_SKEW=5 \
+	  $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_tight.txt 2>&1; then \
 	  echo "the clock tree check passed a skew limit of 5 ps"; exit 1; fi
-	grep "^skew .* over" $(BUILD)/clock_tree_tight.txt
+	grep "^skew .* over" $(CHECKS_DIR)/clock_tree_tight.txt
 
 clean:
 	rm -rf $(BUILD)
@@ -243,39 +268,39 @@ clean:
 # GATE-LEVEL CHECKS
 # The final netlist, without its physical-only cells, is simulated from X with the kit's
 # cell models.
-GATE_DIR = $(BUILD)/gate
+GATE_DIR = $(CHECKS_DIR)/gate
 GATE_NETLIST = $(GATE_DIR)/$(DESIGN)_final.v
-SCAN_CHAINS = $(RESULTS)/scan_chains.txt
+SCAN_CHAINS = $(FINAL_RESULTS)/scan_chains.txt
 
 .PHONY: scan-shift scan-shift-fails x-reset x-reset-fails
 
-$(GATE_NETLIST): $(RESULTS)/6_final.odb tests/write_netlist.tcl
+$(GATE_NETLIST): $(FINAL_RESULTS)/6_final.odb tests/write_netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(PNR_EXE) -exit tests/write_netlist.tcl > $(GATE_DIR)/write_netlist.log 2>&1
 	grep "^netlist:" $(GATE_DIR)/write_netlist.log
 
 scan-shift: $(GATE_NETLIST)
-	$(GATE_SIM) tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
+	$(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
 	grep -q "^scan shift: PASS" $(GATE_DIR)/scan_shift/sim.log
 
 # The check must fail on chain 5 with the scan inputs of its flops 100 and 300 swapped,
 # which shortens it by 200 flops.
 scan-shift-fails: $(GATE_NETLIST)
 	python3 tests/cases/swap_scan_inputs.py $< $(SCAN_CHAINS) 5 100 300 $(GATE_DIR)/swapped_scan_inputs.v
-	@if $(GATE_SIM) tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
+	@if $(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
 	  +chains=$(SCAN_CHAINS) > $(GATE_DIR)/scan_shift_swapped.txt; then \
 	  echo "the scan shift check passed a chain with swapped scan inputs"; exit 1; fi
 	grep "scan chain 5: FAIL" $(GATE_DIR)/scan_shift_swapped.txt
 	grep "scan shift: FAIL, 1 of 16 chains" $(GATE_DIR)/scan_shift_swapped.txt
 
 x-reset: $(GATE_NETLIST)
-	$(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
+	$(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
 	grep -q "^x-reset: PASS" $(GATE_DIR)/x_reset/sim.log
 
 # The check must fail when rst_n is low for one cycle only, which leaves the control
 # outputs unknown in the first cycle after it.
 x-reset-fails: $(GATE_NETLIST)
-	@if $(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
+	@if $(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
 	  > $(GATE_DIR)/x_reset_short.txt; then \
 	  echo "the four-state check passed a reset of one cycle"; exit 1; fi
 	grep "x-reset: FAIL in cycle 0 after reset" $(GATE_DIR)/x_reset_short.txt
@@ -283,12 +308,12 @@ x-reset-fails: $(GATE_NETLIST)
 # HAND-OFF VIEWS
 # The router writes each timing view in a session of its own, with one corner loaded.
 # The open timer then checks every view against flat timing of the routed netlist.
-VIEWS = $(BUILD)/views
-VIEW_CHECK = $(BUILD)/views_check
+VIEWS = $(CHECKS_DIR)/views
+VIEW_CHECK = $(CHECKS_DIR)/views_check
 VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
-VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FINAL_RESULTS) VIEWS_DIR=$(VIEWS) \
   VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
 CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
@@ -297,29 +322,29 @@ CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 views: $(VIEW_FILES)
 
 # The kit has one set of extraction rules, so every corner takes the final parasitics.
-$(VIEWS)/$(DESIGN)_%.spef: $(RESULTS)/6_final.odb
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(FINAL_RESULTS)/6_final.spef $@
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views_timing.tcl tools/views_timing.tcl \
   constraints/views.sdc constraints/func.sdc
-	CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(LOGS)/views_timing_$*.log 2>&1
+	CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(FINAL_LOGS)/views_timing_$*.log 2>&1
 	grep -q "cell *(\"$(DESIGN)\")" $@
 
 # M8 and M9 belong to the chip, so the abstract must hold no shape on them.
-$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/views_abstract.tcl
+$(VIEWS)/$(DESIGN).lef: $(FINAL_RESULTS)/6_final.odb flow/views_abstract.tcl
 	@mkdir -p $(@D)
-	$(VIEW_ENV) $(PNR_EXE) -exit flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1
+	$(VIEW_ENV) $(PNR_EXE) -exit flow/views_abstract.tcl > $(FINAL_LOGS)/views_abstract.log 2>&1
 	! grep -E "LAYER M[89] " $@
 
-$(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.odb
+$(VIEWS)/$(DESIGN).v: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
 # The hand-off constraints are the sign-off ones with each port budget as a number against
 # clk, one a corner. A session for each corner measures the clock arrival that sign-off
 # counts the budgets from, the three at once.
-VIEW_SDC_DIR = $(BUILD)/views_sdc
+VIEW_SDC_DIR = $(CHECKS_DIR)/views_sdc
 VIEW_SDC = sta -no_splash -exit flow/views_sdc.tcl
 VIEW_SDC_ENV = VIEWS_DIR=$(VIEWS) ARRIVAL_DIR=$(VIEW_SDC_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
@@ -359,17 +384,17 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/
 	grep "views check FAILED at SS: 1 of" $(VIEW_CHECK)/views_slow_arc.txt
 
 # The pin table of doc/pin_order.rst, from the final DEF.
-pin-order: $(RESULTS)/6_final.odb
-	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_order.rst
+pin-order: $(FINAL_RESULTS)/6_final.odb
+	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def doc/pin_order.rst
 
 # The committed pin tables must be those of the final DEF, and every pin must stand in
 # the LEF abstract on the layer and at the offset that they give.
-PIN_CHECK = $(BUILD)/pin_order
+PIN_CHECK = $(CHECKS_DIR)/pin_order
 
-check-pin-order: $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef
+check-pin-order: $(FINAL_RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(PIN_CHECK)
 	cp doc/pin_order.rst $(PIN_CHECK)/pin_order.rst
-	python3 scripts/pin_table.py $(RESULTS)/6_final.def $(PIN_CHECK)/pin_order.rst
+	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def $(PIN_CHECK)/pin_order.rst
 	@cmp -s doc/pin_order.rst $(PIN_CHECK)/pin_order.rst || \
 	  { echo "doc/pin_order.rst differs from the final DEF's pins (make pin-order)"; exit 1; }
 	python3 scripts/check_pin_order.py doc/pin_order.rst $(VIEWS)/$(DESIGN).lef
@@ -385,11 +410,11 @@ check-pin-order-fails: $(VIEWS)/$(DESIGN).lef
 # FINAL PATHS AND ADDED CELLS
 # The worst endpoints of the last sign-off run by class, and the cells that each stage
 # adds to the placed design.
-SIGNOFF_OUT = build/signoff/$(DESIGN)
-PATH_TABLES = $(BUILD)/path_tables.rst
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+PATH_TABLES = $(CHECKS_DIR)/path_tables.rst
 
 .PHONY: path-tables
-path-tables: $(RESULTS)/6_final.odb
+path-tables: $(FINAL_RESULTS)/6_final.odb
 	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --count 10 > $(PATH_TABLES)
 	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --count 10 >> $(PATH_TABLES)
 	python3 scripts/path_table.py $(SIGNOFF_OUT) shift SS setup --count 5 >> $(PATH_TABLES)
@@ -397,18 +422,18 @@ path-tables: $(RESULTS)/6_final.odb
 	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --by-class >> $(PATH_TABLES)
 	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --by-class >> $(PATH_TABLES)
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
-	  grt=$(RESULTS)/5_1_grt.def final=$(RESULTS)/6_final.def | tee $(BUILD)/added_cells.txt
+	  grt=$(RESULTS)/5_1_grt.def final=$(FINAL_RESULTS)/6_final.def | tee $(CHECKS_DIR)/added_cells.txt
 
 # LANE GROUPS
 # Place, reach and command-path slack of every lane group on the final layout, at SS.
 # Each run writes the table (lane_groups.rst) and the summary (lane_groups.txt).
-LANE_REPORT = $(BUILD)/lane_groups
-LANE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+LANE_REPORT = $(CHECKS_DIR)/lane_groups
+LANE_ENV = RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 LANE_GROUPS = $(PNR_EXE) -exit scripts/lane_groups.tcl
 
 .PHONY: lane-groups lane-groups-fails
 
-lane-groups: $(RESULTS)/6_final.odb
+lane-groups: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(LANE_REPORT)
 	@$(LANE_ENV) LANE_REPORT_DIR=$(LANE_REPORT) $(LANE_GROUPS) > $(LANE_REPORT)/lane_groups.log 2>&1 || \
 	  { tail -3 $(LANE_REPORT)/lane_groups.log; exit 1; }
@@ -417,9 +442,9 @@ lane-groups: $(RESULTS)/6_final.odb
 
 # The measure must stop when a group has no command register, here group 2, whose
 # register bits 12 to 17 are renamed in a copy of the final DEF.
-lane-groups-fails: $(RESULTS)/6_final.odb
+lane-groups-fails: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(LANE_REPORT)/unnamed
-	python3 tests/cases/rename_group_register.py $(RESULTS)/6_final.def 12 17 $(LANE_REPORT)/unnamed/6_final.def
+	python3 tests/cases/rename_group_register.py $(FINAL_RESULTS)/6_final.def 12 17 $(LANE_REPORT)/unnamed/6_final.def
 	@if $(LANE_ENV) LANE_DEF=$(LANE_REPORT)/unnamed/6_final.def LANE_REPORT_DIR=$(LANE_REPORT)/unnamed \
 	  $(LANE_GROUPS) > $(LANE_REPORT)/unnamed/lane_groups.log 2>&1; then \
 	  echo "the lane group measure ran on a group without a command register"; exit 1; fi
@@ -429,15 +454,15 @@ lane-groups-fails: $(RESULTS)/6_final.odb
 # FLOORPLAN PICTURE
 # The final layout with every cell colored by its unit: a large picture for run records,
 # a small one for the README, and the legend again as caption text.
-FLOORPLAN = $(BUILD)/floorplan
+FLOORPLAN = $(CHECKS_DIR)/floorplan
 FLOORPLAN_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/$(FAKERAM).lef
 
 .PHONY: floorplan-picture
 
-floorplan-picture: $(RESULTS)/6_final.odb
+floorplan-picture: $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(FLOORPLAN)
-	python3 scripts/floorplan_picture.py --def $(RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	python3 scripts/floorplan_picture.py --def $(FINAL_RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
 	  --picture $(FLOORPLAN)/floorplan.png 2800 --picture $(FLOORPLAN)/floorplan_small.png 800 \
 	  --caption $(FLOORPLAN)/floorplan.txt
 
@@ -446,7 +471,7 @@ floorplan-picture: $(RESULTS)/6_final.odb
 # hold slack, and the worst of the block, within 1 ps of the sign-off constraints on the same
 # netlist and parasitics, with no object unmatched and nothing left untimed. Each mode is
 # checked at the slow and the fast corner, the four cases at once.
-HANDOFF_CHECK = $(BUILD)/handoff_sdc_check
+HANDOFF_CHECK = $(CHECKS_DIR)/handoff_sdc_check
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS FF
 HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/reference_$(mode)_$(corner).txt))
@@ -492,7 +517,7 @@ check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_func_FF.txt $(VIEWS)/$(DESIG
 # from one chip clock. Every chain path across an abutment is timed for setup at SS and
 # hold at FF, and each of its two sides is held to its 350 ps share. ROW_SKEW (ps) is the
 # largest difference in clock arrival between the clk pins of two instances, either way.
-ROW_DIR = $(BUILD)/row_timing
+ROW_DIR = $(CHECKS_DIR)/row_timing
 ROW_SKEW ?= 0
 ROW_SIZES = 2 4
 ROW_TIMING = sta -no_splash -exit scripts/row_timing.tcl
@@ -526,3 +551,90 @@ row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$
 	grep "^FAIL u0/res_out_data\[17\]: launch side .* over the 350 ps share" $(ROW_DIR)/slow_arc.log
 	grep "^FAIL u0/res_out_data\[17\] to u1/res_in_data\[17\]: setup slack -.* at SS" $(ROW_DIR)/slow_arc.log
 	grep "^skew allowance" $(ROW_DIR)/slow_arc.log
+
+# ECO
+# Release 1.1 changes release 1.0's routed database, which the targets above still rebuild.
+# The RTL and testbench change is a patch that is applied to a copy of the checkout; the
+# patched RTL is synthesized again for equivalence, and the layout change is a script on
+# the final database. The ECO's layout is a flow variant of its own.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/cfg_out_first.patch
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
+ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/eco
+
+.PHONY: eco-src eco-synth eco eco-signoff-ci eco-sim eco-equiv eco-equiv-fails eco-x-reset-fails
+
+# The copy is made anew each time and written over the last one only where a file differs.
+# Later stages follow the hashes of its content.
+eco-src:
+	@rm -rf $(ECO_DIR)/src.new
+	@mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_DIR)/src.new
+	patch -s -p1 -d $(ECO_DIR)/src.new < $(ECO_PATCH)
+	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BUILD_DIR)/eco/src > $(ECO_DIR)/design.json
+
+$(ECO_DIR)/synth.hash: eco-src
+	$(call hash_inputs,$(ECO_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(ECO_NETLIST): $(ECO_DIR)/synth.hash
+	@mkdir -p $(@D)
+	$(call run_synthesis,$@.new,$(@D),$(PROJECT_DIR)/constraints/func.sdc,$(ECO_RTL))
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+eco-synth: $(ECO_NETLIST)
+
+# The ECO starts from the final database of the base layout and writes the routed and filled
+# database of its variant. The flow's final step then extracts it and writes its DEF and
+# netlist, and the stream step its GDS.
+$(ECO_DIR)/layout.hash: FORCE | $(RESULTS)/6_final.odb
+	$(call hash_inputs,$(BUILD)/route.hash eco/cfg_out_first.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_DIR)/layout.hash
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/cfg_out_first.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
+	grep -q "^eco: done" $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The testbench, coverage and mutants on the patched RTL, and every run in the simulator.
+eco-signoff-ci: eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants
+
+eco-sim: eco-src
+	cd $(ECO_SRC) && $(SIM_SCRIPT) $(ECO_DIR)/sim
+
+# The ECO's routed netlist against the patched RTL, and release 1.0's, which must differ.
+eco-equiv: $(ECO_RESULTS)/6_final.odb eco-src
+	$(EQUIV_SCRIPT) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/equiv $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES))
+
+eco-equiv-fails: $(RESULTS)/6_final.odb eco-src
+	@if $(EQUIV_SCRIPT) $(RESULTS)/6_final.odb $(ECO_DIR)/equiv_release_1_0 \
+	  $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES)) > $(ECO_DIR)/equiv_release_1_0.txt 2>&1; then \
+	  echo "release 1.0's netlist passed equivalence with the patched RTL"; exit 1; fi
+	grep "equivalence: FAIL" $(ECO_DIR)/equiv_release_1_0.txt
+
+# The patched four-state run must fail on release 1.0's netlist, whose cfg_out_first is
+# unknown in reset.
+eco-x-reset-fails: eco-src
+	$(MAKE) --no-print-directory VARIANT=base $(BUILD)/gate/$(DESIGN)_final.v
+	@if $(GATE_SIM) $(BUILD_DIR)/eco/src/tests/x_reset_tb.sv $(BUILD)/gate/$(DESIGN)_final.v $(ECO_DIR)/x_reset_release_1_0 \
+	  > $(ECO_DIR)/x_reset_release_1_0.txt; then \
+	  echo "the patched four-state check passed release 1.0's netlist"; exit 1; fi
+	grep -m 1 "x-reset: FAIL in reset cycle .* cfg_out_first x" $(ECO_DIR)/x_reset_release_1_0.txt
