@@ -210,3 +210,26 @@ The fixes of L3 and L5 change the clock and the layout, so they were worked thro
 The early SRAM clock takes one buffer delay from the SRAM write and address paths, which had over 200 ps of setup slack at SS, and gives it to the read paths; with the SRAMs counted, skew rises from 31 to about 50 ps at SS, within the 80 ps limit.
 The reordered chains keep their flops, lengths and ports, so the scan shift run holds as before, and every chain's order is written again for it.
 The tighter chain budget in the flow changes no sign-off constraint, and the row timing reads our side from the views.
+
+Findings after release 1.0
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After reset, ``cfg_out_first`` stays unknown until the first word leaves, because the out-stage's data register carries it and has no reset. The east neighbor reads it as ``cfg_in_first``, so a four-state simulation of the row sees X on ``cfg_in_first`` of instances 1 to 3. Release 1.0's four-state check judged the flag with the data outputs and passed.
+     - medium
+     - Release 1.1 shows the flag only with valid, one AND gate in the configuration chain, made as an ECO on release 1.0's routed database. The interface note gives the rule, and the four-state check and the testbench judge ``cfg_out_first`` as a control output.
+     - ``make x-reset`` on the ECO's netlist, ``make eco-x-reset-fails`` (release 1.0's netlist fails in reset cycle 3), the testbench's port check in every run, sign-off's fault ``release_1_0_flag``; run record 10
+
+The fix of E1 was worked through as the earlier ones.
+It changes no register, so equivalence pairs every register as before, and the scan chains and the clock tree are untouched.
+The gate adds 43 ps to our side of ``cfg_out_first`` at SS, which stays within its 350 ps share, and its second input adds 13 ps to ``cfg_out_valid``.
+The neighbor's parser reads the flag only with valid, so instances of both releases work in one row.

@@ -147,10 +147,47 @@ The order of the flops in each chain is written to ``scan_chains.txt`` in the bu
 Shift is timed at 100 MHz with 3 ns budgets on every port.
 The chains of the four instances may be run in parallel or joined at the chip level.
 
+Release 1.1
+===========
+
+Release 1.1 changes one flag's reset behavior and nothing else at the ports.
+``cfg_out_first`` is now low in every cycle in which ``cfg_out_valid`` is low, so ``cfg_in_first`` of the east neighbor is known from the first cycle of internal reset on, and a four-state simulation of the row sees no X there.
+A neighbor's parser reads the flag only with valid, so a row that mixes both releases behaves as before.
+
+The change is one gate on the ``cfg_out_first`` port path, placed by an ECO on the routed database of release 1.0.
+Pins, the LEF abstract and the hand-off constraints are unchanged, file for file, and so is the pin order.
+The timing views differ only on the east configuration outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``cfg_out_first`` arrival, late, at SS / FF
+     - 416.0 / 247.3 ps
+     - 455.4 / 270.9 ps
+   * - ``cfg_out_valid`` arrival, late, at SS
+     - 402.7 ps
+     - 415.6 ps
+   * - our side of ``cfg_out_first`` to ``cfg_in_first`` at SS
+     - 167.9 ps
+     - 210.8 ps
+   * - setup slack across the abutment at SS, worst chain path
+     - 482.5 ps (``res_out_valid``)
+     - 471.4 ps (``cfg_out_first``)
+   * - hold slack across the abutment at FF, skew allowance
+     - 84.6 ps
+     - 84.6 ps
+
+Every side stays within its 350 ps share.
+The ``cfg_out_valid`` arrival moves because the gate's second input loads the valid's net.
+``make views`` builds the hand-off set of release 1.1 into ``build/guahayona_ce/eco/``, and ``make VARIANT=base views`` that of release 1.0.
+
 Views and constraints
 =====================
 
-``make views`` builds the hand-off views into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
+``make views`` builds the hand-off views of release 1.1 into ``build/guahayona_ce/eco/views/`` from a clean checkout, after the layout and the ECO, and ``make gds`` builds the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +195,8 @@ Views and constraints
    * - File
      - Made by
      - Checked by
-   * - ``results/asap7/guahayona_ce/base/6_final.gds``
-     - the flow's GDS merge in KLayout, from the final DEF and the kit's cell GDS
+   * - ``results/asap7/guahayona_ce/eco/6_final.gds``
+     - the flow's GDS merge in KLayout, from the ECO's final DEF and the kit's cell GDS
      - sign-off's drc (87 of the die's 435 windows) and lvs (metal and vias traced to pins) checks
    * - ``guahayona_ce.lef``
      - the router's abstract writer: signal pins on M4 to M6, supply pins on M7, blockage through M7
@@ -168,7 +205,7 @@ Views and constraints
      - the router's timing model writer, func mode, one corner in a session of its own, from constraints without the driving-cell lines
      - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.42 ps at every corner; ``make row-timing``
    * - ``guahayona_ce.v``
-     - the final netlist of the flow
+     - the final netlist of the ECO's layout
      - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
    * - ``guahayona_ce_SS.spef`` and the others
      - the router's extraction of the final layout; the kit has one set of extraction rules, so the three files are equal

@@ -139,3 +139,23 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,156
      - ``r08_release.rst``
+   * - 09
+     - d7bba6c
+     - full sign-off (PASS) from a clean build, plain run, release 1.0
+     - +24.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 0
+     - 8,156
+     - ``r09_release_1_0_plain.rst``
+   * - 10
+     - 6aae444
+     - ECO on release 1.0's routed database, sign-off of the ECO's configuration (PASS but for the record, which had no rows yet)
+     - +24.5
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 8,156
+     - ``r10_eco_cfg_out_first.rst``
