@@ -151,7 +151,7 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - ``r09_release_1_0_plain.rst``
    * - 10
      - 6aae444
-     - ECO on release 1.0's routed database, sign-off of the ECO's configuration (PASS but for the record, which had no rows yet)
+     - ECO on release 1.0's routed database, sign-off of the ECO's configuration (PASS with ``--record``)
      - +24.5
      - 0
      - +10.2
@@ -159,3 +159,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,156
      - ``r10_eco_cfg_out_first.rst``
+   * - 11
+     - aa4bb4c
+     - full sign-off of both layouts (both PASS) from a clean build, plain run, release 1.1
+     - +24.5
+     - 0
+     - +10.2
+     - 1 edge
+     - 0
+     - 8,156
+     - ``r11_release_1_1.rst``
