@@ -104,7 +104,7 @@ The ECO's own sign-off configuration includes the same locked limits and the sam
    PASS  faults       1 of 1 items passed
            pass release_1_0_flag: caught by bench:run/test=workload: BENCH FAIL (41 errors), after: ERROR cycle 3386: cfg_out_first is not low while cfg_out_valid is low
 
-Every own check ran on the ECO's layout and passed, with the results of release 1.0 but for the row timing above; each also failed on its bad input.
+Every own check ran on the ECO's layout and passed, with the results of release 1.0 but for the row timing above and 0.02 ps in the views check at TT; each also failed on its bad input.
 Three more ran for the ECO:
 
 - ``make eco-equiv``: the equivalence checker proves the ECO's routed netlist equal to the patched RTL.

@@ -23,7 +23,7 @@ Both configurations ended in SIGNOFF PASS, with their record checks passing, in 
    figures: ... synth_cells=46963 ... cell_area_um2=8155.8 wire_length_um=3.2201e+05 power_mw=73.477 period_ns=1 setup_slack_ns=0.024478 hold_slack_ns=0.010195 ...
    SIGNOFF PASS guahayona_ce-eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-The own checks gave the same results on both layouts but for the row timing, where the ECO's gate moves our side of ``cfg_out_first`` from 167.9 to 210.8 ps and the setup slack across the abutment from 482.5 to 471.4 ps (run record 10).
+The own checks gave the same results on both layouts but for 0.02 ps in the views check at TT and the row timing, where the ECO's gate moves our side of ``cfg_out_first`` from 167.9 to 210.8 ps and the setup slack across the abutment from 482.5 to 471.4 ps (run record 10).
 Each own check also failed on its bad input on both layouts, and on the ECO's side the patched four-state run failed on release 1.0's netlist and the equivalence checker failed release 1.0's netlist against the patched RTL, as they must.
 
 Not checked
