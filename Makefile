@@ -14,26 +14,15 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 
-# VARIANTS
-# The flow builds the base layout, release 1.0. The checks, the hand-off set and sign-off
-# judge the layout of VARIANT: by default the ECO's, release 1.1 (see ECO below), with the
-# patched testbenches and its results in a folder of its own; VARIANT=base judges release 1.0.
-VARIANT ?= eco
-FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-FINAL_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
-ifeq ($(VARIANT),base)
+# GRADES
+# One layout, built at the 1,200 MHz grade's period, serves both grades. Each grade has its
+# sign-off configuration, its period (ps) and its own stand-alone constraints in the hand-off set.
+GRADES = guahayona_ce guahayona_ce_1200
+PERIOD_guahayona_ce = 1000
+PERIOD_guahayona_ce_1200 = 833
 CHECKS_DIR = $(BUILD)
-TB_ROOT = .
-SIGNOFF_NAME = $(DESIGN)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-else
-CHECKS_DIR = $(BUILD)/$(VARIANT)
-TB_ROOT = $(BUILD_DIR)/$(VARIANT)/src
-SIGNOFF_NAME = $(DESIGN)-$(VARIANT)
-SIGNOFF_CONFIG = signoff/$(DESIGN)_$(VARIANT).toml
-VARIANT_SOURCES = eco-src eco-synth
-VARIANT_CHECKS = eco-equiv eco-equiv-fails eco-x-reset-fails
-endif
+FINAL_RESULTS = $(RESULTS)
+FINAL_LOGS = $(LOGS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
@@ -53,7 +42,7 @@ ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_EXE) -exit $(FLO
 endef
 
 .PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff \
-  signoff-variant sim ci clean FORCE
+  sim ci clean FORCE
 all: place
 
 # SYNTHESIS
@@ -216,7 +205,8 @@ equiv: $(RESULTS)/3_place.odb
 # SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml --early $(RESULTS)/3_place.def
+	)
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -227,14 +217,11 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
   x-reset x-reset-fails check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails \
   row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The base layout is judged first, then the
-# ECO's, each with its own configuration and checks.
-signoff:
-	$(MAKE) --no-print-directory VARIANT=base signoff-variant
-	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
-
-signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Both grades are judged on the one layout,
+# each with its own configuration, one run at a time.
+signoff: layout $(OWN_CHECKS)
+	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml $(SIGNOFF_FLAGS)
+	)
 	$(MAKE) --no-print-directory path-tables floorplan-picture
 
 # Every testbench run in the simulator, in four states.
@@ -242,7 +229,7 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim eco-signoff-ci eco-sim flow-ci check-floorplan-fails check-placed-fails equiv early
+ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early
 
 # Insertion, skew and port registers on the final layout, one corner a session.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
@@ -280,27 +267,27 @@ $(GATE_NETLIST): $(FINAL_RESULTS)/6_final.odb tests/write_netlist.tcl
 	grep "^netlist:" $(GATE_DIR)/write_netlist.log
 
 scan-shift: $(GATE_NETLIST)
-	$(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
+	$(GATE_SIM) tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
 	grep -q "^scan shift: PASS" $(GATE_DIR)/scan_shift/sim.log
 
 # The check must fail on chain 5 with the scan inputs of its flops 100 and 300 swapped,
 # which shortens it by 200 flops.
 scan-shift-fails: $(GATE_NETLIST)
 	python3 tests/cases/swap_scan_inputs.py $< $(SCAN_CHAINS) 5 100 300 $(GATE_DIR)/swapped_scan_inputs.v
-	@if $(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
+	@if $(GATE_SIM) tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
 	  +chains=$(SCAN_CHAINS) > $(GATE_DIR)/scan_shift_swapped.txt; then \
 	  echo "the scan shift check passed a chain with swapped scan inputs"; exit 1; fi
 	grep "scan chain 5: FAIL" $(GATE_DIR)/scan_shift_swapped.txt
 	grep "scan shift: FAIL, 1 of 16 chains" $(GATE_DIR)/scan_shift_swapped.txt
 
 x-reset: $(GATE_NETLIST)
-	$(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
+	$(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
 	grep -q "^x-reset: PASS" $(GATE_DIR)/x_reset/sim.log
 
 # The check must fail when rst_n is low for one cycle only, which leaves the control
 # outputs unknown in the first cycle after it.
 x-reset-fails: $(GATE_NETLIST)
-	@if $(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
+	@if $(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
 	  > $(GATE_DIR)/x_reset_short.txt; then \
 	  echo "the four-state check passed a reset of one cycle"; exit 1; fi
 	grep "x-reset: FAIL in cycle 0 after reset" $(GATE_DIR)/x_reset_short.txt
@@ -407,20 +394,38 @@ check-pin-order-fails: $(VIEWS)/$(DESIGN).lef
 	  echo "the pin order check passed a pin 0.36 um off"; exit 1; fi
 	grep "FAIL pin cfg_in_data\[5\] is M4 at 129.852 um in the LEF, M4 at 130.212 um in the document" $(PIN_CHECK)/shifted.txt
 
-# FINAL PATHS AND ADDED CELLS
-# The worst endpoints of the last sign-off run by class, and the cells that each stage
-# adds to the placed design.
-SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
-PATH_TABLES = $(CHECKS_DIR)/path_tables.rst
+# STAGE PATHS
+# The worst endpoints by class at SS (setup) and FF (hold) on a stage before sign-off, with
+# wires estimated from placement (3_place) or global route (5_1_grt): make stage-paths STAGE=5_1_grt.
+STAGE ?= 3_place
+STAGE_PATHS = $(BUILD)/stage_paths/$(STAGE)
 
+.PHONY: stage-paths
+stage-paths: $(RESULTS)/$(STAGE).odb
+	@mkdir -p $(STAGE_PATHS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/stage_paths.tcl RUN_LOG_NAME_STEM=$(STAGE)_paths \
+	  STAGE_DB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc PATHS_TABLE=$(STAGE_PATHS)/paths.tsv \
+	  PATHS_ESTIMATE=$(if $(filter 5_%,$(STAGE)),global_routing,placement) > /dev/null
+	grep "^stage paths:" $(LOGS)/$(STAGE)_paths.log
+	python3 scripts/path_table.py $(STAGE_PATHS)/paths.tsv func SS setup --count 10 > $(STAGE_PATHS)/path_tables.rst
+	python3 scripts/path_table.py $(STAGE_PATHS)/paths.tsv func FF hold --count 5 >> $(STAGE_PATHS)/path_tables.rst
+	python3 scripts/path_table.py $(STAGE_PATHS)/paths.tsv func SS setup --by-class >> $(STAGE_PATHS)/path_tables.rst
+	cat $(STAGE_PATHS)/path_tables.rst
+
+# FINAL PATHS AND ADDED CELLS
+# The worst endpoints of each grade's last sign-off run by class, and the cells that each
+# stage adds to the placed design.
 .PHONY: path-tables
 path-tables: $(FINAL_RESULTS)/6_final.odb
-	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --count 10 > $(PATH_TABLES)
-	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --count 10 >> $(PATH_TABLES)
-	python3 scripts/path_table.py $(SIGNOFF_OUT) shift SS setup --count 5 >> $(PATH_TABLES)
-	python3 scripts/path_table.py $(SIGNOFF_OUT) shift FF hold --count 5 >> $(PATH_TABLES)
-	python3 scripts/path_table.py $(SIGNOFF_OUT) func SS setup --by-class >> $(PATH_TABLES)
-	python3 scripts/path_table.py $(SIGNOFF_OUT) func FF hold --by-class >> $(PATH_TABLES)
+	@set -e; for grade in $(GRADES); do \
+	  out=build/signoff/$$grade; tables=$(CHECKS_DIR)/path_tables_$$grade.rst; \
+	  python3 scripts/path_table.py $$out func SS setup --count 10 > $$tables; \
+	  python3 scripts/path_table.py $$out func FF hold --count 10 >> $$tables; \
+	  python3 scripts/path_table.py $$out shift SS setup --count 5 >> $$tables; \
+	  python3 scripts/path_table.py $$out shift FF hold --count 5 >> $$tables; \
+	  python3 scripts/path_table.py $$out func SS setup --by-class >> $$tables; \
+	  python3 scripts/path_table.py $$out func FF hold --by-class >> $$tables; \
+	done
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(FINAL_RESULTS)/6_final.def | tee $(CHECKS_DIR)/added_cells.txt
 
@@ -551,90 +556,3 @@ row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$
 	grep "^FAIL u0/res_out_data\[17\]: launch side .* over the 350 ps share" $(ROW_DIR)/slow_arc.log
 	grep "^FAIL u0/res_out_data\[17\] to u1/res_in_data\[17\]: setup slack -.* at SS" $(ROW_DIR)/slow_arc.log
 	grep "^skew allowance" $(ROW_DIR)/slow_arc.log
-
-# ECO
-# Release 1.1 changes release 1.0's routed database, which the targets above still rebuild.
-# The RTL and testbench change is a patch that is applied to a copy of the checkout; the
-# patched RTL is synthesized again for equivalence, and the layout change is a script on
-# the final database. The ECO's layout is a flow variant of its own.
-ECO_DIR = $(BUILD)/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCH = eco/cfg_out_first.patch
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
-ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/eco
-ECO_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/eco
-
-.PHONY: eco-src eco-synth eco eco-signoff-ci eco-sim eco-equiv eco-equiv-fails eco-x-reset-fails
-
-# The copy is made anew each time and written over the last one only where a file differs.
-# Later stages follow the hashes of its content.
-eco-src:
-	@rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_DIR)/src.new
-	patch -s -p1 -d $(ECO_DIR)/src.new < $(ECO_PATCH)
-	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/src.new
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BUILD_DIR)/eco/src > $(ECO_DIR)/design.json
-
-$(ECO_DIR)/synth.hash: eco-src
-	$(call hash_inputs,$(ECO_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
-
-$(ECO_NETLIST): $(ECO_DIR)/synth.hash
-	@mkdir -p $(@D)
-	$(call run_synthesis,$@.new,$(@D),$(PROJECT_DIR)/constraints/func.sdc,$(ECO_RTL))
-	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-
-eco-synth: $(ECO_NETLIST)
-
-# The ECO starts from the final database of the base layout and writes the routed and filled
-# database of its variant. The flow's final step then extracts it and writes its DEF and
-# netlist, and the stream step its GDS.
-$(ECO_DIR)/layout.hash: FORCE | $(RESULTS)/6_final.odb
-	$(call hash_inputs,$(BUILD)/route.hash eco/cfg_out_first.tcl)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_DIR)/layout.hash
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/cfg_out_first.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
-	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
-	grep -q "^eco: done" $(ECO_LOGS)/6_0_eco.log
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ORFS) FLOW_VARIANT=eco do-gds
-
-eco: $(ECO_RESULTS)/6_final.gds
-
-# The testbench, coverage and mutants on the patched RTL, and every run in the simulator.
-eco-signoff-ci: eco-src
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants
-
-eco-sim: eco-src
-	cd $(ECO_SRC) && $(SIM_SCRIPT) $(ECO_DIR)/sim
-
-# The ECO's routed netlist against the patched RTL, and release 1.0's, which must differ.
-eco-equiv: $(ECO_RESULTS)/6_final.odb eco-src
-	$(EQUIV_SCRIPT) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/equiv $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES))
-
-eco-equiv-fails: $(RESULTS)/6_final.odb eco-src
-	@if $(EQUIV_SCRIPT) $(RESULTS)/6_final.odb $(ECO_DIR)/equiv_release_1_0 \
-	  $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES)) > $(ECO_DIR)/equiv_release_1_0.txt 2>&1; then \
-	  echo "release 1.0's netlist passed equivalence with the patched RTL"; exit 1; fi
-	grep "equivalence: FAIL" $(ECO_DIR)/equiv_release_1_0.txt
-
-# The patched four-state run must fail on release 1.0's netlist, whose cfg_out_first is
-# unknown in reset.
-eco-x-reset-fails: eco-src
-	$(MAKE) --no-print-directory VARIANT=base $(BUILD)/gate/$(DESIGN)_final.v
-	@if $(GATE_SIM) $(BUILD_DIR)/eco/src/tests/x_reset_tb.sv $(BUILD)/gate/$(DESIGN)_final.v $(ECO_DIR)/x_reset_release_1_0 \
-	  > $(ECO_DIR)/x_reset_release_1_0.txt; then \
-	  echo "the patched four-state check passed release 1.0's netlist"; exit 1; fi
-	grep -m 1 "x-reset: FAIL in reset cycle .* cfg_out_first x" $(ECO_DIR)/x_reset_release_1_0.txt

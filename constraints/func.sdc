@@ -1,5 +1,8 @@
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+# One layout serves both grades of the block. It is built at the 1,200 MHz grade's 833 ps;
+# sign-off of the 1,000 MHz grade reads this file with CLOCK_PERIOD_PS set to 1000.
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD_PS)] ? $::env(CLOCK_PERIOD_PS) : 833}]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]

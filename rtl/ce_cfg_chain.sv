@@ -83,6 +83,7 @@ module ce_cfg_chain (
   logic         center_first;
   logic [31:0]  center_data;
   logic         center_clock;
+  logic         out_word_first;           // flag of the word in the out-stage
 
   // IN-STAGE
   ce_skid #(
@@ -246,7 +247,11 @@ module ce_cfg_chain (
     .in_data   ({center_first, center_data}),
     .out_valid (out_valid),
     .out_ready (out_ready),
-    .out_data  ({out_first, out_data})
+    .out_data  ({out_word_first, out_data})
   );
+
+  // The out-stage's data register has no reset, so the flag is shown only with valid.
+  // Without a word it reads 0, known from the first cycle of internal reset on.
+  assign out_first = out_word_first & out_valid;
 
 endmodule

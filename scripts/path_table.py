@@ -42,7 +42,7 @@ def path_class(start, end):
     if ".u_lane." in end_name:
         if ".u_lane." in start_name and short(start).split(".")[0] != short(end).split(".")[0]:
             return "lane to lane"
-        if re.search(r"\.sum_[iq]", end_name):
+        if re.search(r"\.(sum|carry)_[iq]", end_name):
             return "lane accumulate"
         return "lane control"
     return "control"
@@ -50,7 +50,7 @@ def path_class(start, end):
 
 def main():
     parser = argparse.ArgumentParser(description="Lists the worst endpoints of a sign-off timing run with the class of each path.")
-    parser.add_argument("signoff_dir", help="the sign-off output folder of the design")
+    parser.add_argument("signoff_dir", help="the sign-off output folder of the design, or a table that scripts/stage_paths.tcl wrote")
     parser.add_argument("mode")
     parser.add_argument("corner")
     parser.add_argument("kind", choices=sorted(KINDS))
@@ -58,7 +58,9 @@ def main():
     parser.add_argument("--by-class", action="store_true", help="the worst endpoint of each class instead")
     args = parser.parse_args()
 
-    table = os.path.join(args.signoff_dir, "timing", args.mode, args.corner, "sta.tsv")
+    table = args.signoff_dir
+    if os.path.isdir(table):
+        table = os.path.join(args.signoff_dir, "timing", args.mode, args.corner, "sta.tsv")
     if not os.path.exists(table):
         print("path table FAILED: no timing table at %s" % table)
         return 1

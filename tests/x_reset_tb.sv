@@ -41,24 +41,27 @@ module x_reset_tb;
   always #0.5 clk = ~clk;
 
   // CHECKS
-  // cfg_out_first travels in the out-stage's data register, which has no reset, so it is
-  // judged with cfg_out_data.
+  // cfg_out_first is a control output: low in reset and known in every cycle after it.
   int errors;
   int cfg_words;
   int res_words;
 
   task automatic check_in_reset(int cycle);
-    if ({cfg_in_ready, res_in_ready, cfg_out_valid, res_out_valid} !== 4'b0000) begin
-      $error("x-reset: FAIL in reset cycle %0d, cfg_in_ready %b res_in_ready %b cfg_out_valid %b res_out_valid %b",
-             cycle, cfg_in_ready, res_in_ready, cfg_out_valid, res_out_valid);
+    if ({cfg_in_ready, res_in_ready, cfg_out_valid, cfg_out_first, res_out_valid} !== 5'b00000) begin
+      $error("x-reset: FAIL in reset cycle %0d, cfg_in_ready %b res_in_ready %b cfg_out_valid %b cfg_out_first %b res_out_valid %b",
+             cycle, cfg_in_ready, res_in_ready, cfg_out_valid, cfg_out_first, res_out_valid);
       errors++;
     end
   endtask
 
   task automatic check_after_reset(int cycle);
-    if ($isunknown({cfg_in_ready, res_in_ready, cfg_out_valid, res_out_valid})) begin
-      $error("x-reset: FAIL in cycle %0d after reset, cfg_in_ready %b res_in_ready %b cfg_out_valid %b res_out_valid %b",
-             cycle, cfg_in_ready, res_in_ready, cfg_out_valid, res_out_valid);
+    if ($isunknown({cfg_in_ready, res_in_ready, cfg_out_valid, cfg_out_first, res_out_valid})) begin
+      $error("x-reset: FAIL in cycle %0d after reset, cfg_in_ready %b res_in_ready %b cfg_out_valid %b cfg_out_first %b res_out_valid %b",
+             cycle, cfg_in_ready, res_in_ready, cfg_out_valid, cfg_out_first, res_out_valid);
+      errors++;
+    end
+    if (cfg_out_valid === 1'b0 && cfg_out_first !== 1'b0) begin
+      $error("x-reset: FAIL in cycle %0d after reset, cfg_out_first %b with cfg_out_valid low", cycle, cfg_out_first);
       errors++;
     end
     if (cfg_out_valid === 1'b1) begin
