@@ -79,14 +79,25 @@ Multiplying a received sample rI + jrQ by its conjugate needs no multiplier, bec
 - Q accumulates a*rQ - b*rI.
 
 Each lane therefore selects the sign of its two sample bytes and adds them to its accumulators.
-The sign selection sits in a carry-save stage ahead of a single 20-bit carry-propagate adder, and no logic follows the accumulator register.
+The sign selection sits in a carry-save stage ahead of the carry-propagate add, and no logic follows the accumulator register.
 On the first accumulate cycle of a pass the lane loads the product instead of adding, so the accumulators need no reset.
+
+From release 2.0 the carry-propagate add is split at bit 10 (``SPLIT``), with a pending carry (section Release 2.0, Lane loop):
+
+- The lower 10 bits add the carry-save pair and the +1 of the negation.
+  Their carry out goes into a one-bit pending-carry register for I and one for Q, not into the upper bits.
+- The upper 10 bits add the carry-save pair and the pending carry of the cycle before.
+- A lane's sum is therefore its 20-bit register plus its pending carry times 2^10, modulo 2^20.
+  The true sum fits 20 bits signed, so that value is exact.
+- The first accumulate cycle drops the pending carry together with the sum.
+- The drain moves each pending carry with its sum, and the scaler's capture stage adds the carry of the sum that leaves lane 0 (section Pass schedule).
 
 The sample bytes lie between -128 and 127, so one term lies between -256 and 256.
 Over 1,024 terms a sum lies between -262,144 and 262,144.
 The upper bound is 2^18, one more than a 19-bit signed register holds, so we use 20 bits, which hold the sum with no rounding or saturation.
 
 The scaler adds the rounding constant 2^(s-1) before the arithmetic shift by s.
+From release 2.0 the constant is decoded from the shift setting into a register, one cycle after the setting, and the rounding add reads that register.
 The largest result is 262,144 + 16,384 = 278,528, under the 20-bit limit of 524,287, so the add fits the width of the sums and cannot overflow 21 bits either.
 The rounding rule and the saturation are defined in the interface note (Estimate), and the scaler must match the reference model bit for bit.
 
@@ -99,8 +110,9 @@ The shift line runs from the head through lane 0 to lane 95, and the drain chain
 The head of the line and the tail of the drain chain are therefore both at lane 0.
 
 - Priming cycle i shifts in sample (96b + i) mod 1,024.
-  In the same cycles the previous pass's sums shift out toward lane 0, one lane a cycle.
+  In the same cycles the previous pass's sums shift out toward lane 0, one lane a cycle, each with its pending carry.
   The drain needs no extra flops, because the accumulators are idle while the line fills.
+  The scaler's capture stage, which took the sum from lane 0 unchanged before release 2.0, adds the pending carry into the upper 10 bits, so a pass and the scaler keep their cycle counts.
 - Accumulation cycle n uses the line as it stands, with lane l holding sample (n + 96b + 95 - l) mod 1,024, and then shifts in the next sample.
   Cycle 0 loads the product and the other cycles add.
 
@@ -273,9 +285,10 @@ An out-stage of one instance and the in-stage of its east neighbor form one path
 Each side is allowed 350 ps of it, our out-stage's clock-to-pin time on one side and the neighbor's pin-to-in-stage time with setup on the other.
 That leaves 300 ps for the wire across the abutment, the clock skew between the two instances and the uncertainty.
 
-Note that the 350 ps input and output delays are the neighbor's share, so the SDC alone would let our side grow to about 620 ps.
+Note that the 350 ps input and output delays are the neighbor's share, so the SDC alone would let our side grow to about 620 ps at 1,000 MHz.
 We hold our own side to 350 ps as well, with the in-stages and out-stages placed at the edge, and read it from the timing models at each corner (``make row-timing``).
-Repair in the flow times the chain ports against 620 ps of outside delay, which leaves our side 350 ps, while sign-off reads the 350 ps budgets of the table above.
+Repair in the flow times the chain ports against an outside delay of the period less 350 ps less the 30 ps setup uncertainty, which leaves our side 350 ps, while sign-off reads the 350 ps budgets of the table above.
+That outside delay is 620 ps at 1,000 MHz and 453 ps at 1,200 MHz, the period at which the layout is built (section Release 2.0).
 
 Each chain has three registers from port to port, so a word passes an instance in 3 cycles when the path ahead is free (``cfg_pass_cycles`` and ``res_pass_cycles``).
 Because insertion is capped at 350 ps and skew held within 80 ps, the paths between instances close with the clock latency that the block's timing model reports.
@@ -527,8 +540,103 @@ This is the smallest change that gives the rule, for these reasons:
 
 No other control output has the gap: both readies and both valids are flags of the skid buffers, which reset clears, and the result chain carries no first flag.
 
-The change is made as an ECO on the routed database of release 1.0, so that the RTL, scripts and constraints of release 1.0 still rebuild that database.
-The RTL and testbench change is a patch in ``eco/``, which make applies to a copy of the checkout.
+Release 1.1 was made as an ECO on the routed database of release 1.0, so that the RTL, scripts and constraints of release 1.0 still rebuilt that database.
+The RTL and testbench change was a patch, which make applied to a copy of the checkout; from release 2.0 it stands in the RTL, the testbench and the four-state run, and the ECO's scripts have left the main line (README, Releases).
 The layout script finds the port buffers of ``cfg_out_first`` and ``cfg_out_valid`` by connection, inserts an ``AND2x2`` between the flag's net and its port buffer with the valid net as the second input, places it in the nearest gap of filler cells that it fills exactly, and routes again only the three nets whose pins changed.
-The ECO's layout is the flow variant ``eco`` and has a sign-off configuration of its own.
+The ECO's layout was the flow variant ``eco`` and had a sign-off configuration of its own.
 
+Release 2.0: the 1,200 MHz grade
+================================
+
+Release 2.0 adds a faster grade of the same block for the same row.
+One layout serves both grades; it is built at the faster grade's period and judged by both sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk`` in ``func``
+   * - 1,000 MHz
+     - ``guahayona_ce``, the limits of this specification
+     - 1.000 ns
+   * - 1,200 MHz
+     - ``guahayona_ce_1200``, the same limits with the ``func`` period at 0.833 ns and the SRAMs at 1.8 mW each
+     - 0.833 ns
+
+What stays the same in both grades:
+
+- Setup at SS with 5% early and late derates, 30 ps setup and 10 ps hold uncertainty, hold at SS and FF, and ``shift`` at 100 MHz.
+- The ports and their behavior, the interface note, the testbench of release 1.1, 26,880 cycles a received channel and 3 cycles of chain pass-through.
+- The port budgets of section Port budgets: 350 ps on the chain ports, 500 ps on the sample bus, ``rst_n`` and the scan ports, and the strap bound.
+- Insertion at most 350 ps and skew within 80 ps to every flop and SRAM, SLVT at most 28% of cells, static drop within 3% on each rail, signals on M1 to M7 with pins on M4 to M6, and the timing views within 5 ps of flat analysis.
+- The die (282.019 x 143.010 um), the core, the pins with their edges, layers, offsets and order, so that the grade's LEF replaces release 1.1's in the row.
+- 96 lanes, ten 256x128 SRAMs, and every unit as in release 1.1 except for the two changes below.
+
+Budgets at 0.833 ns
+-------------------
+
+- Across the abutment: our side at most 350 ps and the neighbor's at most 350 ps, with 30 ps of setup uncertainty, leave 833 - 350 - 350 - 30 = 103 ps for the skew between two instances and the wire.
+  Release 1.1 measured 306 ps on our worst side.
+- Sample bus: 833 - 500 - 30 = 303 ps from the pin to the input register, setup included, counted from the mean clock arrival.
+- Lane loop: the loop must still close on itself in one cycle, in 833 - 30 = 803 ps less the setup time of the sum register and the clock skew between the lane command register and the lane's gated sum clock.
+- Chain-port repair: the flow times the chain ports against 833 - 350 - 30 = 453 ps of outside delay, derived from the period in the flow's constraints, so that repair holds our side to 350 ps without spending buffers on ports that meet it.
+- Hold budgets do not depend on the period.
+- IR drop: each SRAM is taken at 1.8 mW, the 1.5 mW of section Power grid at 1,000 MHz scaled to 1,200 MHz.
+
+Lane loop
+---------
+
+Release 1.1's worst path at 1,000 MHz was lane 66's accumulate loop, +24.5 ps at SS with a hold buffer on the sum register's D pin.
+At 0.833 ns with the RTL of release 1.1, synthesized for 833 ps, the first placement met with +40.6 ps, and global route after the clock tree missed by 40.6 ps on lane 73 (run record 12).
+The loop at global route, from the lane command register to the sum register, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - At SS (ps)
+   * - Lane command register, clock to output (SDFHx3, SLVT)
+     - 91
+   * - Negation fanout (inverter, 18 loads)
+     - 30
+   * - Sign select, carry-save stage and 20-bit carry-propagate add (17 cells)
+     - 664
+   * - Drain select
+     - 24
+   * - Setup of the sum register
+     - 26
+   * - Gated capture clock earlier than the launch clock, after pessimism removal
+     - 11
+
+The carry chain of the add, from bit 0 to bit 19 through ten complex gates and four full adders, takes about 450 ps of the 664.
+The command fanout and the drain select are small, and the hold buffer that release 1.1 had on lane 66's D pin is not on this path.
+Splitting it at bit 10, with the lower half's carry held in a pending-carry register and added into the upper half in the next cycle, halves that chain and keeps the loop closed in one cycle:
+
+- The loop then holds a 10-bit add and the carry-save stage, and the carry chain is about half as long.
+- It costs two flops a lane (the pending carries of I and Q), 192 in all.
+  Sums kept in carry-save form over the window would cost 40 flops a lane, 3,840 in all, and double the drain.
+- The pending carry moves down the drain with its sum, from lane 95 through lane 0, and around the ring from lane 0 to lane 95 as the sums do.
+- It is resolved where the sum leaves lane 0, in the scaler's capture stage, which held no logic before.
+  The capture stage is a stage of its own ahead of the rounding add, so the rounding path gets no carry chain, and no cycle is added: a pass stays 1,120 cycles, a received channel 26,880, and the taps reach tap memory in the same cycle as in release 1.1.
+  The reset flush is unchanged.
+- Resolving the carry inside the lanes, before the drain, would need a cycle a pass (1,121 cycles, 26,904 a channel), which the schedule does not allow.
+
+Lane command fanout, SLVT on the loop's cells and the drain select's hold buffer were read on the same path.
+The fanout inverter takes 30 ps, and the whole loop in SLVT would break the 28% cap, so neither is changed in the RTL; the flow's repair and the closing ECO may still size or swap the cells that the paths name.
+
+Rounding constant
+-----------------
+
+The control path from the sequencer's shift setting into the scaler's rounding add decodes 2^(s-1) and adds it in one cycle.
+The setting is static for a whole estimate: it is copied when an estimate starts, which happens only after the previous estimate's last tap is in tap memory (section Estimate start), and the first tap of the new estimate reaches the scaler at least one pass later.
+The constant is therefore decoded into a register from the setting, and the rounding add reads the register.
+The register follows the setting one cycle late, which is never seen, because no tap is in the scaler when the setting changes.
+This needs no timing exception.
+
+Cells and checks
+----------------
+
+The two changes add 212 flops to release 1.1's 9,309 (192 pending carries and the 20-bit constant register), and the scan chains take them.
+Every check of the block runs on the one layout, with the 1,000 MHz grade's figures read against this specification's limits and the 1,200 MHz grade's against its own.
+The hand-off set holds one GDS, LEF, netlist, SPEF and Liberty view for each corner, and a stand-alone SDC of each mode for each grade.
