@@ -187,6 +187,8 @@ module ce_core
   logic [15:0]                head_sample;
   logic [SUM_WIDTH-1:0]       drain_i;
   logic [SUM_WIDTH-1:0]       drain_q;
+  logic                       drain_carry_i;
+  logic                       drain_carry_q;
 
   ce_cmd_dist u_cmd_dist (
     .clk           (clk),
@@ -203,7 +205,9 @@ module ce_core
     .group_command (group_command),
     .head_sample   (head_sample),
     .drain_i       (drain_i),
-    .drain_q       (drain_q)
+    .drain_q       (drain_q),
+    .drain_carry_i (drain_carry_i),
+    .drain_carry_q (drain_carry_q)
   );
 
   // SCALING AND TAP MEMORY
@@ -235,6 +239,8 @@ module ce_core
     .drain_valid (lane_drain),
     .drain_i     (drain_i),
     .drain_q     (drain_q),
+    .drain_carry_i (drain_carry_i),
+    .drain_carry_q (drain_carry_q),
     .tap_valid   (scaled_valid),
     .tap_i       (scaled_i),
     .tap_q       (scaled_q)

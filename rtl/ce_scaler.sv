@@ -1,4 +1,5 @@
-// Rounds, shifts and saturates the sums that leave lane 0.
+// Resolves the pending carries of the sums that leave lane 0, then rounds, shifts and
+// saturates them.
 module ce_scaler
   import guahayona_pkg::*;
 (
@@ -9,6 +10,8 @@ module ce_scaler
   input  logic                  drain_valid,
   input  logic [SUM_WIDTH-1:0]  drain_i,
   input  logic [SUM_WIDTH-1:0]  drain_q,
+  input  logic                  drain_carry_i,  // pending carries into bit SPLIT
+  input  logic                  drain_carry_q,
   output logic                  tap_valid,
   output logic [TAP_WIDTH-1:0]  tap_i,
   output logic [TAP_WIDTH-1:0]  tap_q
@@ -42,7 +45,10 @@ module ce_scaler
     end
   end
 
-  // CAPTURE
+  // CAPTURE AND CARRY RESOLUTION
+  // A lane holds its sum as sum + (carry << SPLIT). The capture stage adds the pending carry
+  // into the upper part, so the rounding stage sees the whole sum and the stage count is
+  // that of a sum without a pending carry.
   logic                 capture_clk;
   logic [SUM_WIDTH-1:0] capture_i;
   logic [SUM_WIDTH-1:0] capture_q;
@@ -55,8 +61,8 @@ module ce_scaler
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_i <= drain_i;
-    capture_q <= drain_q;
+    capture_i <= drain_i + SUM_WIDTH'({drain_carry_i, {SPLIT{1'b0}}});
+    capture_q <= drain_q + SUM_WIDTH'({drain_carry_q, {SPLIT{1'b0}}});
   end
 
   // ROUNDING
@@ -67,8 +73,13 @@ module ce_scaler
   logic [SUM_WIDTH-1:0] rounded_i;
   logic [SUM_WIDTH-1:0] rounded_q;
 
+  // The shift setting is static for a whole estimate and changes only while no tap is in the
+  // scaler, so the constant is decoded into a register that follows it one cycle late.
   assign unit = 16'd1 << shift;
-  assign half = SUM_WIDTH'(unit >> 1);
+
+  always_ff @(posedge clk) begin
+    half <= SUM_WIDTH'(unit >> 1);
+  end
 
   ce_clock_gate u_rounded_gate (
     .clk     (clk),

@@ -23,6 +23,7 @@ package guahayona_pkg;
 
   // SUMS AND TAPS
   localparam int SUM_WIDTH = 20;
+  localparam int SPLIT = 10;            // the lane's add is split here, with a pending carry
   localparam int TAP_WIDTH = 16;
   localparam int TAPS_PER_WORD = 4;
   localparam int TAP_MEMORIES = 3;
