@@ -233,3 +233,60 @@ The fix of E1 was worked through as the earlier ones.
 It changes no register, so equivalence pairs every register as before, and the scan chains and the clock tree are untouched.
 The gate adds 43 ps to our side of ``cfg_out_first`` at SS, which stays within its 350 ps share, and its second input adds 13 ps to ``cfg_out_valid``.
 The neighbor's parser reads the flag only with valid, so instances of both releases work in one row.
+
+Findings for release 2.0, the 1,200 MHz grade
+=============================================
+
+G1 to G5 are the plan's review of the grade.
+G6 to G8 come from a second review of the two microarchitecture changes of specification section Release 2.0 (the split lane add and the registered rounding constant), which worked from the requirements and the changed plan only and confirmed its cases in simulation.
+That review ran a bench of its own on the lane array and scaler (1,280,448 lane checks of sum + carry x 2^10 against an integer reference, with stalls, extreme samples, the drain ring and a shift change between passes, and 768 taps, with no error) and the testbench at 0.833 ns, and found no fault in the arithmetic, the schedule, reset or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - 5,227 of 53,334 cells are SLVT, so about 9,700 more fit under 28%, while the whole lane loop in SLVT is at least 3 x 40 x 96 = 11,520 cells.
+     - medium
+     - No SLVT is put on the loop by rule; the split add closes it, and the flow's repair and the closing ECO swap only cells that paths name.
+     - the SLVT share of ``make check-final`` and of the floorplan check at placement
+   * - G2
+     - Resolving a split or carry-save sum in the lanes before the drain makes a pass 1,121 cycles, 26,904 a channel against 26,880.
+     - medium
+     - The pending carry drains with its sum and is resolved in the scaler's capture stage, which held no logic, so no cycle is added.
+     - ``bench_rx_channel_cycles`` (26,880) and the reset runs of the testbench
+   * - G3
+     - The shift setting into the rounding add, +127.7 ps at 1.0 ns, scales to about -39 ps at 0.833 ns, and a carry resolution in that stage would make it worse.
+     - medium
+     - The rounding constant is registered; the carry is resolved in the capture stage ahead of the rounding.
+     - the control class in the path tables of the first placement and global route (run record 12) and of the release run
+   * - G4
+     - 620 ps of outside delay for chain-port repair at 0.833 ns leaves our side 183 ps, and the first global route at 833 ps missed by up to 146.1 ps on the chain ports.
+     - medium
+     - The outside delay for repair is the period less 350 ps less 30 ps, 453 ps at 833 ps, computed in the flow's constraints.
+     - ``make row-timing`` at 0.833 ns and the chain-port class of the path tables
+   * - G5
+     - 1.5 mW a macro is the figure at 1,000 MHz; at 1,200 MHz the same access energy gives 1.8 mW.
+     - low
+     - The grade's limits take 1.8 mW a macro.
+     - sign-off's ir check of ``guahayona_ce_1200``
+   * - G6
+     - The constant register was 20 bits, of which bits 19 to 15 are always 0, and synthesis keeps every register, so five flops served no function; the specification also gave four flops a lane for the pending carries, 384 and not 192.
+     - low
+     - The register holds 15 bits (2^14 at most), and the specification gives two flops a lane and 207 added flops.
+     - the flop count of synthesis and the scan chain lengths of the placed design
+   * - G7
+     - The path tables filed a path as lane accumulate only when it ended at a sum register, so the split loop's end at ``carry_i`` and ``carry_q`` fell into lane control and could hide the loop's worst slack.
+     - low
+     - The class takes ``sum_*`` and ``carry_*`` endpoints.
+     - the path tables of every run from run record 13 on
+   * - G8
+     - The plan's grade section said the taps reach tap memory a cycle later, the changed plan kept the count, and the pass schedule spoke of drain commands of the first pass, which the sequencer never issues.
+     - low
+     - The specification gives the unchanged count (8 cycles from the last drain command to tap memory) once and says the first pass issues no drain command.
+     - the tap timing of the testbench's workload run

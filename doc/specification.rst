@@ -118,7 +118,7 @@ The head of the line and the tail of the drain chain are therefore both at lane 
 
 A pass thus reads 1,120 consecutive samples from sample 96b, which are 280 whole capture words from word 24b.
 Taps leave a pass in descending lag order, from 96b + 95 down to 96b.
-The first pass of an estimate drains nothing, and its drain commands carry no valid tap.
+The first pass of an estimate issues no drain command, so it sends no tap.
 Passes run back to back, also across received channels.
 
 A stall is a cycle in which the sequencer issues a command with no shift, accumulate or drain bit.
@@ -476,7 +476,7 @@ Scan
 
 The plan gave 16 scan chains of about 470 flops each, about 7,500 flops in all.
 The built design has 9,309 flops, so the chains hold 581 or 582 flops each.
-The lanes hold 96 x 62 = 5,952 of them (the 16-bit sample, two 20-bit sums and the six-bit lane command register), and the control and the chains hold the rest.
+The lanes hold 96 x 64 = 6,144 of them (the 16-bit sample, two 20-bit sums, from release 2.0 two pending carries, and the six-bit lane command register), and the control and the chains hold the rest.
 
 - Flops are swapped to SDFH by a database script after the floorplan.
 - The chains are stitched by location after the first global placement.
@@ -637,6 +637,6 @@ This needs no timing exception.
 Cells and checks
 ----------------
 
-The two changes add 212 flops to release 1.1's 9,309 (192 pending carries and the 20-bit constant register), and the scan chains take them.
+The two changes add 207 flops to release 1.1's 9,309 (192 pending carries and the 15-bit constant register, which holds 2^(s-1) up to 2^14), and the scan chains take them.
 Every check of the block runs on the one layout, with the 1,000 MHz grade's figures read against this specification's limits and the 1,200 MHz grade's against its own.
 The hand-off set holds one GDS, LEF, netlist, SPEF and Liberty view for each corner, and a stand-alone SDC of each mode for each grade.

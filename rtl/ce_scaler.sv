@@ -68,7 +68,7 @@ module ce_scaler
   // ROUNDING
   // The largest sum is 2^18 in magnitude, so adding half of 2^15 cannot overflow.
   logic [15:0]          unit;
-  logic [SUM_WIDTH-1:0] half;
+  logic [14:0]          half;           // 2^(s-1), at most 2^14
   logic                 rounded_clk;
   logic [SUM_WIDTH-1:0] rounded_i;
   logic [SUM_WIDTH-1:0] rounded_q;
@@ -78,7 +78,7 @@ module ce_scaler
   assign unit = 16'd1 << shift;
 
   always_ff @(posedge clk) begin
-    half <= SUM_WIDTH'(unit >> 1);
+    half <= unit[15:1];
   end
 
   ce_clock_gate u_rounded_gate (
@@ -89,8 +89,8 @@ module ce_scaler
   );
 
   always_ff @(posedge rounded_clk) begin
-    rounded_i <= capture_i + half;
-    rounded_q <= capture_q + half;
+    rounded_i <= capture_i + SUM_WIDTH'(half);
+    rounded_q <= capture_q + SUM_WIDTH'(half);
   end
 
   // SHIFT AND SATURATE
