@@ -41,7 +41,7 @@ define write_def
 ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: all synth floorplan global place flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff \
+.PHONY: all synth floorplan global place eco flow-ci check-floorplan-fails check-placed-fails check-final equiv early signoff-ci signoff \
   sim ci clean FORCE
 all: place
 
@@ -118,11 +118,27 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
+# CLOSING ECO
+# The last timing misses are repaired on the routed database: sizing, threshold swap and
+# buffering, with only the nets of new, resized or moved cells routed again. The stage runs
+# in every build, reports what it changed and does nothing where every endpoint meets its
+# margin. It writes the filled database that the final report reads.
+$(BUILD)/eco.hash: FORCE | $(RESULTS)/5_route.odb
+	$(call hash_inputs,$(BUILD)/route.hash flow/eco.tcl)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(BUILD)/eco.hash
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep "^eco:" $(LOGS)/5_4_eco.log
+	grep -q "^eco: done" $(LOGS)/5_4_eco.log
+
+eco: $(RESULTS)/6_1_fill.odb
+
 # FINAL DATABASE AND STREAM
 # The final report writes 6_final.def from the final database, for sign-off, and the
 # GDS is merged from that DEF with the platform's layer map.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
 
 final: $(RESULTS)/6_final.odb
 
@@ -298,7 +314,8 @@ x-reset-fails: $(GATE_NETLIST)
 VIEWS = $(CHECKS_DIR)/views
 VIEW_CHECK = $(CHECKS_DIR)/views_check
 VIEW_CORNERS = SS TT FF
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+VIEW_SDCS = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FINAL_RESULTS) VIEWS_DIR=$(VIEWS) \
   VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
@@ -329,13 +346,14 @@ $(VIEWS)/$(DESIGN).v: $(FINAL_RESULTS)/6_final.odb
 	cp $(FINAL_RESULTS)/6_final.v $@
 
 # The hand-off constraints are the sign-off ones with each port budget as a number against
-# clk, one a corner. A session for each corner measures the clock arrival that sign-off
-# counts the budgets from, the three at once.
+# clk, one a corner, for each mode and grade. A session for each corner measures the clock
+# arrival that sign-off counts the budgets from, the three at once; the arrival does not
+# depend on the period.
 VIEW_SDC_DIR = $(CHECKS_DIR)/views_sdc
 VIEW_SDC = sta -no_splash -exit flow/views_sdc.tcl
 VIEW_SDC_ENV = VIEWS_DIR=$(VIEWS) ARRIVAL_DIR=$(VIEW_SDC_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/$(DESIGN).v \
+$(VIEW_SDC_DIR)/arrival_%.done: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 	@mkdir -p $(VIEW_SDC_DIR)
 	@pids=; for corner in $(VIEW_CORNERS); do \
@@ -343,8 +361,19 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEWS)/$(DESIGN
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^views sdc" $(foreach corner,$(VIEW_CORNERS),$(VIEW_SDC_DIR)/arrival_$*_$(corner).log); exit $$status
-	MODE_NAME=$* $(VIEW_SDC_ENV) $(VIEW_SDC) > $(VIEW_SDC_DIR)/write_$*.log 2>&1
-	grep "^views sdc $*: wrote" $(VIEW_SDC_DIR)/write_$*.log
+	touch $@
+
+.SECONDARY: $(VIEW_SDC_DIR)/arrival_func.done $(VIEW_SDC_DIR)/arrival_shift.done
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_SDC_DIR)/arrival_%.done
+	CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce) HANDOFF_NAME=$(DESIGN)_$* MODE_NAME=$* $(VIEW_SDC_ENV) $(VIEW_SDC) \
+	  > $(VIEW_SDC_DIR)/write_$(DESIGN)_$*.log 2>&1
+	grep "^views sdc $*: wrote" $(VIEW_SDC_DIR)/write_$(DESIGN)_$*.log
+
+$(VIEWS)/$(DESIGN)_1200_%.sdc: $(VIEW_SDC_DIR)/arrival_%.done
+	CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce_1200) HANDOFF_NAME=$(DESIGN)_1200_$* MODE_NAME=$* $(VIEW_SDC_ENV) $(VIEW_SDC) \
+	  > $(VIEW_SDC_DIR)/write_$(DESIGN)_1200_$*.log 2>&1
+	grep "^views sdc $*: wrote" $(VIEW_SDC_DIR)/write_$(DESIGN)_1200_$*.log
 
 $(VIEW_CHECK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
   constraints/views.sdc constraints/func.sdc
@@ -474,43 +503,49 @@ floorplan-picture: $(FINAL_RESULTS)/6_final.odb
 # HAND-OFF CONSTRAINTS CHECK
 # The hand-off constraints, read alone in the open timer, must give every port's setup and
 # hold slack, and the worst of the block, within 1 ps of the sign-off constraints on the same
-# netlist and parasitics, with no object unmatched and nothing left untimed. Each mode is
-# checked at the slow and the fast corner, the four cases at once.
+# netlist and parasitics, with no object unmatched and nothing left untimed. Each mode of each
+# grade is checked at the slow and the fast corner, the cases of a grade at once.
 HANDOFF_CHECK = $(CHECKS_DIR)/handoff_sdc_check
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS FF
-HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/reference_$(mode)_$(corner).txt))
+HANDOFF_REFERENCES = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_CHECK)/reference_$(grade)_$(mode)_$(corner).txt)))
 CHECK_HANDOFF_SDC = sta -no_splash -exit scripts/check_handoff_sdc.tcl
 HANDOFF_ENV = VIEWS_DIR=$(VIEWS) CHECK_TABLES=$(HANDOFF_CHECK) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fails
 
+# Runs the check's sessions of one side for every mode and corner of a grade: grade, side.
+define handoff_sessions
+pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+  CLOCK_PERIOD_PS=$(PERIOD_$(1)) HANDOFF_SDC=$(VIEWS)/$(1)_$$mode.sdc CHECK_LABEL=$(1)_$${mode}_$$corner \
+  REFERENCE_LABEL=$(1)_$${mode}_$$corner \
+  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=$(2) $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
+    > $(HANDOFF_CHECK)/$(2)_$(1)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; done; for pid in $$pids; do wait $$pid || status=1; done
+endef
+
 $(HANDOFF_REFERENCES) &: $(VIEWS)/$(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
   constraints/func.sdc constraints/shift.sdc scripts/check_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK)
-	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=reference $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
-	    > $(HANDOFF_CHECK)/reference_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; $(foreach grade,$(GRADES),$(call handoff_sessions,$(grade),reference);) \
 	grep -h "^reference side" $(HANDOFF_CHECK)/reference_*.log; exit $$status
 
-check-handoff-sdc: $(HANDOFF_REFERENCES) $(foreach mode,$(HANDOFF_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-	@pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  MODE_NAME=$$mode CORNER_NAME=$$corner CHECK_SIDE=handoff $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) \
-	    > $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
-	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  grep -m 20 "^FAIL" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt; \
-	  grep -E "^(worst|hand-off sdc check)" $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt || \
-	    { echo "no result for $$mode at $$corner in $(HANDOFF_CHECK)/handoff_$${mode}_$$corner.txt"; status=1; }; \
-	done; done; exit $$status
+check-handoff-sdc: $(HANDOFF_REFERENCES) $(VIEW_SDCS)
+	@status=0; $(foreach grade,$(GRADES),$(call handoff_sessions,$(grade),handoff);) \
+	for log in $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(HANDOFF_CHECK)/handoff_$(grade)_$(mode)_$(corner).log))); do \
+	  grep -m 20 "^FAIL" $$log; \
+	  grep -E "^(worst|hand-off sdc check)" $$log || { echo "no result in $$log"; status=1; }; \
+	done; exit $$status
 
-# The check must fail on hand-off constraints whose fast-corner hold budget for the chain
-# inputs is 0 ps, as if the clock arrival had not been folded into it.
-check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_func_FF.txt $(VIEWS)/$(DESIGN)_func.sdc
-	python3 tests/cases/change_sdc_budget.py $(VIEWS)/$(DESIGN)_func.sdc '^set_input_delay .* -min .* \$$chain_inputs$$' \
+# The check must fail on the 1,200 MHz grade's hand-off constraints with a fast-corner hold
+# budget of 0 ps for the chain inputs, as if the clock arrival had not been folded into it.
+check-handoff-sdc-fails: $(HANDOFF_CHECK)/reference_$(DESIGN)_1200_func_FF.txt $(VIEWS)/$(DESIGN)_1200_func.sdc
+	python3 tests/cases/change_sdc_budget.py $(VIEWS)/$(DESIGN)_1200_func.sdc '^set_input_delay .* -min .* \$$chain_inputs$$' \
 	  FF 0 $(HANDOFF_CHECK)/changed_budget_func.sdc
-	@if MODE_NAME=func CORNER_NAME=FF CHECK_SIDE=handoff CHECK_LABEL=changed_budget HANDOFF_SDC=$(HANDOFF_CHECK)/changed_budget_func.sdc \
+	@if CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce_1200) MODE_NAME=func CORNER_NAME=FF CHECK_SIDE=handoff \
+	  CHECK_LABEL=changed_budget REFERENCE_LABEL=$(DESIGN)_1200_func_FF HANDOFF_SDC=$(HANDOFF_CHECK)/changed_budget_func.sdc \
 	  $(HANDOFF_ENV) $(CHECK_HANDOFF_SDC) > $(HANDOFF_CHECK)/handoff_changed_budget.txt 2>&1; then \
 	  echo "the hand-off sdc check passed a hold budget without the clock arrival"; exit 1; fi
 	grep -m 3 "^FAIL cfg_in_.* hold .* with the hand-off constraints" $(HANDOFF_CHECK)/handoff_changed_budget.txt
@@ -526,11 +561,12 @@ ROW_DIR = $(CHECKS_DIR)/row_timing
 ROW_SKEW ?= 0
 ROW_SIZES = 2 4
 ROW_TIMING = sta -no_splash -exit scripts/row_timing.tcl
-ROW_ENV = VIEWS_DIR=$(VIEWS) ROW_DIR=$(ROW_DIR) ROW_SKEW=$(ROW_SKEW) ROW_ARRIVAL=$(VIEW_SDC_DIR)/arrival_func_SS.txt
+ROW_ENV = VIEWS_DIR=$(VIEWS) ROW_DIR=$(ROW_DIR) ROW_SKEW=$(ROW_SKEW) ROW_ARRIVAL=$(VIEW_SDC_DIR)/arrival_func_SS.txt \
+  ROW_PERIOD=$(PERIOD_guahayona_ce_1200)
 
 .PHONY: row-timing row-timing-fails
 
-row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_1200_func.sdc
 	@mkdir -p $(ROW_DIR)
 	@rm -f $(foreach count,$(ROW_SIZES),$(ROW_DIR)/row$(count)_SS.txt $(ROW_DIR)/row$(count)_FF.txt)
 	@status=0; for count in $(ROW_SIZES); do \
@@ -544,7 +580,7 @@ row-timing: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIG
 
 # The check must fail on a view whose late rising arc to res_out_data[17] is 700 ps slow,
 # past the 350 ps share of its side.
-row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc
+row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_1200_func.sdc
 	@mkdir -p $(ROW_DIR)
 	@rm -f $(ROW_DIR)/slow_arc_SS.txt $(ROW_DIR)/slow_arc_FF.txt
 	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 700 $(ROW_DIR)/slow_arc_SS.lib

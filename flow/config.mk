@@ -79,3 +79,8 @@ export MIN_CLOCK_TREE_LAYER = M6
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
+
+# CLOSING ECO
+# Endpoints under these margins (ps) at SS and FF are repaired on the routed database.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 8

@@ -15,19 +15,3 @@ guahayona_ce,setup_slack_ns,0.024478
 guahayona_ce,synth_cells,47219
 guahayona_ce,timed_endpoints,50259
 guahayona_ce,wire_length_um,322002
-guahayona_ce-eco,bench_cfg_pass_cycles,3
-guahayona_ce-eco,bench_res_pass_cycles,3
-guahayona_ce-eco,bench_rx_channel_cycles,26880
-guahayona_ce-eco,cell_area_um2,8155.79
-guahayona_ce-eco,core_area_um2,38572.2
-guahayona_ce-eco,die_area_um2,40331.5
-guahayona_ce-eco,excepted_endpoints,1564
-guahayona_ce-eco,exceptions,5
-guahayona_ce-eco,hold_slack_ns,0.010195
-guahayona_ce-eco,max_delays_ns,1
-guahayona_ce-eco,period_ns,1
-guahayona_ce-eco,power_mw,73.4765
-guahayona_ce-eco,setup_slack_ns,0.024478
-guahayona_ce-eco,synth_cells,46963
-guahayona_ce-eco,timed_endpoints,50259
-guahayona_ce-eco,wire_length_um,322010

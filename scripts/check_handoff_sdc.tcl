@@ -89,7 +89,8 @@ if {$side eq "reference"} {
 
 # COMPARISON
 set reference [dict create]
-set source [open $table_dir/reference_${mode}_$corner.txt]
+set reference_label [expr {[info exists ::env(REFERENCE_LABEL)] ? $::env(REFERENCE_LABEL) : "${mode}_$corner"}]
+set source [open $table_dir/reference_$reference_label.txt]
 foreach line [split [string trim [read $source]] \n] {
   dict set reference {*}$line
 }

@@ -3,7 +3,7 @@ set skew $::env(ROW_SKEW)
 set views $::env(VIEWS_DIR)
 set row_dir $::env(ROW_DIR)
 set label [expr {[info exists ::env(ROW_LABEL)] ? $::env(ROW_LABEL) : "row$count"}]
-set period 1000
+set period [expr {[info exists ::env(ROW_PERIOD)] ? $::env(ROW_PERIOD) : 833}]
 set share 350
 file mkdir $row_dir
 
