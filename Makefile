@@ -221,8 +221,8 @@ equiv: $(RESULTS)/3_place.odb
 # SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(RESULTS)/3_place.odb
-	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml --early $(RESULTS)/3_place.def
-	)
+	signoff run signoff/guahayona_ce.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/guahayona_ce_1200.toml --early $(RESULTS)/3_place.def
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -236,8 +236,8 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. Both grades are judged on the one layout,
 # each with its own configuration, one run at a time.
 signoff: layout $(OWN_CHECKS)
-	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml $(SIGNOFF_FLAGS)
-	)
+	signoff run signoff/guahayona_ce.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/guahayona_ce_1200.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory path-tables floorplan-picture
 
 # Every testbench run in the simulator, in four states.
