@@ -17,6 +17,9 @@ SIM_EXE ?= poppy
 # Runs every run of the testbench on the RTL in four states: work folder.
 SIM_SCRIPT = $(PROJECT_DIR)/tools/sim.sh
 
+# Runs a testbench of its own on the RTL in four states: testbench, RTL root, work folder, plusargs.
+RTL_SIM = $(PROJECT_DIR)/tools/rtl_sim.sh
+
 # Runs a testbench on a gate-level netlist from X: testbench, netlist, work folder, plusargs.
 GATE_SIM = $(PROJECT_DIR)/tools/gate_sim.sh
 
