@@ -231,7 +231,8 @@ signoff-ci:
 # shown failing once on a bad input, and the sign-off command over everything.
 OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan-shift-fails \
   x-reset x-reset-fails check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails \
-  row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails
+  row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails \
+  reset-state reset-state-fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. Both grades are judged on the one layout,
 # each with its own configuration, one run at a time.
@@ -245,7 +246,30 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early
+ci: signoff-ci sim reset-state reset-state-fails flow-ci check-floorplan-fails check-placed-fails equiv early
+
+# RESET STATE
+# The chain stages and the sequencer must hold their reset values in internal reset and in
+# the first cycle after it, also after a reset in mid-traffic, at both grades' periods.
+RESET_STATE = $(BUILD)/reset_state
+
+.PHONY: reset-state reset-state-fails
+
+reset-state:
+	$(RTL_SIM) tests/reset_state_tb.sv $(PROJECT_DIR) $(RESET_STATE)/period_1000 +period_ns=1.0
+	$(RTL_SIM) tests/reset_state_tb.sv $(PROJECT_DIR) $(RESET_STATE)/period_833 +period_ns=0.833
+
+# The check must fail on RTL whose sequencer does not clear its lag block in reset.
+reset-state-fails:
+	@rm -rf $(RESET_STATE)/block_not_reset
+	@mkdir -p $(RESET_STATE)/block_not_reset/src
+	cp -r rtl $(RESET_STATE)/block_not_reset/src/
+	patch -s -p1 -d $(RESET_STATE)/block_not_reset/src < tests/cases/block_not_reset.patch
+	@if $(RTL_SIM) tests/reset_state_tb.sv $(RESET_STATE)/block_not_reset/src $(RESET_STATE)/block_not_reset/run \
+	  +period_ns=1.0 > $(RESET_STATE)/block_not_reset.txt; then \
+	  echo "the reset state check passed a sequencer whose block is not reset"; exit 1; fi
+	grep -m 1 "sequencer in .* block x .* expected IDLE and 0" $(RESET_STATE)/block_not_reset.txt
+	grep -m 1 "sequencer in .* block 1 .* expected IDLE and 0" $(RESET_STATE)/block_not_reset/run/sim.log
 
 # Insertion, skew and port registers on the final layout, one corner a session.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
