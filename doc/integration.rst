@@ -3,7 +3,8 @@ Guahayona-CE integration notes
 ==============================
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
-The figures come from the layout of the release, commit b1db296's flow rebuilt at release 1.0 (run record 08), unless a section says otherwise.
+Release 2.0 is one layout in two grades, 1,000 MHz and 1,200 MHz, built at 1,200 MHz's 833 ps (section Release 2.0).
+The figures come from that layout as run record 14 built and signed it off, unless a section says otherwise.
 
 Placement in the row
 ====================
@@ -37,6 +38,21 @@ Clock
 =====
 
 ``clk`` enters on M5 at the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in ``func``
+     - Hand-off constraints
+   * - 1,000 MHz
+     - 1.000 ns
+     - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc``
+   * - 1,200 MHz
+     - 0.833 ns
+     - ``guahayona_ce_1200_func.sdc``, ``guahayona_ce_1200_shift.sdc``
+
+Both grades use 30 ps of setup and 10 ps of hold uncertainty, 5% derates, and 100 MHz in ``shift``.
 The block's tree takes the clock to the registers with these mean arrivals, which the timing views carry as clock latency:
 
 .. list-table::
@@ -44,31 +60,35 @@ The block's tree takes the clock to the registers with these mean arrivals, whic
 
    * - Corner
      - Mean arrival at the registers
+     - Insertion, latest flop or SRAM
      - Skew inside the block, SRAMs included
    * - SS
-     - 238 ps
-     - 42 ps
+     - 231 ps
+     - 260 ps
+     - 39 ps
    * - TT
-     - 187 ps
+     - 181 ps
+     - 205 ps
      - 31 ps
    * - FF
-     - 161 ps
-     - 27 ps
+     - 155 ps
+     - 180 ps
+     - 29 ps
 
 The SRAMs are clocked one buffer ahead of the registers beside them, which is most of the skew above.
-The chip's tree must bring ``clk`` to abutted instances within 84.6 ps of each other, the skew that the chain paths between them tolerate (see Chain timing in the row).
+The chip's tree must bring ``clk`` to abutted instances within 90.6 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
 
 Chain timing in the row
 =======================
 
-``make row-timing`` builds rows of two and of four instances from the SS and FF timing views, drives every ``clk`` pin from one chip clock, and times every chain path across an abutment.
+``make row-timing`` builds rows of two and of four instances from the SS and FF timing views, drives every ``clk`` pin from one chip clock at 833 ps, and times every chain path across an abutment.
 Setup is timed at SS with 30 ps of uncertainty and hold at FF with 10 ps, with the block's 5% derates on the views.
 The abutment adds no wire, and the clock reaches every ``clk`` pin with the same edge unless ``ROW_SKEW`` (ps) is given.
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
 The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is about 45 ps optimistic at SS.
 
-Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (236.5 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (231.0 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
 Each side must stay within 350 ps (specification, Chain timing across the abutment), and the check fails otherwise.
 The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
@@ -79,47 +99,47 @@ The table gives the worst bit of each signal, which is the same at every boundar
    * - Path across the abutment
      - Launch side at SS
      - Receiving side at SS
-     - Setup slack at SS
+     - Setup slack at SS, 833 ps
      - Hold slack at FF
    * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
-     - 188.4 ps
-     - 298.2 ps
-     - 490.4 ps
-     - 86.5 ps
+     - 200.3 ps
+     - 276.4 ps
+     - 332.6 ps
+     - 94.5 ps
    * - ``cfg_out_first`` to ``cfg_in_first``
-     - 167.9 ps
-     - 287.8 ps
-     - 514.3 ps
-     - 86.9 ps
+     - 220.8 ps
+     - 272.0 ps
+     - 310.2 ps
+     - 95.8 ps
    * - ``cfg_out_valid`` to ``cfg_in_valid``
-     - 163.8 ps
-     - 288.3 ps
-     - 517.9 ps
-     - 91.0 ps
+     - 220.3 ps
+     - 293.5 ps
+     - 289.2 ps
+     - 110.1 ps
    * - ``res_out_data`` to ``res_in_data`` (64 bits)
-     - 196.7 ps
-     - 303.6 ps
-     - 491.1 ps
-     - 84.6 ps
+     - 202.7 ps
+     - 291.4 ps
+     - 319.7 ps
+     - 90.6 ps
    * - ``res_out_valid`` to ``res_in_valid``
-     - 181.5 ps
-     - 306.0 ps
-     - 482.5 ps
-     - 95.2 ps
+     - 187.1 ps
+     - 297.6 ps
+     - 318.3 ps
+     - 101.0 ps
    * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
-     - 202.6 ps
-     - 272.2 ps
-     - 495.2 ps
-     - 102.8 ps
+     - 196.7 ps
+     - 275.4 ps
+     - 331.0 ps
+     - 93.0 ps
    * - ``res_in_ready`` to ``res_out_ready`` (west)
-     - 205.9 ps
-     - 279.8 ps
-     - 484.4 ps
-     - 104.8 ps
+     - 193.2 ps
+     - 265.8 ps
+     - 344.0 ps
+     - 92.1 ps
 
-With no skew, each of the three boundaries has 482.5 ps of setup slack at SS and 84.6 ps of hold slack at FF (on ``res_in_data``).
-Skew between two neighbors takes from both one for one, so the row tolerates 84.6 ps, set by hold at FF.
-Every side is within 306 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share.
+With no skew, each of the three boundaries has 289.2 ps of setup slack at SS at 833 ps (on ``cfg_in_valid``), 456 ps at 1,000 ps, and 90.6 ps of hold slack at FF (on ``res_in_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 90.6 ps at either grade, set by hold at FF.
+Every side is within 298 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
 
 Reset and straps
 ================
@@ -141,11 +161,23 @@ Scan
 ====
 
 Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge, with ``scan_en`` shared.
-Chains 0, 5 and 10 hold 581 flops and the others 582.
-Every stage inverts through SDFH's QN output, so chains of odd length (0, 5 and 10) give out the complement of what was shifted in.
+Chains 0, 4, 8 and 12 hold 594 flops and the others 595.
+Every stage inverts through SDFH's QN output, so the chains of odd length (595 flops) give out the complement of what was shifted in.
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port.
 The chains of the four instances may be run in parallel or joined at the chip level.
+
+Release 2.0
+===========
+
+Release 2.0 is one layout that serves both grades, so its LEF replaces release 1.1's in the row at either frequency.
+
+- The die, the pins, their edges, layers, offsets and order are those of release 1.1; ``make check-pin-order`` compares the new LEF and DEF with the pin-order document, which is unchanged.
+- The ports keep release 1.1's behavior, ``cfg_out_first`` low while ``cfg_out_valid`` is low included, and the testbench of release 1.1 passes unchanged at both periods.
+- Each grade has its own stand-alone constraints (section Clock); the Liberty, netlist, SPEF and LEF are shared.
+- Our side of every chain path is within 298 ps at SS, against 350 ps, and the row tolerates 90.6 ps of skew between neighbors (84.6 ps in release 1.1).
+- The lanes and the scaler changed inside (specification, Release 2.0), with 207 more flops, so the scan chains hold 594 or 595 flops instead of 581 or 582.
+- Power at each frequency and the static drop are given in section Power.
 
 Release 1.1
 ===========
@@ -182,12 +214,12 @@ The timing views differ only on the east configuration outputs:
 
 Every side stays within its 350 ps share.
 The ``cfg_out_valid`` arrival moves because the gate's second input loads the valid's net.
-``make views`` builds the hand-off set of release 1.1 into ``build/guahayona_ce/eco/``, and ``make VARIANT=base views`` that of release 1.0.
+Release 1.1's hand-off set is built from its commit (README, Releases).
 
 Views and constraints
 =====================
 
-``make views`` builds the hand-off views of release 1.1 into ``build/guahayona_ce/eco/views/`` from a clean checkout, after the layout and the ECO, and ``make gds`` builds the GDS.
+``make views`` builds the hand-off views of release 2.0 into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +227,8 @@ Views and constraints
    * - File
      - Made by
      - Checked by
-   * - ``results/asap7/guahayona_ce/eco/6_final.gds``
-     - the flow's GDS merge in KLayout, from the ECO's final DEF and the kit's cell GDS
+   * - ``results/asap7/guahayona_ce/base/6_final.gds``
+     - the flow's GDS merge in KLayout, from the final DEF and the kit's cell GDS
      - sign-off's drc (87 of the die's 435 windows) and lvs (metal and vias traced to pins) checks
    * - ``guahayona_ce.lef``
      - the router's abstract writer: signal pins on M4 to M6, supply pins on M7, blockage through M7
@@ -205,14 +237,14 @@ Views and constraints
      - the router's timing model writer, func mode, one corner in a session of its own, from constraints without the driving-cell lines
      - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.42 ps at every corner; ``make row-timing``
    * - ``guahayona_ce.v``
-     - the final netlist of the ECO's layout
+     - the final netlist of the layout
      - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
    * - ``guahayona_ce_SS.spef`` and the others
      - the router's extraction of the final layout; the kit has one set of extraction rules, so the three files are equal
      - used by ``make check-views`` and ``make check-handoff-sdc``; sign-off extracts its own parasitics
-   * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc``
-     - ``flow/views_sdc.tcl``, from the sign-off constraints, with each port budget as a number for each corner
-     - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints
+   * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc`` (1,000 MHz), ``guahayona_ce_1200_func.sdc``, ``guahayona_ce_1200_shift.sdc`` (1,200 MHz)
+     - ``flow/views_sdc.tcl``, from the sign-off constraints of each grade, with each port budget as a number for each corner
+     - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints of the same grade
 
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
 The port budgets count from the mean clock arrival at the block's registers, and that arrival differs by corner.
@@ -225,7 +257,7 @@ The Tcl variable ``guahayona_ce_corner`` selects the corner and must be set to `
    read_sdc guahayona_ce_func.sdc
 
 The files set ``clk`` propagated, because the numbers hold the routed tree's arrival, so one corner is timed in each session.
-Read so in the open timer, they give every port's setup and hold slack and the block's worst within 1 ps of the sign-off constraints on the same netlist and parasitics, in both modes at SS and FF, with no unmatched object and no unconstrained port or endpoint.
+Read so in the open timer, they give every port's setup and hold slack and the block's worst within 1 ps of the sign-off constraints on the same netlist and parasitics, in both modes of both grades at SS and FF, with no unmatched object and no unconstrained port or endpoint.
 The straps keep their 1 ns maximum delay and their hold exception, with the reason written beside them.
 
 Not checked, or checked only in part:
@@ -234,4 +266,4 @@ Not checked, or checked only in part:
 - The SRAM view is typical only, so every figure through an SRAM is an estimate.
 - Timing views are written for func mode only; shift mode is timed by the hand-off SDC on the netlist.
 - The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
-- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+19.8 against +24.5 ps of setup at SS); the 1 ps comparison uses the same SPEF on both sides.
+- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+31.7 against +37.0 ps of setup at SS at 833 ps); the 1 ps comparison uses the same SPEF on both sides.

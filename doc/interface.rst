@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - south, southwest corner
-     - 1.0 GHz clock
+     - clock, 1.0 GHz or, in the 1,200 MHz grade, 1.2 GHz
    * - ``rst_n``
      - in
      - 1

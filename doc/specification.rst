@@ -6,7 +6,7 @@ Guahayona-CE estimates the 12x12 MIMO channel of a few-mode-fiber link from a tr
 It captures 1,024 samples on each of the twelve received channels, correlates each received channel with the twelve transmit training sequences at 192 lags, scales the sums and sends the taps out on the result chain.
 Four instances sit in a row in the receiver DSP, one per wavelength, and connect by abutment through their configuration and result chains.
 
-The block is one flat ASAP7 macro with one clock, ``clk``, at 1.0 GHz.
+The block is one flat ASAP7 macro with one clock, ``clk``, at 1.0 GHz, and from release 2.0 also in a 1,200 MHz grade built on the same layout (section Release 2.0).
 It holds about 50,000 cells and ten fakeram_256x128 SRAMs.
 The top module and the sign-off level are both ``guahayona_ce``.
 Ports, registers, packet formats and the outcome of colliding requests are given in the Guahayona-CE interface note, and we do not repeat them here.
@@ -243,7 +243,7 @@ Modes and clocks
 
 There is one clock domain and no clock crosses the block.
 
-- ``func`` times ``clk`` at 1.0 GHz with ``scan_en`` held 0, for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0.77 V, 0 C).
+- ``func`` times ``clk`` at 1.0 GHz (0.833 ns in the 1,200 MHz grade) with ``scan_en`` held 0, for setup at SS (0.63 V, 100 C) and for hold at SS and FF (0.77 V, 0 C).
 - ``shift`` times the same port at 100 MHz with ``scan_en`` left free, at the same corners.
 
 Both modes use 30 ps of setup and 10 ps of hold uncertainty, with 5% early and late derates on cells and nets.
@@ -281,9 +281,9 @@ Its paths therefore get a bound of 1 ns instead of a single-cycle check, and no 
 Chain timing across the abutment
 --------------------------------
 
-An out-stage of one instance and the in-stage of its east neighbor form one path of 1,000 ps.
+An out-stage of one instance and the in-stage of its east neighbor form one path of one period, 1,000 ps (833 ps in the 1,200 MHz grade).
 Each side is allowed 350 ps of it, our out-stage's clock-to-pin time on one side and the neighbor's pin-to-in-stage time with setup on the other.
-That leaves 300 ps for the wire across the abutment, the clock skew between the two instances and the uncertainty.
+That leaves 300 ps (133 ps) for the wire across the abutment, the clock skew between the two instances and the uncertainty.
 
 Note that the 350 ps input and output delays are the neighbor's share, so the SDC alone would let our side grow to about 620 ps at 1,000 MHz.
 We hold our own side to 350 ps as well, with the in-stages and out-stages placed at the edge, and read it from the timing models at each corner (``make row-timing``).
@@ -475,7 +475,7 @@ Scan
 ====
 
 The plan gave 16 scan chains of about 470 flops each, about 7,500 flops in all.
-The built design has 9,309 flops, so the chains hold 581 or 582 flops each.
+The built design has 9,516 flops (9,309 before release 2.0), so the chains hold 594 or 595 flops each.
 The lanes hold 96 x 64 = 6,144 of them (the 16-bit sample, two 20-bit sums, from release 2.0 two pending carries, and the six-bit lane command register), and the control and the chains hold the rest.
 
 - Flops are swapped to SDFH by a database script after the floorplan.

@@ -169,3 +169,33 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,156
      - ``r11_release_1_1.rst``
+   * - 12
+     - 825b2ba
+     - global route at 833 ps, release 1.1's RTL and flow (chain-port repair at 620 ps)
+     - -147.2
+     - -37,543
+     - +14.8
+     - 1 edge
+     - 
+     - 
+     - ``r12_first_placement_1200.rst``
+   * - 13
+     - 5a4b72c
+     - global route at 833 ps, split lane add, registered rounding constant, chain-port repair at 453 ps
+     - +28.3
+     - 0
+     - 
+     - 4 edges
+     - 
+     - 
+     - ``r13_lane_loop_and_chain_ports.rst``
+   * - 14
+     - 2800e7c
+     - full sign-off of both grades (both PASS) with ``--record``; slack at 833 ps
+     - +37.0
+     - 0
+     - +10.9
+     - 4 edges
+     - 0
+     - 8,130
+     - ``r14_closure_1200.rst``
