@@ -266,7 +266,7 @@ That review ran a bench of its own on the lane array and scaler (1,280,448 lane 
      - The rounding constant is registered; the carry is resolved in the capture stage ahead of the rounding.
      - the control class in the path tables of the first placement and global route (run record 12) and of the release run
    * - G4
-     - 620 ps of outside delay for chain-port repair at 0.833 ns leaves our side 183 ps, and the first global route at 833 ps missed by up to 146.1 ps on the chain ports.
+     - 620 ps of outside delay for chain-port repair at 0.833 ns leaves our side 183 ps, and the first global route at 833 ps missed by up to 147.2 ps on the chain ports.
      - medium
      - The outside delay for repair is the period less 350 ps less 30 ps, 453 ps at 833 ps, computed in the flow's constraints.
      - ``make row-timing`` at 0.833 ns and the chain-port class of the path tables

@@ -154,8 +154,28 @@ Power
 
 - The supply pins are the M7 straps, VDD and VSS alternating at a 10.8 um pitch (VDD at x = 4.724 + 10.8k um, VSS at x = 4.052 + 10.8k um).
 - M8 and M9 carry no shape of the block. The chip's M8 straps must cross the M7 straps and connect to them with vias.
-- The block's static drop, 1.26% of the supply at the workload, assumes M8 straps at a 43.2 um pitch that feed each rail at 78 points. The chip's own drop above M7 comes on top of it, and the block's share of the drop budget is 3%.
-- Each SRAM is taken to draw 1.5 mW (estimate), and the block draws 73.5 mW in the sustained workload at TT (estimate, 43.2 mW of it in the SRAMs).
+- The block's static drop assumes M8 straps at a 43.2 um pitch that feed each rail at 78 points. The chip's own drop above M7 comes on top of it, and the block's share of the drop budget is 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power, sustained workload at TT
+     - SRAMs in it (estimate)
+     - SRAM figure for the drop
+     - Static drop, VDD / VSS
+   * - 1,000 MHz
+     - 73.9 mW
+     - 43.2 mW
+     - 1.5 mW each
+     - 1.24% / 1.22%
+   * - 1,200 MHz
+     - 88.4 mW
+     - 51.6 mW
+     - 1.8 mW each
+     - 1.49% / 1.45%
+
+Leakage is 1.3 mW at TT in both grades; the rest scales with the clock.
 
 Scan
 ====

@@ -622,6 +622,9 @@ Splitting it at bit 10, with the lower half's carry held in a pending-carry regi
   The reset flush is unchanged.
 - Resolving the carry inside the lanes, before the drain, would need a cycle a pass (1,121 cycles, 26,904 a channel), which the schedule does not allow.
 
+At global route the split took the loop from -40.6 ps to +28.3 ps (run record 13), and sign-off reads +37.3 ps at 833 ps (run record 14).
+Synthesis sizes every path to the clock it is given, so about 70 ps of the gain remained as slack and the rest went into smaller cells.
+
 Lane command fanout, SLVT on the loop's cells and the drain select's hold buffer were read on the same path.
 The fanout inverter takes 30 ps, and the whole loop in SLVT would break the 28% cap, so neither is changed in the RTL; the flow's repair and the closing ECO may still size or swap the cells that the paths name.
 
