@@ -199,3 +199,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,130
      - ``r14_closure_1200.rst``
+   * - 15
+     - 23b5f5f
+     - full sign-off of both grades (both PASS) from a clean build, plain run, release 2.0; slack at 833 ps
+     - +37.0
+     - 0
+     - +10.9
+     - 4 edges
+     - 0
+     - 8,130
+     - ``r15_release_2_0.rst``
