@@ -616,3 +616,52 @@ row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$
 	grep "^FAIL u0/res_out_data\[17\]: launch side .* over the 350 ps share" $(ROW_DIR)/slow_arc.log
 	grep "^FAIL u0/res_out_data\[17\] to u1/res_in_data\[17\]: setup slack -.* at SS" $(ROW_DIR)/slow_arc.log
 	grep "^skew allowance" $(ROW_DIR)/slow_arc.log
+
+# POWER
+# Power of the final layout by group and by unit, with each clock gate's enable duty, each
+# SRAM's access duty and the hold buffers by cause, at TT on the workload, for each grade.
+# The activity and the typical-corner parasitics are those of the grade's last sign-off run,
+# so the logic figure equals sign-off's power_mw less macro_power_mw.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_ANALYSIS = $(PNR_EXE) -exit scripts/power_analysis.tcl
+MACRO_MW_guahayona_ce = 1.5
+MACRO_MW_guahayona_ce_1200 = 1.8
+
+.PHONY: power-breakdown stage-power
+
+# Checks that the grade's last sign-off run read this layout, then runs the analysis and the
+# tables: grade.
+define power_grade
+@for file in build/signoff/$(1)/activity/activity.tcl build/signoff/$(1)/parasitics/TT.spef build/signoff/$(1)/layout/final.def; do \
+  test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(1) first)"; exit 1; }; \
+done
+CLOCK_PERIOD_PS=$(PERIOD_$(1)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
+  POWER_PARASITICS=build/signoff/$(1)/parasitics/TT.spef POWER_ACTIVITY=build/signoff/$(1)/activity/activity.tcl \
+  POWER_TABLE=$(POWER_DIR)/$(1) $(POWER_ANALYSIS) > $(POWER_DIR)/$(1).log 2>&1 || { tail -3 $(POWER_DIR)/$(1).log; exit 1; }
+grep "^power analysis:" $(POWER_DIR)/$(1).log
+python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(POWER_DIR)/$(1).json \
+  --clock $(POWER_DIR)/$(1).clock.json --activity build/signoff/$(1)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
+  --signoff-def build/signoff/$(1)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
+tail -1 $(POWER_DIR)/breakdown_$(1).rst
+
+endef
+
+power-breakdown: $(FINAL_RESULTS)/6_final.odb
+	@mkdir -p $(POWER_DIR)
+	$(foreach grade,$(GRADES),$(call power_grade,$(grade)))
+
+# An estimate on a stage before sign-off (STAGE=3_place or 5_1_grt), with wires estimated
+# from the stage and the 1,200 MHz grade's last workload activity. Cells that the workload's
+# netlist did not have get activity propagated by the timer. Good enough to rank ideas.
+stage-power: $(RESULTS)/$(STAGE).odb
+	@mkdir -p $(POWER_DIR)/$(STAGE)
+	@test -f build/signoff/guahayona_ce_1200/activity/activity.tcl || \
+	  { echo "stage power FAILED: no workload activity (run sign-off of guahayona_ce_1200 first)"; exit 1; }
+	CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce_1200) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(RESULTS)/$(STAGE).odb \
+	  POWER_PARASITICS=$(if $(filter 5_%,$(STAGE)),global_routing,placement) \
+	  POWER_ACTIVITY=build/signoff/guahayona_ce_1200/activity/activity.tcl POWER_TABLE=$(POWER_DIR)/$(STAGE)/estimate \
+	  $(POWER_ANALYSIS) > $(POWER_DIR)/$(STAGE)/estimate.log 2>&1 || { tail -3 $(POWER_DIR)/$(STAGE)/estimate.log; exit 1; }
+	python3 scripts/power_breakdown.py --def $(RESULTS)/$(STAGE).def --power $(POWER_DIR)/$(STAGE)/estimate.json \
+	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity build/signoff/guahayona_ce_1200/activity/activity.tcl \
+	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
+	sed -n '/^Power by group/,/^total/p' $(POWER_DIR)/$(STAGE)/breakdown.rst

@@ -31,12 +31,12 @@ def buffer_tree(layout, port):
 
 # Each hold buffer is counted once, by the first pin past the buffers and inverters that it
 # delays.
-def hold_targets(layout):
+def hold_causes(layout):
     net_of = {}
     for net, members in layout.nets.items():
         for member in members:
             net_of[member] = net
-    targets = collections.Counter()
+    causes = {}
     for name, item in layout.components.items():
         if not name.startswith("hold"):
             continue
@@ -48,18 +48,22 @@ def hold_targets(layout):
             inst, pin = loads[0]
         master = layout.components.get(inst, {}).get("master", "")
         if inst == "PIN":
-            targets["output port"] += 1
+            causes[name] = "output port"
         elif master.startswith("fakeram"):
-            targets["SRAM input"] += 1
+            causes[name] = "SRAM input"
         elif pin == "SI":
-            targets["scan input of a flop"] += 1
+            causes[name] = "scan input of a flop"
         elif ".u_sample_in." in inst:
-            targets["sample input register"] += 1
+            causes[name] = "sample input register"
         elif re.match(r"u_(cfg|res)\.u_(in|out)_stage", inst):
-            targets["chain port register"] += 1
+            causes[name] = "chain port register"
         else:
-            targets["other register or gate"] += 1
-    return targets
+            causes[name] = "other register or gate"
+    return causes
+
+
+def hold_targets(layout):
+    return collections.Counter(hold_causes(layout).values())
 
 
 def kind_of(name, scan_tree):
