@@ -623,6 +623,7 @@ row-timing-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$
 # The activity and the typical-corner parasitics are those of the grade's last sign-off run,
 # so the logic figure equals sign-off's power_mw less macro_power_mw.
 POWER_DIR = $(CHECKS_DIR)/power
+SIGNOFF_RUNS ?= build/signoff
 POWER_ANALYSIS = $(PNR_EXE) -exit scripts/power_analysis.tcl
 MACRO_MW_guahayona_ce = 1.5
 MACRO_MW_guahayona_ce_1200 = 1.8
@@ -632,16 +633,16 @@ MACRO_MW_guahayona_ce_1200 = 1.8
 # Checks that the grade's last sign-off run read this layout, then runs the analysis and the
 # tables: grade.
 define power_grade
-@for file in build/signoff/$(1)/activity/activity.tcl build/signoff/$(1)/parasitics/TT.spef build/signoff/$(1)/layout/final.def; do \
+@for file in $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl $(SIGNOFF_RUNS)/$(1)/parasitics/TT.spef $(SIGNOFF_RUNS)/$(1)/layout/final.def; do \
   test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(1) first)"; exit 1; }; \
 done
 CLOCK_PERIOD_PS=$(PERIOD_$(1)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-  POWER_PARASITICS=build/signoff/$(1)/parasitics/TT.spef POWER_ACTIVITY=build/signoff/$(1)/activity/activity.tcl \
+  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(1)/parasitics/TT.spef POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(1)/activity/activity.tcl \
   POWER_TABLE=$(POWER_DIR)/$(1) $(POWER_ANALYSIS) > $(POWER_DIR)/$(1).log 2>&1 || { tail -3 $(POWER_DIR)/$(1).log; exit 1; }
 grep "^power analysis:" $(POWER_DIR)/$(1).log
 python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(POWER_DIR)/$(1).json \
-  --clock $(POWER_DIR)/$(1).clock.json --activity build/signoff/$(1)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
-  --signoff-def build/signoff/$(1)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
+  --clock $(POWER_DIR)/$(1).clock.json --activity $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
+  --signoff-def $(SIGNOFF_RUNS)/$(1)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
 tail -1 $(POWER_DIR)/breakdown_$(1).rst
 
 endef
@@ -655,13 +656,13 @@ power-breakdown: $(FINAL_RESULTS)/6_final.odb
 # netlist did not have get activity propagated by the timer. Good enough to rank ideas.
 stage-power: $(RESULTS)/$(STAGE).odb
 	@mkdir -p $(POWER_DIR)/$(STAGE)
-	@test -f build/signoff/guahayona_ce_1200/activity/activity.tcl || \
+	@test -f $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl || \
 	  { echo "stage power FAILED: no workload activity (run sign-off of guahayona_ce_1200 first)"; exit 1; }
 	CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce_1200) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(RESULTS)/$(STAGE).odb \
 	  POWER_PARASITICS=$(if $(filter 5_%,$(STAGE)),global_routing,placement) \
-	  POWER_ACTIVITY=build/signoff/guahayona_ce_1200/activity/activity.tcl POWER_TABLE=$(POWER_DIR)/$(STAGE)/estimate \
+	  POWER_ACTIVITY=$(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl POWER_TABLE=$(POWER_DIR)/$(STAGE)/estimate \
 	  $(POWER_ANALYSIS) > $(POWER_DIR)/$(STAGE)/estimate.log 2>&1 || { tail -3 $(POWER_DIR)/$(STAGE)/estimate.log; exit 1; }
 	python3 scripts/power_breakdown.py --def $(RESULTS)/$(STAGE).def --power $(POWER_DIR)/$(STAGE)/estimate.json \
-	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity build/signoff/guahayona_ce_1200/activity/activity.tcl \
+	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl \
 	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
 	sed -n '/^Power by group/,/^total/p' $(POWER_DIR)/$(STAGE)/breakdown.rst
