@@ -664,5 +664,5 @@ stage-power: $(RESULTS)/$(STAGE).odb
 	  $(POWER_ANALYSIS) > $(POWER_DIR)/$(STAGE)/estimate.log 2>&1 || { tail -3 $(POWER_DIR)/$(STAGE)/estimate.log; exit 1; }
 	python3 scripts/power_breakdown.py --def $(RESULTS)/$(STAGE).def --power $(POWER_DIR)/$(STAGE)/estimate.json \
 	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl \
-	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
+	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --estimate --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
 	sed -n '/^Power by group/,/^total/p' $(POWER_DIR)/$(STAGE)/breakdown.rst

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--activity", required=True, help="workload activity")
     parser.add_argument("--macro-mw", type=float, required=True, help="power added to each SRAM macro (mW)")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--estimate", action="store_true",
+                        help="cells that the workload's netlist did not have may lack activity")
     parser.add_argument("--signoff-def", help="the layout that sign-off's run read, which must hold the same cells")
     args = parser.parse_args()
 
@@ -191,13 +193,17 @@ def main():
     for name, master in cells.items():
         if master.startswith("ICG"):
             duty = activity.get(name + ".ENA", (None, None))[1]
-            if duty is None:
+            if duty is None and not args.estimate:
                 print("power breakdown FAILED: no workload activity on %s.ENA" % name)
                 return 1
             gates[re.sub(r"\[\d+\]", "[*]", name)].append((duty, sum(power[name][:2])))
     print("%-66s %5s %7s %7s %7s %8s" % ("gates", "count", "mean", "min", "max", "mW"))
     for name, rows in sorted(gates.items(), key=lambda item: -sum(row[1] for row in item[1])):
-        duties = [row[0] for row in rows]
+        duties = [row[0] for row in rows if row[0] is not None]
+        if len(duties) < len(rows):
+            print("%-66s %5d %7s %7s %7s %8.3f" % (name.replace(".u_cell", ""), len(rows), "new", "", "",
+                                                 sum(row[1] for row in rows) * 1e3))
+            continue
         print("%-66s %5d %7.3f %7.3f %7.3f %8.3f" % (name.replace(".u_cell", ""), len(rows), sum(duties) / len(duties),
                                                    min(duties), max(duties), sum(row[1] for row in rows) * 1e3))
     print()
