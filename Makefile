@@ -29,11 +29,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BLOCK_DONT_USE)"
 
 # Each stage keeps a list of its inputs' hashes, which is rewritten only when one of them
-# changes. Stages depend on these lists, so a new date alone redoes nothing.
+# changes. Stages depend on these lists, so a new date alone redoes nothing. Only the
+# hashes are compared, not the file names beside them, because some names hold the build
+# or checkout folder and a copied build would otherwise redo every stage.
 define hash_inputs
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@if [ "$$(cut -d ' ' -f 1 $@.new)" = "$$(cut -d ' ' -f 1 $@ 2>/dev/null)" ]; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # Writes the DEF beside a stage's database.
