@@ -335,14 +335,18 @@ x-reset-fails: $(GATE_NETLIST)
 	grep "x-reset: FAIL in cycle 0 after reset" $(GATE_DIR)/x_reset_short.txt
 
 # HAND-OFF VIEWS
-# The router writes each timing view in a session of its own, with one corner loaded.
-# The open timer then checks every view against flat timing of the routed netlist.
+# The router writes each timing view in a session of its own, with one corner and one mode
+# loaded. The open timer then checks every view against flat timing of the routed netlist
+# in the same mode. Functional views and tables keep the names of earlier releases
+# (guahayona_ce_SS.lib), and shift mode's carry the mode (guahayona_ce_shift_SS.lib).
 VIEWS = $(CHECKS_DIR)/views
 VIEW_CHECK = $(CHECKS_DIR)/views_check
 VIEW_CORNERS = SS TT FF
+VIEW_NAMES = $(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),shift_$(corner))
 VIEW_SDCS = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+  $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FINAL_RESULTS) VIEWS_DIR=$(VIEWS) \
   VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
 CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
@@ -358,7 +362,13 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL_RESULTS)/6_final.odb
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views_timing.tcl tools/views_timing.tcl \
   constraints/views.sdc constraints/func.sdc
-	CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(FINAL_LOGS)/views_timing_$*.log 2>&1
+	VIEW_MODE=func CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(FINAL_LOGS)/views_timing_$*.log 2>&1
+	grep -q "cell *(\"$(DESIGN)\")" $@
+
+# Make takes the rule with the shorter stem, so guahayona_ce_shift_SS.lib is made here.
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views_timing.tcl tools/views_timing.tcl \
+  constraints/views.sdc constraints/shift.sdc
+	VIEW_MODE=shift CORNER_NAME=$* $(VIEW_ENV) $(PNR_EXE) -exit flow/views_timing.tcl > $(FINAL_LOGS)/views_timing_shift_$*.log 2>&1
 	grep -q "cell *(\"$(DESIGN)\")" $@
 
 # M8 and M9 belong to the chip, so the abstract must hold no shape on them.

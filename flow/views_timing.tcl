@@ -1,4 +1,5 @@
 set corner $::env(CORNER_NAME)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -25,4 +26,6 @@ read_spef $views/guahayona_ce_$corner.spef
 source $::env(VIEW_TIMING_HOOK)
 
 # TIMING VIEW
-write_timing_model -library_name guahayona_ce_$corner -cell_name guahayona_ce $views/guahayona_ce_$corner.lib
+# The functional views keep the names of earlier releases, and the other modes take theirs.
+set name [expr {$mode eq "func" ? "guahayona_ce_$corner" : "guahayona_ce_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name guahayona_ce $views/$name.lib
