@@ -342,6 +342,7 @@ x-reset-fails: $(GATE_NETLIST)
 VIEWS = $(CHECKS_DIR)/views
 VIEW_CHECK = $(CHECKS_DIR)/views_check
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 VIEW_NAMES = $(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),shift_$(corner))
 VIEW_SDCS = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
@@ -414,26 +415,53 @@ $(VIEWS)/$(DESIGN)_1200_%.sdc: $(VIEW_SDC_DIR)/arrival_%.done
 $(VIEW_CHECK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
   constraints/views.sdc constraints/func.sdc
 	@mkdir -p $(@D)
-	CORNER_NAME=$* VIEW_SIDE=flat VIEW_TABLES=$(@D) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/flat_$*.log 2>&1
+	VIEW_MODE=func CORNER_NAME=$* VIEW_SIDE=flat VIEW_TABLES=$(@D) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/flat_$*.log 2>&1
+
+$(VIEW_CHECK)/flat_shift_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).v scripts/check_views.tcl \
+  constraints/views.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	VIEW_MODE=shift CORNER_NAME=$* VIEW_SIDE=flat VIEW_TABLES=$(@D) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/flat_shift_$*.log 2>&1
 
 # Arrivals at the outputs, setup and hold times at the inputs and the clock latency must
-# agree with flat timing within 5 ps at every corner.
-check-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/flat_$(corner).txt)
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  CORNER_NAME=$$corner VIEW_SIDE=view VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) \
-	    > $(VIEW_CHECK)/views_$$corner.txt 2>&1 || status=1; \
-	  grep -m 20 "^FAIL" $(VIEW_CHECK)/views_$$corner.txt; \
-	  grep -E "^(untimed|worst|views check)" $(VIEW_CHECK)/views_$$corner.txt; \
-	done; exit $$status
+# agree with flat timing within 5 ps at every corner, in both modes.
+check-views: $(VIEW_FILES) $(foreach name,$(VIEW_NAMES),$(VIEW_CHECK)/flat_$(name).txt)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  name=$$corner; [ $$mode = func ] || name=$${mode}_$$corner; \
+	  VIEW_MODE=$$mode CORNER_NAME=$$corner VIEW_SIDE=view VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) \
+	    > $(VIEW_CHECK)/views_$$name.txt 2>&1 || status=1; \
+	  grep -m 20 "^FAIL" $(VIEW_CHECK)/views_$$name.txt; \
+	  grep -E "^(untimed|worst|views check)" $(VIEW_CHECK)/views_$$name.txt || status=1; \
+	done; done; exit $$status
 
-# The check must fail on a view whose late rising arc to res_out_data[17] is 8 ps slow.
-check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).v $(VIEW_CHECK)/flat_SS.txt
+# The check must fail on a view whose late rising arc to res_out_data[17] is 8 ps slow, on a
+# shift view whose late rising arc to scan_out[3] is 8 ps slow, and on a flat shift table
+# with one figure cut off its line or with no line at all.
+VIEW_DAMAGED = $(VIEW_CHECK)/damaged
+
+check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_shift_SS.lib $(VIEWS)/$(DESIGN).v \
+  $(VIEW_CHECK)/flat_SS.txt $(VIEW_CHECK)/flat_shift_SS.txt
 	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_SS.lib "res_out_data[17]" 8 $(VIEW_CHECK)/slow_arc_SS.lib
-	@if CORNER_NAME=SS VIEW_SIDE=view VIEW_LABEL=slow_arc VIEW_LIB=$(VIEW_CHECK)/slow_arc_SS.lib \
+	@if VIEW_MODE=func CORNER_NAME=SS VIEW_SIDE=view VIEW_LABEL=slow_arc VIEW_LIB=$(VIEW_CHECK)/slow_arc_SS.lib \
 	  VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/views_slow_arc.txt 2>&1; then \
 	  echo "the views check passed a view with an arc 8 ps slow"; exit 1; fi
 	grep "^FAIL res_out_data\[17\] arrival max rise: .* over the 5.0 ps tolerance" $(VIEW_CHECK)/views_slow_arc.txt
-	grep "views check FAILED at SS: 1 of" $(VIEW_CHECK)/views_slow_arc.txt
+	grep "views check FAILED for func at SS: 1 FAIL," $(VIEW_CHECK)/views_slow_arc.txt
+	python3 tests/cases/slow_view_arc.py $(VIEWS)/$(DESIGN)_shift_SS.lib "scan_out[3]" 8 $(VIEW_CHECK)/shift_slow_arc_SS.lib
+	@if VIEW_MODE=shift CORNER_NAME=SS VIEW_SIDE=view VIEW_LABEL=shift_slow_arc VIEW_LIB=$(VIEW_CHECK)/shift_slow_arc_SS.lib \
+	  VIEW_TABLES=$(VIEW_CHECK) $(VIEW_ENV) $(CHECK_VIEWS) > $(VIEW_CHECK)/views_shift_slow_arc.txt 2>&1; then \
+	  echo "the shift views check passed a view with an arc 8 ps slow"; exit 1; fi
+	grep "^FAIL scan_out\[3\] arrival max rise: .* over the 5.0 ps tolerance" $(VIEW_CHECK)/views_shift_slow_arc.txt
+	grep "views check FAILED for shift at SS: 1 FAIL," $(VIEW_CHECK)/views_shift_slow_arc.txt
+	@mkdir -p $(VIEW_DAMAGED)/cut $(VIEW_DAMAGED)/empty
+	sed '1s/ [^ ]*$$//' $(VIEW_CHECK)/flat_shift_SS.txt > $(VIEW_DAMAGED)/cut/flat_shift_SS.txt
+	: > $(VIEW_DAMAGED)/empty/flat_shift_SS.txt
+	@for table in cut empty; do \
+	  if VIEW_MODE=shift CORNER_NAME=SS VIEW_SIDE=view VIEW_TABLES=$(VIEW_DAMAGED)/$$table $(VIEW_ENV) $(CHECK_VIEWS) \
+	    > $(VIEW_DAMAGED)/views_$$table.txt 2>&1; then \
+	    echo "the shift views check passed a flat table that is $$table"; exit 1; fi; \
+	done
+	grep "^FAIL unparsed line in flat_shift_SS.txt" $(VIEW_DAMAGED)/views_cut.txt
+	grep "^FAIL no figure in flat_shift_SS.txt" $(VIEW_DAMAGED)/views_empty.txt
 
 # The pin table of doc/pin_order.rst, from the final DEF.
 pin-order: $(FINAL_RESULTS)/6_final.odb

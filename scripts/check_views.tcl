@@ -1,10 +1,14 @@
 set corner $::env(CORNER_NAME)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set side $::env(VIEW_SIDE)
 set views $::env(VIEWS_DIR)
 set table_dir $::env(VIEW_TABLES)
 set project [file dirname [file dirname [file normalize [info script]]]]
 set tolerance [expr {[info exists ::env(VIEW_TOLERANCE)] ? $::env(VIEW_TOLERANCE) : 5.0}]
-set label [expr {[info exists ::env(VIEW_LABEL)] ? $::env(VIEW_LABEL) : $corner}]
+
+# The functional tables and views keep the names of earlier releases.
+set table_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set label [expr {[info exists ::env(VIEW_LABEL)] ? $::env(VIEW_LABEL) : $table_name}]
 set netlist $views/guahayona_ce.v
 file mkdir $table_dir
 
@@ -23,7 +27,7 @@ if {$side eq "flat"} {
   read_verilog $netlist
   link_design guahayona_ce
 } else {
-  set view [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views/guahayona_ce_$corner.lib"}]
+  set view [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views/guahayona_ce_$table_name.lib"}]
   read_liberty $view
 
   set source [open $netlist]
@@ -109,7 +113,7 @@ with_output_to_variable report {report_clock_latency -include_internal_latency}
 foreach {heading edge} {{rise -> rise} rise {fall -> fall} fall} {
   set section [string range $report [string first $heading $report] end]
   if {![regexp -line {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency$} $section -> early late]} {
-    puts "views check FAILED at $corner: no $edge clock latency in the $side report"
+    puts "views check FAILED for $mode at $corner: no $edge clock latency in the $side report"
     exit 1
   }
   dict set figures "clk latency min $edge" $early
@@ -117,7 +121,7 @@ foreach {heading edge} {{rise -> rise} rise {fall -> fall} fall} {
 }
 
 if {$side eq "flat"} {
-  set table [open $table_dir/flat_$corner.txt w]
+  set table [open $table_dir/flat_$table_name.txt w]
 } else {
   set table [open $table_dir/view_$label.txt w]
 }
@@ -125,20 +129,30 @@ dict for {key value} $figures {
   puts $table [format "%s %.3f" $key $value]
 }
 close $table
-puts "$side side at $corner: [dict size $figures] figures"
+puts "$side side for $mode at $corner: [dict size $figures] figures"
 if {$side eq "flat"} {
   exit 0
 }
 
 # COMPARISON
+# A line of the flat table that does not read as a figure counts as a failure.
+set over 0
 set flat [dict create]
-set source [open $table_dir/flat_$corner.txt]
+set source [open $table_dir/flat_$table_name.txt]
 foreach line [split [string trim [read $source]] \n] {
-  dict set flat [join [lrange $line 0 3]] [lindex $line 4]
+  if {![regexp {^(\S+ (?:arrival|required|latency) (?:max|min) (?:rise|fall)) (-?\d+\.\d+)$} $line -> key value]} {
+    puts "FAIL unparsed line in flat_$table_name.txt: '$line'"
+    incr over
+    continue
+  }
+  dict set flat $key $value
 }
 close $source
+if {![dict size $flat]} {
+  puts "FAIL no figure in flat_$table_name.txt"
+  incr over
+}
 
-set over 0
 set worst 0.0
 set worst_key ""
 set worst_by_kind [dict create arrival 0.0 required 0.0 latency 0.0]
@@ -177,13 +191,31 @@ foreach kind {arrival required} {
     incr over
   }
 }
-puts "untimed ports at $corner: [expr {[llength $untimed] ? [join $untimed {, }] : {none}}]"
-dict for {kind value} $worst_by_kind {
-  puts [format "worst %-8s difference at %s %6.2f ps" $kind $corner $value]
+
+# Chip integration times its scan shift through these ports, so each must carry every
+# figure of its direction in flat shift timing.
+if {$mode eq "shift"} {
+  foreach port [get_ports {scan_en scan_in* scan_out*}] {
+    set port_name [get_full_name $port]
+    set kind [expr {[get_property $port direction] eq "output" ? "arrival" : "required"}]
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        if {![dict exists $flat "$port_name $kind $delay $edge"]} {
+          puts "FAIL $port_name has no $kind $delay $edge in flat shift timing"
+          incr over
+        }
+      }
+    }
+  }
 }
-puts [format "worst difference at %s %+.2f ps (%s), %d figures compared" $corner $worst $worst_key [dict size $flat]]
+puts "untimed ports for $mode at $corner: [expr {[llength $untimed] ? [join $untimed {, }] : {none}}]"
+dict for {kind value} $worst_by_kind {
+  puts [format "worst %-8s difference for %s at %s %6.2f ps" $kind $mode $corner $value]
+}
+puts [format "worst difference for %s at %s %+.2f ps (%s), %d figures compared" \
+  $mode $corner $worst $worst_key [dict size $flat]]
 if {$over} {
-  puts "views check FAILED at $corner: $over of [dict size $flat] figures off by more than $tolerance ps"
+  puts "views check FAILED for $mode at $corner: $over FAIL, [dict size $flat] figures, tolerance $tolerance ps"
   exit 1
 }
-puts "views check passed at $corner"
+puts "views check passed for $mode at $corner"
