@@ -184,7 +184,7 @@ Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the n
 Chains 0, 4, 8 and 12 hold 594 flops and the others 595.
 Every stage inverts through SDFH's QN output, so the chains of odd length (595 flops) give out the complement of what was shifted in.
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
-Shift is timed at 100 MHz with 3 ns budgets on every port.
+Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
 
 Release 2.0
@@ -256,6 +256,9 @@ Views and constraints
    * - ``guahayona_ce_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the router's timing model writer, func mode, one corner in a session of its own, from constraints without the driving-cell lines
      - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.42 ps at every corner; ``make row-timing``
+   * - ``guahayona_ce_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the same writer in shift mode (100 MHz, ``scan_en`` free), one corner in a session of its own, from the shift constraints without the driving-cell lines and the straps' bound
+     - ``make check-views``, every port's arrival, required time and clock latency against flat shift-mode analysis, within 0.42 ps at every corner, the 33 scan ports included
    * - ``guahayona_ce.v``
      - the final netlist of the layout
      - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
@@ -265,6 +268,9 @@ Views and constraints
    * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc`` (1,000 MHz), ``guahayona_ce_1200_func.sdc``, ``guahayona_ce_1200_shift.sdc`` (1,200 MHz)
      - ``flow/views_sdc.tcl``, from the sign-off constraints of each grade, with each port budget as a number for each corner
      - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints of the same grade
+
+The shift views were added after release 2.0 and are written from its layout, which gave the figures above.
+Shift is 100 MHz in both grades, so one set of shift views serves both.
 
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
 The port budgets count from the mean clock arrival at the block's registers, and that arrival differs by corner.
@@ -284,6 +290,8 @@ Not checked, or checked only in part:
 
 - The SRAMs are black boxes in DRC and LVS, and LVS on ASAP7 traces metal to pins without extracting devices.
 - The SRAM view is typical only, so every figure through an SRAM is an estimate.
-- Timing views are written for func mode only; shift mode is timed by the hand-off SDC on the netlist.
+- ``scan_en`` is free in the shift views, as in sign-off's shift mode, so each of their figures is the worse of the shift cycle and the capture cycle at 100 MHz. Holding ``scan_en`` at the chip level does not take the capture arcs out of a view.
+- No timing view holds the straps' 1 ns maximum delay, which only the hand-off SDC carries. The views time the straps as ordinary inputs of ``clk``.
+- Row timing reads only the functional views, so the shift views have not been read above the block.
 - The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
 - The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+31.7 against +37.0 ps of setup at SS at 833 ps); the 1 ps comparison uses the same SPEF on both sides.
