@@ -79,7 +79,9 @@ Multiplying a received sample rI + jrQ by its conjugate needs no multiplier, bec
 - Q accumulates a*rQ - b*rI.
 
 Each lane therefore selects the sign of its two sample bytes and adds them to its accumulators.
-The sign selection sits in a carry-save stage ahead of the carry-propagate add, and no logic follows the accumulator register.
+Up to release 2.0 the sign selection sat in a carry-save stage ahead of the carry-propagate add.
+From release 2.1 each term is taken in offset binary, as an 8-bit value that is never negative, and the bias that this adds to every sum is taken out in the scaler (section Release 2.1, Offset-binary lane terms).
+No logic follows the accumulator register.
 On the first accumulate cycle of a pass the lane loads the product instead of adding, so the accumulators need no reset.
 
 From release 2.0 the carry-propagate add is split at bit 10 (``SPLIT``), with a pending carry (section Release 2.0, Lane loop):
@@ -234,7 +236,7 @@ The pipelines that it must clear have these depths:
 - tap gather, 1 cycle
 
 The valid and command bits of these stages are reset directly, so one cycle of internal reset clears all of them.
-The lane command registers alone carry no reset, and they take the group registers' cleared value one cycle later.
+The lane command registers and, from release 2.1, the group clock gates' enable registers carry no reset, and they take the group registers' cleared value one cycle later.
 Even if every stage had to be flushed by idle commands, 2 + 4 + 3 + 1 = 10 cycles would do, so 16 cycles leaves a margin of 6.
 The testbench applies resets of 16 cycles.
 
@@ -441,8 +443,10 @@ As built, the H-tree level is the tree builder's own tree below the root, bounde
 A placed H-tree gave 141 ps of skew, because the south 60% of the core is SRAM and the lower leaves carried very uneven loads (run record 03).
 The trunk reaches the root in about 110 ps at SS, and the worst insertion on the routed block is about 280 ps, with about 50 ps of skew when the SRAMs, which are clocked one buffer early, are counted.
 
-- Each lane's sample and sums sit behind lane clock gates, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
-  The six lane command registers of each lane run on the free clock.
+- Each lane's sample and sums sit behind clock gates, one for the samples and one for the accumulators.
+  Up to release 2.0 each lane had its own two gates, 192 gated branches that were alike and balanced by construction.
+  From release 2.1 each lane group has the two gates, 16 in all, and the tree builder builds a tree below each (section Release 2.1, Clock gates per lane group).
+  The lane command registers run on the free clock.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree.
   Each SRAM gets a buffer of its own, a twin of the nearest free-running leaf buffer, driven from the net one level above that leaf, so the SRAM is clocked one buffer ahead of the registers beside it.
   Every SRAM input needs 50 ps of hold (estimate), and the write and address paths have over 200 ps of setup slack, so the early clock halves the hold buffers in front of the SRAMs (run record 07).
@@ -643,3 +647,94 @@ Cells and checks
 The two changes add 207 flops to release 1.1's 9,309 (192 pending carries and the 15-bit constant register, which holds 2^(s-1) up to 2^14), and the scan chains take them.
 Every check of the block runs on the one layout, with the 1,000 MHz grade's figures read against this specification's limits and the 1,200 MHz grade's against its own.
 The hand-off set holds one GDS, LEF, netlist, SPEF and Liberty view for each corner, and a stand-alone SDC of each mode for each grade.
+
+Release 2.1: power recovery
+===========================
+
+Release 2.1 lowers the block's power on release 2.0's outline without changing what the row sees.
+The die, the pins with their edges, layers, offsets and order, the function, the interface note, the testbench of release 1.1, 26,880 cycles a received channel and 3 cycles of chain pass-through stay as they are, and both grades keep every target of section Release 2.0.
+
+Logic power is sign-off's ``power_mw`` less ``macro_power_mw``, at TT on the sustained workload.
+At 1,200 MHz release 2.0 draws 36.8 mW of it; the plan is 33.1 mW (10% less) and 34.9 mW (5% less) is accepted.
+The SRAM macros are reported apart, per macro beside their access duty, and do not count toward that figure.
+Cell area stays within release 2.0's 8,130.4 um2.
+
+Where the power goes
+--------------------
+
+We measured release 2.0's layout before changing anything (run record 16), with the workload's activity and the typical-corner parasitics of its sign-off run.
+At 1,200 MHz the 36.8 mW of logic split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Combinational logic
+     - 13.55
+   * - Register clock pins
+     - 8.44
+   * - Register data
+     - 7.50
+   * - Clock tree buffers
+     - 3.26
+   * - Clock gates (cells and gated nets)
+     - 2.96
+   * - Hold, repair and port buffers
+     - 1.35
+   * - Leakage
+     - 0.05
+
+The lane array took 26.5 mW and the sample line 5.6 mW, 86% of the whole, and every other unit less than 2.1 mW.
+Of the lane array's 17.6 mW outside the clock, 12.9 mW is combinational logic, nearly all of it the sign select and the adders.
+Two causes stand out there:
+
+- A sample byte is sign-extended from 8 to 20 bits and then inverted for a negation, so the upper 12 bits of every addend follow the sample's sign and the symbol, which change at random every cycle.
+  The upper half of each lane's carry-save stage and adder therefore switches with every sample, although the sum itself moves its upper bits only when it crosses zero (0.13 toggles a bit a cycle on the workload).
+- The 192 lane clock gates are open 96% of the time on the workload.
+  Each is a large gate cell (5.9 fF on its clock pin, sized for its 42 or 16 flops) that adds its own clock-pin energy to that of the flops behind it.
+
+The other candidates of the plan are smaller: the lane command copies' four control bits hold 0.3 mW of clock pins, the hold buffers 0.75 mW in all (most on nets that the workload barely moves), and the non-lane registers that run free but rarely change, mostly chain port registers that must stay on the free clock, about 1 mW.
+
+Offset-binary lane terms
+------------------------
+
+Each lane takes its two terms in offset binary.
+A sample byte x (-128 to 127) becomes u = x + 128 (0 to 255) by inverting its top bit, and a negated term becomes the 8-bit inverse of u, 255 - u = 127 - x.
+Both addends are then 8-bit and never negative, and the upper bits of the adder see no sample at all:
+
+- A term x enters as u = x + 128, and a term -x as 127 - x, so each term adds 128 to the sum, less 1 if it is negated.
+- Over the 1,024 accumulates of a pass a lane's sum is therefore its true sum plus 2 x 128 x 1,024 = 2^18 (``LANE_BIAS``), less the number of negations in the pass.
+  I negates rI with a and rQ with b, and Q negates rQ with a and rI with not b, so the I and Q counts differ.
+- Every lane sees the same symbols in a pass, whatever its lag, so the counts are the same for all lanes.
+  The sequencer counts them once, as it issues the accumulates, in two 12-bit counters (at most 2,048).
+  From the last accumulate of a pass to the last accumulate of the next it holds the counts of that pass for the scaler.
+- The sums of a pass leave the scaler in the first 96 cycles of the next pass, or of the final drain, plus the pipeline of the command distribution, the lane and the scaler (under 10 cycles), and stalls only delay both, so the held counts always belong to the sums in the scaler.
+- The scaler takes the bias out without a new stage or a longer add.
+  Its capture stage, which adds the pending carry into the upper 10 bits, also subtracts 2^18, which touches only the top two bits.
+  The counts join the rounding constant, which becomes 2^(s-1) plus the pass's negations: at most 2^14 + 2^11, still under 2^15, so the rounding add keeps its 15-bit constant and its width.
+  The constant registers follow the shift setting and the counts one cycle late, and neither changes while a sum of the pass is in the scaler.
+- In the lane the lower 10 bits add the two 8-bit addends to the sum's lower bits, at most 1,023 + 2 x 255 = 1,533, so the carry out is still one bit and goes into the pending-carry register.
+  The upper 10 bits add only the pending carry, so they count, and the carry-save stage and the +1 of a negation are gone.
+- All of this is exact modulo 2^20, and the true sum fits 20 bits signed (section Lane arithmetic), so the taps are unchanged bit for bit.
+
+The change adds 48 flops (the two counters and the two held counts, reset with the sequencer) and makes the rounding constant two 15-bit registers, one for I and one for Q, where release 2.0 had one.
+It removes the sign extension and the upper half of the carry-save stage in every lane.
+
+Clock gates per lane group
+--------------------------
+
+The sample and sum clock gates move from each lane to its group: one gate for the 12 lanes' samples and one for their sums and pending carries, 16 gates in place of 192.
+
+- Each group registers the two enables (shift, and accumulate or drain) from the group command in the same cycle as its lanes register their own copies, so every lane loads in exactly the cycles it did before.
+- The lane command copy keeps only what the lane's data path reads (the two symbol bits, first and drain), four flops a lane in place of six.
+- The enable registers carry no reset, like the lane copies: they take the group registers' cleared value one cycle after internal reset starts, and the gates stay shut for the rest of reset, as the lane gates did.
+- The tree builder builds a tree below each group gate, to the 192 or 504 flops behind it.
+
+Not built
+---------
+
+- Gating the lane command copy (the plan's candidate): with the shift and accumulate bits gone from the copy, only first and drain remain worth gating, 192 flops in all, and one gate a group with a change bit from the command root would save under 0.2 mW.
+- A clock gate on the SRAM clock: the macros' clock-pin energy is a property of their model (an estimate), and it does not count toward the logic figure, while a gate in the wrapper would undo the early SRAM clock and its hold savings.
+- A slower clock tree: the tree stays SLVT, and the insertion at the sample input registers is held to release 2.0's within 5 ps at FF.
+- A lower hold margin: the hold buffers draw 0.75 mW, mostly on nets that the workload barely moves, and sign-off reads only 10.9 ps of hold at FF with the flow's 15 ps margin.
