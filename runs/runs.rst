@@ -209,3 +209,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,130
      - ``r15_release_2_0.rst``
+   * - 16
+     - 23b5f5f
+     - power of release 2.0's layout by group and unit at TT on the workload (36.78 mW of logic at 1,200 MHz, 30.67 mW at 1,000 MHz); slack as run 15
+     - +37.0
+     - 0
+     - +10.9
+     - 4 edges
+     - 0
+     - 8,130
+     - ``r16_power_breakdown.rst``
