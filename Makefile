@@ -273,23 +273,34 @@ reset-state-fails:
 	grep -m 1 "sequencer in .* block x .* expected IDLE and 0" $(RESET_STATE)/block_not_reset.txt
 	grep -m 1 "sequencer in .* block 1 .* expected IDLE and 0" $(RESET_STATE)/block_not_reset/run/sim.log
 
-# Insertion, skew and port registers on the final layout, one corner a session.
+# Insertion, skew and port registers on the final layout, one corner a session, with the
+# sample input registers' insertion and the tree's threshold. At FF the sample input
+# registers must keep release 2.0's mean late arrival (run record 16) within 5 ps.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
 CLOCK_CORNERS = SS TT FF
+CLOCK_SAMPLE_REFERENCE_FF = 166.5
 
 check-clock-tree: $(FINAL_RESULTS)/6_final.odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  CORNER_NAME=$$corner RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    CLOCK_SAMPLE_REFERENCE=$$( [ $$corner = FF ] && echo $(CLOCK_SAMPLE_REFERENCE_FF) ) \
 	    $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_$$corner.txt 2>&1 || status=1; \
-	  grep -E "^(insertion|skew|port|clock tree)" $(CHECKS_DIR)/clock_tree_$$corner.txt; \
+	  grep -E "^(insertion|skew|port|samples|tree vt|clock tree)" $(CHECKS_DIR)/clock_tree_$$corner.txt; \
 	done; exit $$status
 
-# The check must fail when a limit is tightened below what the layout reaches.
+# The check must fail when a limit is tightened below what the layout reaches, and when the
+# sample input registers' reference lies 10 ps from their arrival.
 check-clock-tree-fails: $(FINAL_RESULTS)/6_final.odb
 	@if CORNER_NAME=SS RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_MAX_SKEW=5 \
 	  $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_tight.txt 2>&1; then \
 	  echo "the clock tree check passed a skew limit of 5 ps"; exit 1; fi
 	grep "^skew .* over" $(CHECKS_DIR)/clock_tree_tight.txt
+	@arrival=$$(sed -n 's/^samples .*mean late arrival, .*//p; s/^samples .* mean \([0-9.]*\) ps against.*/\1/p' $(CHECKS_DIR)/clock_tree_FF.txt); \
+	test -n "$$arrival" || { echo "no sample input arrival in $(CHECKS_DIR)/clock_tree_FF.txt"; exit 1; }; \
+	if CORNER_NAME=FF RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  CLOCK_SAMPLE_REFERENCE=$$(python3 -c "print($$arrival - 10)") $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_moved.txt 2>&1; then \
+	  echo "the clock tree check passed sample input registers 10 ps from their reference"; exit 1; fi
+	grep "^samples .* over" $(CHECKS_DIR)/clock_tree_moved.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -80,14 +80,14 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
 
 # REPORT
 set failed 0
-proc judge {label value limit detail} {
+proc judge {label value limit detail {unit ps}} {
   upvar failed failed
   set verdict ok
   if {$value > $limit} {
     set verdict over
     set failed 1
   }
-  puts [format "%-10s %8.1f ps  limit %6.1f  %-4s %s" $label $value $limit $verdict $detail]
+  puts [format "%-10s %8.1f %-3s limit %6.1f  %-4s %s" $label $value $unit $limit $verdict $detail]
 }
 
 puts "corner $corner, [llength $flops] flop and [llength $srams] SRAM clock pins, mean arrival [format %.1f $mean] ps"
@@ -124,6 +124,48 @@ foreach name [dict keys $port_pins] {
   }
 }
 judge port $worst $port_window "$worst_name; $over of [dict size $port_pins] port registers over"
+
+# SAMPLE INPUT REGISTERS
+# Their late arrival sets the hold delay that the sample bus needs, and each picosecond more
+# at FF costs about two of sample setup at SS. CLOCK_SAMPLE_REFERENCE holds the mean of an
+# earlier layout at this corner, which this one must keep within CLOCK_SAMPLE_WINDOW.
+set sample_times [lmap name [dict keys $late] {
+  expr {[string match {u_core.u_sample_in.in_data*} $name] ? [dict get $late $name] : [continue]}
+}]
+if {[llength $sample_times] == 0} {
+  puts "clock tree check FAILED at $corner: no sample input register found"
+  exit 1
+}
+set sample_mean [expr {[tcl::mathop::+ {*}$sample_times] / [llength $sample_times]}]
+set sample_detail [format "%d registers, %.1f to %.1f ps" [llength $sample_times] \
+  [tcl::mathfunc::min {*}$sample_times] [tcl::mathfunc::max {*}$sample_times]]
+if {[info exists ::env(CLOCK_SAMPLE_REFERENCE)] && $::env(CLOCK_SAMPLE_REFERENCE) ne ""} {
+  set sample_window [expr {[info exists ::env(CLOCK_SAMPLE_WINDOW)] ? $::env(CLOCK_SAMPLE_WINDOW) : 5.0}]
+  set moved [expr {$sample_mean - $::env(CLOCK_SAMPLE_REFERENCE)}]
+  judge "samples" [expr {abs($moved)}] $sample_window \
+    [format "mean %.1f ps against %.1f ps before, %s" $sample_mean $::env(CLOCK_SAMPLE_REFERENCE) $sample_detail]
+} else {
+  puts [format "samples    %8.1f ps  mean late arrival, %s" $sample_mean $sample_detail]
+}
+
+# TREE THRESHOLD
+# The tree's buffers stay SLVT, because a slower tree raises the insertion at the sample
+# input registers.
+set tree_buffers 0
+set slow_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clkbuf_|clk_trunk_|sram_clock_)} [$inst getName]]} {
+    incr tree_buffers
+    if {![string match *_SL [[$inst getMaster] getName]]} {
+      lappend slow_buffers [$inst getName]
+    }
+  }
+}
+if {$tree_buffers == 0} {
+  puts "clock tree check FAILED at $corner: no clock tree buffer found"
+  exit 1
+}
+judge "tree vt" [llength $slow_buffers] 0 "of $tree_buffers tree buffers are not SLVT [lrange $slow_buffers 0 2]" cells
 
 if {[info exists ::env(CLOCK_REPORT)]} {
   set report [open $::env(CLOCK_REPORT) w]
