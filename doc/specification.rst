@@ -236,7 +236,7 @@ The pipelines that it must clear have these depths:
 - tap gather, 1 cycle
 
 The valid and command bits of these stages are reset directly, so one cycle of internal reset clears all of them.
-The lane command registers and, from release 2.1, the group clock gates' enable registers carry no reset, and they take the group registers' cleared value one cycle later.
+The lane command registers alone carry no reset, and they take the group registers' cleared value one cycle later.
 Even if every stage had to be flushed by idle commands, 2 + 4 + 3 + 1 = 10 cycles would do, so 16 cycles leaves a margin of 6.
 The testbench applies resets of 16 cycles.
 
@@ -443,10 +443,8 @@ As built, the H-tree level is the tree builder's own tree below the root, bounde
 A placed H-tree gave 141 ps of skew, because the south 60% of the core is SRAM and the lower leaves carried very uneven loads (run record 03).
 The trunk reaches the root in about 110 ps at SS, and the worst insertion on the routed block is about 280 ps, with about 50 ps of skew when the SRAMs, which are clocked one buffer early, are counted.
 
-- Each lane's sample and sums sit behind clock gates, one for the samples and one for the accumulators.
-  Up to release 2.0 each lane had its own two gates, 192 gated branches that were alike and balanced by construction.
-  From release 2.1 each lane group has the two gates, 16 in all, and the tree builder builds a tree below each (section Release 2.1, Clock gates per lane group).
-  The lane command registers run on the free clock.
+- Each lane's sample and sums sit behind lane clock gates, one for the sample and one for the accumulators, so the 192 gated branches are alike and balance by construction.
+  The six lane command registers of each lane run on the free clock.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree.
   Each SRAM gets a buffer of its own, a twin of the nearest free-running leaf buffer, driven from the net one level above that leaf, so the SRAM is clocked one buffer ahead of the registers beside it.
   Every SRAM input needs 50 ps of hold (estimate), and the write and address paths have over 200 ps of setup slack, so the early clock halves the hold buffers in front of the SRAMs (run record 07).
@@ -687,7 +685,7 @@ At 1,200 MHz the 36.8 mW of logic split as follows.
 
 The lane array took 26.5 mW and the sample line 5.6 mW, 86% of the whole, and every other unit less than 2.1 mW.
 Of the lane array's 17.6 mW outside the clock, 12.9 mW is combinational logic, nearly all of it the sign select and the adders.
-Two causes stand out there:
+Two causes stand out there, and the first is fixed:
 
 - A sample byte is sign-extended from 8 to 20 bits and then inverted for a negation, so the upper 12 bits of every addend follow the sample's sign and the symbol, which change at random every cycle.
   The upper half of each lane's carry-save stage and adder therefore switches with every sample, although the sum itself moves its upper bits only when it crosses zero (0.13 toggles a bit a cycle on the workload).
@@ -721,20 +719,13 @@ Both addends are then 8-bit and never negative, and the upper bits of the adder 
 The change adds 48 flops (the two counters and the two held counts, reset with the sequencer) and makes the rounding constant two 15-bit registers, one for I and one for Q, where release 2.0 had one.
 It removes the sign extension and the upper half of the carry-save stage in every lane.
 
-Clock gates per lane group
---------------------------
-
-The sample and sum clock gates move from each lane to its group: one gate for the 12 lanes' samples and one for their sums and pending carries, 16 gates in place of 192.
-
-- Each group registers the two enables (shift, and accumulate or drain) from the group command in the same cycle as its lanes register their own copies, so every lane loads in exactly the cycles it did before.
-- The lane command copy keeps only what the lane's data path reads (the two symbol bits, first and drain), four flops a lane in place of six.
-- The enable registers carry no reset, like the lane copies: they take the group registers' cleared value one cycle after internal reset starts, and the gates stay shut for the rest of reset, as the lane gates did.
-- The tree builder builds a tree below each group gate, to the 192 or 504 flops behind it.
-
 Not built
 ---------
 
-- Gating the lane command copy (the plan's candidate): with the shift and accumulate bits gone from the copy, only first and drain remain worth gating, 192 flops in all, and one gate a group with a change bit from the command root would save under 0.2 mW.
+- Clock gates per lane group, 16 in place of the 192 lane gates, with the enables registered in each group and the lane command copy cut to the four bits that the lane's data path reads.
+  Built and laid out twice (run record 17), it saved about 1 mW of clock power, but the tree builder balanced every register to the deeper gated branches, which took the sample input registers 5.6 to 6.9 ps later at FF, over the 5 ps that the sample bus allows (review P5).
+  Alone, without the offset-binary terms, synthesis also mapped the lanes' adders differently and the logic power did not fall.
+- Gating the lane command copy's shift, accumulate, first and drain bits with one gate a group and a change bit from the command root: 384 flops of clock pins, about 0.3 mW, against the gates, the change bit and the reset flush that the gates must let through (review P1, P2).
 - A clock gate on the SRAM clock: the macros' clock-pin energy is a property of their model (an estimate), and it does not count toward the logic figure, while a gate in the wrapper would undo the early SRAM clock and its hold savings.
 - A slower clock tree: the tree stays SLVT, and the insertion at the sample input registers is held to release 2.0's within 5 ps at FF.
 - A lower hold margin: the hold buffers draw 0.75 mW, mostly on nets that the workload barely moves, and sign-off reads only 10.9 ps of hold at FF with the flow's 15 ps margin.
