@@ -19,3 +19,11 @@ vars = { CLOCK_PERIOD_PS = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# POWER
+# Release 2.1's accepted bound on the logic power at TT on the workload, 5% under release
+# 2.0's 36.8 mW. The SRAM macros are estimates and are left out (specification, Release 2.1).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.9
