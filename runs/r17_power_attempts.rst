@@ -127,6 +127,8 @@ Sizing up their leaf buffers after the tree, in that second build, did not bring
 
 We keep B.
 The group gates stay out with their measured saving (specification, Release 2.1, Not built).
+Their RTL change is kept as ``r17_group_gates.patch`` beside this record (``patch -p1`` on release 2.0's RTL, or on release 2.1's for C), so that A and C can be built again.
+The synthesis with power priced in read a port dump of ``+test=workload`` from the simulator and was not kept, so its script change is not in the project.
 
 Tried in the router and not kept
 ================================

@@ -219,3 +219,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 8,130
      - ``r16_power_breakdown.rst``
+   * - 17
+     - 8d8aa14
+     - power attempts at 1,200 MHz on routed layouts: group clock gates 36.88 mW, with power priced in synthesis 36.15 mW, offset-binary lane terms 31.55 mW (kept), both 30.56 mW; slack of the last
+     - +48.0
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 7,054
+     - ``r17_power_attempts.rst``
