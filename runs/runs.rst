@@ -221,7 +221,7 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - ``r16_power_breakdown.rst``
    * - 17
      - 8d8aa14
-     - power attempts at 1,200 MHz on routed layouts: group clock gates 36.88 mW, with power priced in synthesis 36.15 mW, offset-binary lane terms 31.55 mW (kept), both 30.56 mW; slack of the last
+     - power attempts at 1,200 MHz on routed layouts: group clock gates 36.88 mW, with power priced in synthesis 36.15 mW, offset-binary lane terms 31.55 mW (kept), both 30.56 mW; slack and hold from the sign-off of C, area of B
      - +48.0
      - 0
      - +11.8
