@@ -86,9 +86,9 @@ On the first accumulate cycle of a pass the lane loads the product instead of ad
 
 From release 2.0 the carry-propagate add is split at bit 10 (``SPLIT``), with a pending carry (section Release 2.0, Lane loop):
 
-- The lower 10 bits add the carry-save pair and the +1 of the negation.
+- The lower 10 bits add the carry-save pair and the +1 of the negation (from release 2.1, the sum's lower bits and the two 8-bit offset-binary addends).
   Their carry out goes into a one-bit pending-carry register for I and one for Q, not into the upper bits.
-- The upper 10 bits add the carry-save pair and the pending carry of the cycle before.
+- The upper 10 bits add the carry-save pair and the pending carry of the cycle before (from release 2.1, the pending carry alone).
 - A lane's sum is therefore its 20-bit register plus its pending carry times 2^10, modulo 2^20.
   The true sum fits 20 bits signed, so that value is exact.
 - The first accumulate cycle drops the pending carry together with the sum.
@@ -477,7 +477,7 @@ Scan
 ====
 
 The plan gave 16 scan chains of about 470 flops each, about 7,500 flops in all.
-The built design has 9,516 flops (9,309 before release 2.0), so the chains hold 594 or 595 flops each.
+The built design has 9,579 flops (9,516 in release 2.0 and 9,309 before it), so the chains hold 598 or 599 flops each.
 The lanes hold 96 x 64 = 6,144 of them (the 16-bit sample, two 20-bit sums, from release 2.0 two pending carries, and the six-bit lane command register), and the control and the chains hold the rest.
 
 - Flops are swapped to SDFH by a database script after the floorplan.
@@ -502,7 +502,7 @@ Key paths at SS
 
    * - Path
      - Plan
-   * - Lane accumulate loop (sign select, three-input 20-bit add, load and drain select)
+   * - Lane accumulate loop (sign select, three-input 20-bit add, load and drain select; from release 2.0 split at bit 10, from release 2.1 a three-input 10-bit add and a 10-bit increment)
      - one cycle, under 600 ps, about 425 ps estimated
    * - Command root to group register
      - one cycle, about 140 um
@@ -713,11 +713,15 @@ Both addends are then 8-bit and never negative, and the upper bits of the adder 
   The counts join the rounding constant, which becomes 2^(s-1) plus the pass's negations: at most 2^14 + 2^11, still under 2^15, so the rounding add keeps its 15-bit constant and its width.
   The constant registers follow the shift setting and the counts one cycle late, and neither changes while a sum of the pass is in the scaler.
 - In the lane the lower 10 bits add the two 8-bit addends to the sum's lower bits, at most 1,023 + 2 x 255 = 1,533, so the carry out is still one bit and goes into the pending-carry register.
-  The upper 10 bits add only the pending carry, so they count, and the carry-save stage and the +1 of a negation are gone.
+  The upper 10 bits add only the pending carry, so they count, and the upper half of the carry-save stage and the +1 of a negation are gone.
+  The lower half still adds three operands.
 - All of this is exact modulo 2^20, and the true sum fits 20 bits signed (section Lane arithmetic), so the taps are unchanged bit for bit.
 
-The change adds 48 flops (the two counters and the two held counts, reset with the sequencer) and makes the rounding constant two 15-bit registers, one for I and one for Q, where release 2.0 had one.
+The change adds 48 flops (the two counters and the two held counts, reset with the sequencer) and makes the rounding constant two 15-bit registers, one for I and one for Q, where release 2.0 had one, 63 flops in all.
 It removes the sign extension and the upper half of the carry-save stage in every lane.
+
+Its cost was estimated by building it to a routed layout and reading sign-off's power check on it before it was chosen (run record 17): about 6,800 cells and 1,076 um2 less than release 2.0, and 31.55 mW of logic against 36.77 mW, nearly all of the saving in the lanes' logic (13.55 to 8.70 mW).
+The upper half of each sum register now counts, so its bits toggle somewhat more, which the saving includes.
 
 Not built
 ---------
