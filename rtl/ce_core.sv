@@ -44,6 +44,8 @@ module ce_core
 
   logic                                estimate_start;
   logic                                last_accumulate;
+  logic [NEGATION_WIDTH-1:0]           negations_i;
+  logic [NEGATION_WIDTH-1:0]           negations_q;
   logic                                capture_ready;
   logic [3:0]                          capture_burst;
   logic                                queue_full;
@@ -176,6 +178,8 @@ module ce_core
     .command         (command),
     .estimate_start  (estimate_start),
     .last_accumulate (last_accumulate),
+    .negations_i     (negations_i),
+    .negations_q     (negations_q),
     .computing       (computing),
     .shift           (shift),
     .rx_last         (rx_last),
@@ -241,6 +245,8 @@ module ce_core
     .drain_q     (drain_q),
     .drain_carry_i (drain_carry_i),
     .drain_carry_q (drain_carry_q),
+    .negations_i (negations_i),
+    .negations_q (negations_q),
     .tap_valid   (scaled_valid),
     .tap_i       (scaled_i),
     .tap_q       (scaled_q)

@@ -50,28 +50,31 @@ module ce_lane
   end
 
   // SIGN SELECT
-  // The conjugate product is I += a*rI + b*rQ and Q += a*rQ - b*rI. Each negation is an
-  // inversion here and a +1 that enters as a carry below, so no adder sits ahead of the
-  // carry-save stage.
-  logic                 negate_a;
-  logic                 negate_b;
-  logic [SUM_WIDTH-1:0] part_i;
-  logic [SUM_WIDTH-1:0] part_q;
-  logic [SUM_WIDTH-1:0] addend_i_a;
-  logic [SUM_WIDTH-1:0] addend_i_b;
-  logic [SUM_WIDTH-1:0] addend_q_a;
-  logic [SUM_WIDTH-1:0] addend_q_b;
+  // The conjugate product is I += a*rI + b*rQ and Q += a*rQ - b*rI. Each term is taken in
+  // offset binary, x + 128, and a negated one as its inverse, 255 - (x + 128) = 127 - x, so
+  // both addends are 8 bits and never negative. A sign-extended term would toggle the upper
+  // half of the adder with every sample. Each term adds 128, less 1 if negated, to the sum;
+  // every lane sees the same symbols, so the sequencer counts the negations once and the
+  // scaler takes the whole bias out.
+  logic       negate_a;
+  logic       negate_b;
+  logic [7:0] offset_i;     // rI + 128
+  logic [7:0] offset_q;     // rQ + 128
+  logic [7:0] addend_i_a;
+  logic [7:0] addend_i_b;
+  logic [7:0] addend_q_a;
+  logic [7:0] addend_q_b;
 
   assign negate_a = lane_command.symbol[0];
   assign negate_b = lane_command.symbol[1];
 
-  assign part_i = {{(SUM_WIDTH - 8){sample[15]}}, sample[15:8]};
-  assign part_q = {{(SUM_WIDTH - 8){sample[7]}}, sample[7:0]};
+  assign offset_i = {~sample[15], sample[14:8]};
+  assign offset_q = {~sample[7], sample[6:0]};
 
-  assign addend_i_a = part_i ^ {SUM_WIDTH{negate_a}};
-  assign addend_i_b = part_q ^ {SUM_WIDTH{negate_b}};
-  assign addend_q_a = part_q ^ {SUM_WIDTH{negate_a}};
-  assign addend_q_b = part_i ^ {SUM_WIDTH{~negate_b}};
+  assign addend_i_a = offset_i ^ {8{negate_a}};
+  assign addend_i_b = offset_q ^ {8{negate_b}};
+  assign addend_q_a = offset_q ^ {8{negate_a}};
+  assign addend_q_b = offset_i ^ {8{~negate_b}};
 
   // FIRST CYCLE LOAD
   // The pending carry belongs to the sum, so the first cycle drops both.
@@ -85,39 +88,21 @@ module ce_lane
   assign base_carry_i = carry_i & ~lane_command.first;
   assign base_carry_q = carry_q & ~lane_command.first;
 
-  // CARRY SAVE
-  logic [SUM_WIDTH-1:0] save_i;
-  logic [SUM_WIDTH-1:0] save_q;
-  logic [SUM_WIDTH-2:0] majority_i;
-  logic [SUM_WIDTH-2:0] majority_q;
-  logic [SUM_WIDTH-1:0] saved_carry_i;
-  logic [SUM_WIDTH-1:0] saved_carry_q;
-
-  assign save_i = base_i ^ addend_i_a ^ addend_i_b;
-  assign save_q = base_q ^ addend_q_a ^ addend_q_b;
-  assign majority_i = (base_i[SUM_WIDTH-2:0] & addend_i_a[SUM_WIDTH-2:0])
-                    | (base_i[SUM_WIDTH-2:0] & addend_i_b[SUM_WIDTH-2:0])
-                    | (addend_i_a[SUM_WIDTH-2:0] & addend_i_b[SUM_WIDTH-2:0]);
-  assign majority_q = (base_q[SUM_WIDTH-2:0] & addend_q_a[SUM_WIDTH-2:0])
-                    | (base_q[SUM_WIDTH-2:0] & addend_q_b[SUM_WIDTH-2:0])
-                    | (addend_q_a[SUM_WIDTH-2:0] & addend_q_b[SUM_WIDTH-2:0]);
-  assign saved_carry_i = {majority_i, negate_a};
-  assign saved_carry_q = {majority_q, negate_a};
-
-  // CARRY PROPAGATE, SPLIT
-  // The add is split at bit SPLIT. The lower part's carry out is held in the pending carry
-  // register and enters the upper part one cycle later, so the sum that a lane holds is
-  // sum + (carry << SPLIT), modulo 2^SUM_WIDTH. The scaler resolves it as the sum leaves
-  // lane 0, in its capture stage.
+  // ADD, SPLIT
+  // The add is split at bit SPLIT. Both addends fall in the lower part, whose carry out is
+  // held in the pending carry register and enters the upper part one cycle later, so the
+  // sum that a lane holds is sum + (carry << SPLIT), modulo 2^SUM_WIDTH. The upper part only
+  // counts these carries. The scaler resolves the carry as the sum leaves lane 0, in its
+  // capture stage.
   logic [SPLIT:0]             lower_i;
   logic [SPLIT:0]             lower_q;
   logic [SUM_WIDTH-SPLIT-1:0] upper_i;
   logic [SUM_WIDTH-SPLIT-1:0] upper_q;
 
-  assign lower_i = {1'b0, save_i[SPLIT-1:0]} + {1'b0, saved_carry_i[SPLIT-1:0]} + {{SPLIT{1'b0}}, negate_b};
-  assign lower_q = {1'b0, save_q[SPLIT-1:0]} + {1'b0, saved_carry_q[SPLIT-1:0]} + {{SPLIT{1'b0}}, ~negate_b};
-  assign upper_i = save_i[SUM_WIDTH-1:SPLIT] + saved_carry_i[SUM_WIDTH-1:SPLIT] + {{(SUM_WIDTH-SPLIT-1){1'b0}}, base_carry_i};
-  assign upper_q = save_q[SUM_WIDTH-1:SPLIT] + saved_carry_q[SUM_WIDTH-1:SPLIT] + {{(SUM_WIDTH-SPLIT-1){1'b0}}, base_carry_q};
+  assign lower_i = {1'b0, base_i[SPLIT-1:0]} + (SPLIT+1)'(addend_i_a) + (SPLIT+1)'(addend_i_b);
+  assign lower_q = {1'b0, base_q[SPLIT-1:0]} + (SPLIT+1)'(addend_q_a) + (SPLIT+1)'(addend_q_b);
+  assign upper_i = base_i[SUM_WIDTH-1:SPLIT] + (SUM_WIDTH-SPLIT)'(base_carry_i);
+  assign upper_q = base_q[SUM_WIDTH-1:SPLIT] + (SUM_WIDTH-SPLIT)'(base_carry_q);
 
   // SUMS
   always_ff @(posedge sum_clk) begin

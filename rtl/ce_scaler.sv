@@ -12,6 +12,8 @@ module ce_scaler
   input  logic [SUM_WIDTH-1:0]  drain_q,
   input  logic                  drain_carry_i,  // pending carries into bit SPLIT
   input  logic                  drain_carry_q,
+  input  logic [NEGATION_WIDTH-1:0] negations_i,  // of the pass whose sums drain
+  input  logic [NEGATION_WIDTH-1:0] negations_q,
   output logic                  tap_valid,
   output logic [TAP_WIDTH-1:0]  tap_i,
   output logic [TAP_WIDTH-1:0]  tap_q
@@ -46,9 +48,10 @@ module ce_scaler
   end
 
   // CAPTURE AND CARRY RESOLUTION
-  // A lane holds its sum as sum + (carry << SPLIT). The capture stage adds the pending carry
-  // into the upper part, so the rounding stage sees the whole sum and the stage count is
-  // that of a sum without a pending carry.
+  // A lane holds its sum as sum + (carry << SPLIT) + LANE_BIAS - negations. The capture stage
+  // adds the pending carry into the upper part and takes LANE_BIAS (2^18) out of the top
+  // bits, so the rounding stage sees the whole sum less the negations, and the stage count is
+  // that of a plain sum.
   logic                 capture_clk;
   logic [SUM_WIDTH-1:0] capture_i;
   logic [SUM_WIDTH-1:0] capture_q;
@@ -61,24 +64,28 @@ module ce_scaler
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_i <= drain_i + SUM_WIDTH'({drain_carry_i, {SPLIT{1'b0}}});
-    capture_q <= drain_q + SUM_WIDTH'({drain_carry_q, {SPLIT{1'b0}}});
+    capture_i <= drain_i + SUM_WIDTH'({drain_carry_i, {SPLIT{1'b0}}}) - SUM_WIDTH'(LANE_BIAS);
+    capture_q <= drain_q + SUM_WIDTH'({drain_carry_q, {SPLIT{1'b0}}}) - SUM_WIDTH'(LANE_BIAS);
   end
 
   // ROUNDING
-  // The largest sum is 2^18 in magnitude, so adding half of 2^15 cannot overflow.
+  // The largest sum is 2^18 in magnitude, so adding half of 2^15 cannot overflow. The
+  // negations of the pass join the rounding constant, which keeps it under 2^15.
   logic [15:0]          unit;
-  logic [14:0]          half;           // 2^(s-1), at most 2^14
+  logic [14:0]          rounding_i;     // 2^(s-1) + negations, at most 2^14 + 2^11
+  logic [14:0]          rounding_q;
   logic                 rounded_clk;
   logic [SUM_WIDTH-1:0] rounded_i;
   logic [SUM_WIDTH-1:0] rounded_q;
 
   // The shift setting is static for a whole estimate and changes only while no tap is in the
-  // scaler, so the constant is decoded into a register that follows it one cycle late.
+  // scaler, and the negations hold while a pass drains, so the constants are decoded into
+  // registers that follow them one cycle late.
   assign unit = 16'd1 << shift;
 
   always_ff @(posedge clk) begin
-    half <= unit[15:1];
+    rounding_i <= unit[15:1] + 15'(negations_i);
+    rounding_q <= unit[15:1] + 15'(negations_q);
   end
 
   ce_clock_gate u_rounded_gate (
@@ -89,8 +96,8 @@ module ce_scaler
   );
 
   always_ff @(posedge rounded_clk) begin
-    rounded_i <= capture_i + SUM_WIDTH'(half);
-    rounded_q <= capture_q + SUM_WIDTH'(half);
+    rounded_i <= capture_i + SUM_WIDTH'(rounding_i);
+    rounded_q <= capture_q + SUM_WIDTH'(rounding_q);
   end
 
   // SHIFT AND SATURATE

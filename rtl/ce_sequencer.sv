@@ -28,6 +28,8 @@ module ce_sequencer
   output lane_command_t          command,
   output logic                   estimate_start,
   output logic                   last_accumulate,
+  output logic [NEGATION_WIDTH-1:0] negations_i,  // of the last whole pass, for its I sums
+  output logic [NEGATION_WIDTH-1:0] negations_q,
   output logic                   computing,
 
   // Shadow registers
@@ -118,6 +120,37 @@ module ce_sequencer
   assign last_block = (block == BLOCK_WIDTH'(LAG_BLOCKS - 1));
   assign last_pass = last_block & (tx_channel == tx_last) & (rx_channel == rx_last);
   assign last_accumulate = issue & in_passes & end_of_pass & last_pass;
+
+  // NEGATIONS
+  // Every lane adds the same bias to its sums in a pass, set by the symbols alone. The
+  // negations of each pass are counted as its accumulates issue and held from its last
+  // accumulate on, for the scaler, until the end of the next pass. The I sums negate rI
+  // with a and rQ with b, the Q sums rQ with a and rI with not b.
+  logic [NEGATION_WIDTH-1:0] count_i;
+  logic [NEGATION_WIDTH-1:0] count_q;
+  logic [NEGATION_WIDTH-1:0] next_count_i;
+  logic [NEGATION_WIDTH-1:0] next_count_q;
+
+  assign next_count_i = (command.first ? '0 : count_i) + {{(NEGATION_WIDTH-1){1'b0}}, command.symbol[0]}
+                      + {{(NEGATION_WIDTH-1){1'b0}}, command.symbol[1]};
+  assign next_count_q = (command.first ? '0 : count_q) + {{(NEGATION_WIDTH-1){1'b0}}, command.symbol[0]}
+                      + {{(NEGATION_WIDTH-1){1'b0}}, ~command.symbol[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_i <= '0;
+      count_q <= '0;
+      negations_i <= '0;
+      negations_q <= '0;
+    end else if (command.accumulate) begin
+      count_i <= next_count_i;
+      count_q <= next_count_q;
+      if (end_of_pass) begin
+        negations_i <= next_count_i;
+        negations_q <= next_count_q;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -23,6 +23,8 @@ package guahayona_pkg;
 
   // SUMS AND TAPS
   localparam int SUM_WIDTH = 20;
+  localparam int NEGATION_WIDTH = 12;   // negations of a pass, at most two a sample
+  localparam int LANE_BIAS = 2 * 128 * SAMPLES;   // what offset binary adds to a sum in a pass
   localparam int SPLIT = 10;            // the lane's add is split here, with a pending carry
   localparam int TAP_WIDTH = 16;
   localparam int TAPS_PER_WORD = 4;
