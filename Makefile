@@ -241,7 +241,7 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
 signoff: layout $(OWN_CHECKS)
 	signoff run signoff/guahayona_ce.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/guahayona_ce_1200.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory path-tables floorplan-picture
+	$(MAKE) --no-print-directory path-tables floorplan-picture power-breakdown
 
 # Every testbench run in the simulator, in four states.
 sim:
