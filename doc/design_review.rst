@@ -290,3 +290,60 @@ That review ran a bench of its own on the lane array and scaler (1,280,448 lane 
      - low
      - The specification gives the unchanged count (8 cycles from the last drain command to tap memory) once and says the first pass issues no drain command.
      - the tap timing of the testbench's workload run
+
+Findings for release 2.1, power recovery
+========================================
+
+P1 to P5 are the plan's review of its power recovery section.
+W1 to W3 come from a second review of the changes of specification section Release 2.1, which worked from the requirements and the changed plan only, while the plan still held clock gates per lane group beside the offset-binary lane terms.
+That review modelled the lane accumulation in offset binary against the signed one and the taps against the reference rule at every shift setting, on 25 edge cases (all samples -128 or 127, all or no negations) and random passes, and walked the hand-over of the held negation counts through stalls of up to 3,000 cycles, a stall on every drain word, the final drain, back-to-back estimates and resets in every phase, with no error, while deliberately wrong variants failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A lane command copy has no reset and is cleared by the idle commands of the 16-cycle reset. A per-lane enable "new command differs from the copy" is unknown while the copy is, so in a four-state run the gate never opens and the copy and the taps stay unknown.
+     - high
+     - A gated copy would take its change bit from the command root and hold its gate open in reset. Release 2.1 gates no copy (specification, Release 2.1, Not built), so every copy still loads in every cycle and the flush is release 2.0's.
+     - ``make x-reset`` on the final netlist and the reset runs of sign-off's gate-level runs, at 16 cycles
+   * - P2
+     - The symbol changes in about three cycles of four, so a gate on the whole six-bit copy is open 69% of the time, saves about what one gate a lane costs and adds about 960 cells.
+     - medium
+     - Only shift, accumulate, first and drain were worth gating: 384 flops of clock pins, about 0.3 mW by run record 16, against 8 gates, a seventh command bit through 11 registers of the command tree and the reset flush. Not built.
+     - the command copies' clock pins in run record 16 and the specification's list of what was not built
+   * - P3
+     - A gate on the SRAM clock in the wrapper brings the SRAM clock back to the flop level and costs about 15 ps of hold at FF on every SRAM input, for 0.12 mW of logic power.
+     - medium
+     - Not built: the SRAM figure stays apart as an estimate, reported per macro with its access duty, and the early SRAM clock stays.
+     - the SRAM hold buffers in the hold table of run records 16 and 18, and the SRAM arrivals of ``make check-clock-tree`` at SS, TT and FF
+   * - P4
+     - 45,110 + 1,766 + 3,283 + 260 = 50,419, not 51,311, so 892 placed cells were not itemized, and every candidate adds cells.
+     - medium
+     - The budget is cell area (8,130.4 um2), and the stage table of added cells itemizes every placed cell (synthesis, port buffers, repair, scan enable tree, clock tree, hold); the 892 are 417 port buffers, 592 in the scan enable tree, less the 117 cells that the layout's repair took out of synthesis's netlist.
+     - the stage table in run records 16, 17 and 18, and ``cell_area_um2`` of sign-off
+   * - P5
+     - The sample inputs' setup is the worst class at +37.0 ps; each picosecond more of FF insertion at their registers needs about one more of hold delay and costs about 2.1 of setup at SS, so the +25 ps floor breaks at about 6 ps.
+     - medium
+     - The tree stays SLVT, and the sample input registers keep release 2.0's mean late arrival at FF (166.5 ps) within 5 ps. The clock gates per lane group moved it 5.6 and 6.9 ps in two builds and were dropped.
+     - ``make check-clock-tree`` (its ``samples`` and ``tree vt`` lines, and ``check-clock-tree-fails`` on a reference 10 ps away) and the sample input class of the path tables
+   * - W1
+     - A gate per lane group drives 504 or 192 flops through a tree of its own, at least one buffer level below it (about 25 ps at SS, 14 ps at FF). The gated lane flops are most of the flops, so the mean arrival, from which the port budgets count, moves with them, and the sample input registers end either off the mean or about 8 ps later at FF, over the 5 ps of P5.
+     - medium
+     - The group gates are not built. Laid out, they moved the sample input registers 5.6 and 6.9 ps at FF (run record 17); release 2.1 keeps release 2.0's lane gates.
+     - ``make check-clock-tree`` at FF (the ``samples`` line) and run record 17
+   * - W2
+     - Sections outside the new one still gave release 2.0's adder (the +1 of a negation and the carry-save pair in the upper half), its flop count and chain lengths (9,516, 594 or 595), and the new section said both that the carry-save stage is gone and that half of it is.
+     - low
+     - The lane arithmetic, scan and key path sections give release 2.1's adder, 9,579 flops and chains of 598 or 599, and the new section says that the lower half still adds three operands.
+     - ``make scan-shift`` on the final netlist (chain lengths) and the flop count of synthesis
+   * - W3
+     - The plan asks for each candidate's cell, area and power cost before it is chosen, and the section gave none.
+     - low
+     - Each change was built to a routed layout and judged by sign-off's power check before it was chosen, and the specification gives the cost of the offset-binary terms (about 6,800 fewer cells, 1,076 um2 less, 36.77 to 31.55 mW) and the measured saving of the group gates.
+     - run record 17
