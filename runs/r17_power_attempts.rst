@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Run 17: power attempts at 1,200 MHz, judged on routed layouts
-==========================================================
+=============================================================
 
 Each attempt was built from synthesis to a routed, filled layout at 833 ps in a build folder of its own, and judged by sign-off's own power check (``signoff run signoff/guahayona_ce_1200.toml --only power``, with an output folder of its own), whose activity comes from its gate-level run of the workload on that layout's netlist.
 Groups come from ``scripts/power_analysis.tcl`` and ``scripts/power_breakdown.py`` on the same activity and parasitics.
