@@ -3,8 +3,8 @@ Guahayona-CE integration notes
 ==============================
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
-Release 2.0 is one layout in two grades, 1,000 MHz and 1,200 MHz, built at 1,200 MHz's 833 ps (section Release 2.0).
-The figures come from that layout as run record 14 built and signed it off, and the release run (run record 15) gave the same, unless a section says otherwise.
+Release 2.1 is one layout in two grades, 1,000 MHz and 1,200 MHz, built at 1,200 MHz's 833 ps like release 2.0, with the same outline and pins and lower power (sections Release 2.0 and Release 2.1).
+The figures come from that layout as run record 18 built and signed it off, unless a section says otherwise.
 
 Placement in the row
 ====================
@@ -63,20 +63,20 @@ The block's tree takes the clock to the registers with these mean arrivals, whic
      - Insertion, latest flop or SRAM
      - Skew inside the block, SRAMs included
    * - SS
-     - 231 ps
-     - 260 ps
-     - 39 ps
+     - 226 ps
+     - 253 ps
+     - 36 ps
    * - TT
-     - 181 ps
-     - 205 ps
-     - 31 ps
+     - 177 ps
+     - 198 ps
+     - 30 ps
    * - FF
-     - 155 ps
-     - 180 ps
+     - 151 ps
+     - 171 ps
      - 29 ps
 
 The SRAMs are clocked one buffer ahead of the registers beside them, which is most of the skew above.
-The chip's tree must bring ``clk`` to abutted instances within 90.6 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
+The chip's tree must bring ``clk`` to abutted instances within 89.1 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
 
 Chain timing in the row
@@ -88,7 +88,7 @@ The abutment adds no wire, and the clock reaches every ``clk`` pin with the same
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
 The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is about 45 ps optimistic at SS.
 
-Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (231.0 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (225.5 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
 Each side must stay within 350 ps (specification, Chain timing across the abutment), and the check fails otherwise.
 The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
@@ -102,44 +102,44 @@ The table gives the worst bit of each signal, which is the same at every boundar
      - Setup slack at SS, 833 ps
      - Hold slack at FF
    * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
-     - 200.3 ps
-     - 276.4 ps
-     - 332.6 ps
-     - 94.5 ps
+     - 197.9 ps
+     - 284.8 ps
+     - 325.2 ps
+     - 89.1 ps
    * - ``cfg_out_first`` to ``cfg_in_first``
-     - 220.8 ps
-     - 272.0 ps
-     - 310.2 ps
-     - 95.8 ps
+     - 229.5 ps
+     - 277.8 ps
+     - 295.7 ps
+     - 96.4 ps
    * - ``cfg_out_valid`` to ``cfg_in_valid``
-     - 220.3 ps
-     - 293.5 ps
-     - 289.2 ps
-     - 110.1 ps
+     - 221.6 ps
+     - 273.3 ps
+     - 308.1 ps
+     - 112.5 ps
    * - ``res_out_data`` to ``res_in_data`` (64 bits)
-     - 202.7 ps
-     - 291.4 ps
-     - 319.7 ps
-     - 90.6 ps
+     - 201.1 ps
+     - 294.5 ps
+     - 331.1 ps
+     - 90.9 ps
    * - ``res_out_valid`` to ``res_in_valid``
-     - 187.1 ps
-     - 297.6 ps
-     - 318.3 ps
-     - 101.0 ps
+     - 204.3 ps
+     - 320.8 ps
+     - 277.9 ps
+     - 109.6 ps
    * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
-     - 196.7 ps
-     - 275.4 ps
-     - 331.0 ps
-     - 93.0 ps
+     - 192.8 ps
+     - 285.1 ps
+     - 325.1 ps
+     - 109.4 ps
    * - ``res_in_ready`` to ``res_out_ready`` (west)
-     - 193.2 ps
-     - 265.8 ps
-     - 344.0 ps
-     - 92.1 ps
+     - 214.5 ps
+     - 317.8 ps
+     - 270.7 ps
+     - 116.7 ps
 
-With no skew, each of the three boundaries has 289.2 ps of setup slack at SS at 833 ps (on ``cfg_in_valid``), 456 ps at 1,000 ps, and 90.6 ps of hold slack at FF (on ``res_in_data``).
-Skew between two neighbors takes from both one for one, so the row tolerates 90.6 ps at either grade, set by hold at FF.
-Every side is within 298 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
+With no skew, each of the three boundaries has 270.7 ps of setup slack at SS at 833 ps (on ``res_in_ready`` to ``res_out_ready``), 437.7 ps at 1,000 ps, and 89.1 ps of hold slack at FF (on ``cfg_in_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 89.1 ps at either grade, set by hold at FF.
+Every side is within 321 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
 
 Reset and straps
 ================
@@ -165,27 +165,104 @@ Power
      - SRAM figure for the drop
      - Static drop, VDD / VSS
    * - 1,000 MHz
-     - 73.9 mW
+     - 69.7 mW (73.9 mW in release 2.0)
      - 43.2 mW
      - 1.5 mW each
-     - 1.24% / 1.22%
+     - 1.38% / 1.27%
    * - 1,200 MHz
-     - 88.4 mW
+     - 83.4 mW (88.4 mW in release 2.0)
      - 51.6 mW
      - 1.8 mW each
-     - 1.49% / 1.45%
+     - 1.65% / 1.52%
 
-Leakage is 1.3 mW at TT in both grades; the rest scales with the clock.
+Leakage is 1.3 mW at TT in both grades, nearly all of it in the SRAMs; the rest scales with the clock.
+The drop is highest at two leaf buffers of the clock tree, so it follows the tree's leaves more than the total power, and it rose by 0.16 points although the power fell.
+
+Without the SRAM macros, the block draws 31.8 mW at 1,200 MHz and 26.5 mW at 1,000 MHz (36.8 and 30.7 mW in release 2.0).
+``make power-breakdown`` gives these by group and by unit, from the workload's activity and the typical parasitics of each grade's sign-off run:
+
+.. list-table:: Logic power by group at TT on the workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1,000 MHz
+     - 1,200 MHz
+   * - Clock tree buffers
+     - 2.74
+     - 3.29
+   * - Clock gates and gated nets
+     - 2.40
+     - 2.88
+   * - Register clock pins
+     - 7.04
+     - 8.45
+   * - Register data
+     - 6.04
+     - 7.25
+   * - Combinational logic
+     - 7.26
+     - 8.71
+   * - Repair, port and hold buffers
+     - 1.00
+     - 1.20
+   * - Leakage
+     - 0.04
+     - 0.04
+   * - All
+     - 26.52
+     - 31.80
+
+.. list-table:: Logic power by unit at TT on the workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1,000 MHz
+     - 1,200 MHz
+   * - Lane array
+     - 17.72
+     - 21.25
+   * - Sample line
+     - 4.44
+     - 5.32
+   * - Capture and sample input
+     - 1.70
+     - 2.04
+   * - Chains
+     - 1.32
+     - 1.59
+   * - Control and scaler
+     - 0.69
+     - 0.82
+   * - Command distribution
+     - 0.35
+     - 0.42
+   * - Tap store and drain
+     - 0.31
+     - 0.37
+
+Each SRAM macro is 3.36 mW of the kit's model at 1,200 MHz (2.82 mW at 1,000 MHz) plus the limits' 1.8 or 1.5 mW, whatever its access duty (capture SRAM 0 is accessed in 24.5% of the workload's cycles, the others in under 2%), so the SRAM figure is an estimate and a property of the model.
 
 Scan
 ====
 
 Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge, with ``scan_en`` shared.
-Chains 0, 4, 8 and 12 hold 594 flops and the others 595.
-Every stage inverts through SDFH's QN output, so the chains of odd length (595 flops) give out the complement of what was shifted in.
+Chains 0, 3, 6, 9 and 12 hold 598 flops and the others 599.
+Every stage inverts through SDFH's QN output, so the chains of odd length (599 flops) give out the complement of what was shifted in.
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
+
+Release 2.1
+===========
+
+Release 2.1 keeps release 2.0's outline, pins, function and grades, and lowers the power.
+
+- The die, the pins, their edges, layers, offsets and order are unchanged, so the LEF replaces release 2.0's in the row; ``make check-pin-order`` holds the new LEF and DEF to the unchanged pin-order document.
+- The ports behave as in release 2.0, and the testbench of release 1.1 passes unchanged at both periods.
+- Inside, the lanes take their terms in offset binary and the sequencer and the scaler take the bias out (specification, Release 2.1), so the logic power falls by 13.5% at both grades and the cell area from 8,130.4 to 7,135.9 um2.
+- The scan chains hold 598 or 599 flops (9,579 in all, 63 more than release 2.0).
+- Our side of every chain path is within 321 ps at SS, and the row tolerates 89.1 ps of skew between neighbors.
+- The hand-off set gains the timing views of ``shift`` mode at SS, TT and FF (section Views and constraints).
 
 Release 2.0
 ===========
@@ -239,7 +316,7 @@ Release 1.1's hand-off set is built from its commit (README, Releases).
 Views and constraints
 =====================
 
-``make views`` builds the hand-off views of release 2.0 into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
+``make views`` builds the hand-off views of release 2.1 into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +346,7 @@ Views and constraints
      - ``flow/views_sdc.tcl``, from the sign-off constraints of each grade, with each port budget as a number for each corner
      - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints of the same grade
 
-The shift views were added after release 2.0 and are written from its layout, which gave the figures above.
+The shift views are new in release 2.1; the figures above come from its layout (run record 18).
 Shift is 100 MHz in both grades, so one set of shift views serves both.
 
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
@@ -294,4 +371,4 @@ Not checked, or checked only in part:
 - No timing view holds the straps' 1 ns maximum delay, which only the hand-off SDC carries. The views time the straps as ordinary inputs of ``clk``.
 - Row timing reads only the functional views, so the shift views have not been read above the block.
 - The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
-- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+31.7 against +37.0 ps of setup at SS at 833 ps); the 1 ps comparison uses the same SPEF on both sides.
+- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+29.5 against +35.2 ps of setup at SS at 833 ps); the 1 ps comparison uses the same SPEF on both sides.

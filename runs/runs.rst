@@ -229,3 +229,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,054
      - ``r17_power_attempts.rst``
+   * - 18
+     - ba77346
+     - full sign-off of both grades (both PASS) with ``--record``, offset-binary lane terms; logic power 31.80 mW at 1,200 MHz and 26.53 mW at 1,000 MHz; slack at 833 ps
+     - +35.2
+     - 0
+     - +12.9
+     - 5 edges
+     - 0
+     - 7,136
+     - ``r18_closure_2_1.rst``
