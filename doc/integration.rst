@@ -4,7 +4,7 @@ Guahayona-CE integration notes
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
 Release 2.1 is one layout in two grades, 1,000 MHz and 1,200 MHz, built at 1,200 MHz's 833 ps like release 2.0, with the same outline and pins and lower power (sections Release 2.0 and Release 2.1).
-The figures come from that layout as run record 18 built and signed it off, unless a section says otherwise.
+The figures come from that layout as run record 18 built and signed it off, and the release run (run record 19, commit ``7d8f51b``) gave the same, unless a section says otherwise.
 
 Placement in the row
 ====================

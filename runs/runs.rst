@@ -239,3 +239,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,136
      - ``r18_closure_2_1.rst``
+   * - 19
+     - 7d8f51b
+     - full sign-off of both grades (both PASS) from a clean build, plain run, release 2.1; logic power 31.80 mW at 1,200 MHz; slack at 833 ps
+     - +35.2
+     - 0
+     - +12.9
+     - 5 edges
+     - 0
+     - 7,136
+     - ``r19_release_2_1.rst``
