@@ -29,4 +29,6 @@ The logic power goal of ``guahayona_ce_1200`` (at most 34.9 mW) passed with 31.8
 
 So ``7d8f51b`` is release 2.1.
 
+After the release a second draw of sign-off's mutants (``--only mutants --seed 2``, an output folder of its own) on the same layout passed with the two survivors that release 2.0's second draw left in release 1.0 logic (the result out-stage's ready in its reset branch and the sequencer's ``block`` reset, both listed in the README); none of its mutants of the negation counters, the lanes or the scaler survived.
+
 Not judged, as in run record 18: frozen (no frozen start), antenna (the kit has no rules), rebuilt (no committed views), levels (one level), and faults for the 1,200 MHz grade (its configuration lists none); DRC on 87 of the die's 435 windows; the SRAMs as black boxes with typical-only timing and an estimated power.
