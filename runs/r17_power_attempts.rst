@@ -134,7 +134,7 @@ Tried in the router and not kept
 ================================
 
 - ``repair_timing -recover_power 100`` after global routing, with a setup margin of 20, 30 or 45 ps: the repairer ran its setup table and resized no cell.
-- ``set_opt_config -spend_slack 1`` with a setup repair at a 40 ps margin on the global routes: it sized 7,936 cells, took the worst slack from +28.3 to +37.4 ps, and raised the estimate of the logic power by 0.6 mW, because the repairer prices power at the default activity, not at the workload's.
+- The router's setting that gives setup slack beyond the margin to area and power (named in the tools notes), with a setup repair at a 40 ps margin on the global routes: it sized 7,936 cells, took the worst slack from +28.3 to +37.4 ps, and raised the estimate of the logic power by 0.6 mW, because the repairer prices power at the default activity, not at the workload's.
 
 Not checked
 ===========
