@@ -76,7 +76,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Scan flops are swapped in before the first global placement and stitched after it.
 $(BUILD)/global.hash: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call hash_inputs,$(BUILD)/floorplan.hash flow/scan_swap.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
-	  flow/pre_global_place.tcl flow/region_cells.tcl flow/chain_stages.tcl flow/lane_arms.tcl flow/group_registers.tcl)
+	  flow/pre_global_place.tcl flow/region_cells.tcl flow/chain_stages.tcl flow/lane_arms.tcl flow/group_registers.tcl \
+	  flow/spare_plan.tcl flow/spare_cells.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(BUILD)/global.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -184,13 +185,24 @@ flow-ci: $(RESULTS)/3_place.odb
 	  { grep FAIL $(BUILD)/check_placed.txt; exit 1; }
 	grep "placed design check: PASS" $(BUILD)/check_placed.txt
 
-# The check must fail on a placed design with two SRAMs on top of each other.
+# The check must fail on a placed design with two SRAMs on top of each other, and on one
+# whose spare groups have a floating input, a gate without dont_touch, a flop on a gated
+# clock and a group moved 30 um.
 check-placed-fails: $(RESULTS)/3_place.odb
 	CHECK_DB=$(RESULTS)/3_place.odb BAD_DB=$(BUILD)/overlap_macro.odb \
 	  $(PNR_EXE) -exit tests/cases/overlap_macro.tcl > $(BUILD)/overlap_macro.log 2>&1
 	@if CHECK_DB=$(BUILD)/overlap_macro.odb $(CHECK_PLACED) > $(BUILD)/check_placed_bad.txt 2>&1; then \
 	  echo "the placed design check passed two overlapping SRAMs"; exit 1; fi
 	grep "FAIL macros .* overlap" $(BUILD)/check_placed_bad.txt
+	CHECK_DB=$(RESULTS)/3_place.odb BAD_DB=$(RESULTS)/broken_spares.odb \
+	  $(PNR_EXE) -exit tests/cases/break_spares.tcl > $(BUILD)/broken_spares.log 2>&1
+	@if CHECK_DB=$(RESULTS)/broken_spares.odb $(CHECK_PLACED) > $(BUILD)/check_spares_bad.txt 2>&1; then \
+	  echo "the placed design check passed broken spare groups"; exit 1; fi
+	grep "FAIL spare spare_control_40_nand2_0 is not dont_touch" $(BUILD)/check_spares_bad.txt
+	grep "FAIL spare spare_control_40_nand2_0 input A is not on its group's tie low" $(BUILD)/check_spares_bad.txt
+	grep "FAIL spare spare_lane_05_flop CLK is not on the ungated clock" $(BUILD)/check_spares_bad.txt
+	grep "FAIL spare group spare_east_63 is .* um from its point" $(BUILD)/check_spares_bad.txt
+	grep "FAIL spare groups in region east: 5 of 6" $(BUILD)/check_spares_bad.txt
 
 # The check must fail on a floorplan with a rotated SRAM and an east pin off its west twin, on
 # an SLVT share over its bound, and on an outline moved by 0.54 um.

@@ -12,6 +12,7 @@ COMMAND_TREE = re.compile(r"^u_core\.u_cmd_dist\.(root|mid)_command\[")
 CHAIN = re.compile(r"^(u_cfg\.u_(in|out)_stage|u_res)\.")
 SAMPLE = re.compile(r"^u_core\.u_sample_in\.")
 CONTROL = re.compile(r"^(u_core\.(u_sequencer|u_cmd_dist|u_feed|u_training|u_scaler|u_tap_store|u_drain)|u_cfg|u_regs)\.")
+SPARE = re.compile(r"^(spare_[a-z]+_\d+)_")
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 SRAM_ROLE = [(re.compile(r"g_capture\[(\d+)\]"), "cap"), (re.compile(r"u_tap_store\..*\[(\d+)\]"), "tap"),
              (re.compile(r"u_training\."), "train")]
@@ -40,6 +41,7 @@ MARKERS = [
     ("root", None, None, 0xffffff, 0xffffff),
     ("mid frame", "mid registers", "mid command register bits", 0x000000, 0x000000),
     ("mid", None, None, 0xffffff, 0xffffff),
+    ("spare", "spare group", "spare cell group of 14 cells, at its centroid", 0xd000d0, 0x000000),
     ("pin", "pin", "signal pin", 0xc00000, 0xc00000),
     ("halo", None, None, 0xffffff, 0xffffff),
     ("label", None, None, 0x000000, 0x000000),
@@ -263,6 +265,14 @@ def main():
         square("mid frame", x, y, 1.3)
         square("mid", x, y, 0.6)
 
+    spares = collections.defaultdict(list)
+    for name, (master, cell) in cells.items():
+        if SPARE.match(name):
+            spares[SPARE.match(name).group(1)].append(cell)
+    for boxes in spares.values():
+        x, y = center(boxes)
+        square("spare", x, y, 1.8)
+
     for name, x, y in pins:
         square("pin", x, y, 0.9)
 
@@ -290,6 +300,8 @@ def main():
             square("mid", x + 3, y, 0.6)
         elif key == "pin":
             square("pin", x + 3, y, 1.0)
+        elif key == "spare":
+            square("spare", x + 3, y, 1.8)
         else:
             box(key, x, y - 2.2, x + 6, y + 2.2)
         text("label", words, x + 8, y, 4.0)
