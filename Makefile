@@ -223,9 +223,12 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	grep "placed rows span .* not CORE_AREA" $(BUILD)/check_outline_bad.txt
 
 # The same targets on the final layout: outline, macros, pins, layers, taps, chains and the
-# SLVT share.
+# SLVT share, then supplies, macros and spare groups.
 check-final: $(FINAL_RESULTS)/6_final.odb
 	$(CHECK_FLOORPLAN) --placed $(FINAL_RESULTS)/6_final.def
+	CHECK_DB=$(FINAL_RESULTS)/6_final.odb $(CHECK_PLACED) > $(CHECKS_DIR)/check_final_placed.txt 2>&1 || \
+	  { grep FAIL $(CHECKS_DIR)/check_final_placed.txt; exit 1; }
+	grep -E "^(spares|chains|placed design check)" $(CHECKS_DIR)/check_final_placed.txt
 
 # EQUIVALENCE
 # The last netlist of the CI flow, with scan stitched, against the RTL.

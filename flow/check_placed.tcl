@@ -105,7 +105,8 @@ foreach point $spare_points {
       continue
     }
     incr spare_cells
-    if {[[$inst getMaster] getName] ne $master} {
+    # Repair may size or swap the free flop.
+    if {[[$inst getMaster] getName] ne $master && !($name eq "flop" && [string match SDFH* [[$inst getMaster] getName]])} {
       puts "FAIL spare ${group}_$name is [[$inst getMaster] getName], not $master"
       incr failures
     }
