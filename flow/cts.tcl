@@ -34,6 +34,19 @@ foreach iterm [$clock_net getITerms] {
 }
 utl::info FLW 920 "took [llength $::clock_srams] SRAM clock pins off the clock net"
 
+# SPARE FLOP CLOCK PINS
+# Spare flops spread over the lane band drew the free-running tree out to them, which
+# added 60 buffers and took the sample input registers 10 ps later at FF, past the
+# 5 ps of their window. They leave the clock net here and hang on a leaf nearby after it.
+set ::clock_spares {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
+    lappend ::clock_spares [$iterm getInst]
+    $iterm disconnect
+  }
+}
+utl::info FLW 924 "took [llength $::clock_spares] spare flop clock pins off the clock net"
+
 proc output_net {inst} {
   return [[[sta::sta_to_db_inst $inst] getFirstOutput] getNet]
 }

@@ -70,6 +70,23 @@ foreach sram $::clock_srams {
   incr index
 }
 utl::info FLW 930 "hung $index SRAM clock pins on the register tree"
+
+# Each spare flop joins the leaf net of the nearest buffer of the free-running tree.
+foreach flop $::clock_spares {
+  set box [$flop getBBox]
+  set nearest ""
+  set best 1e12
+  foreach buffer $leaf_buffers {
+    set leaf [$buffer getBBox]
+    set distance [expr {abs([$leaf xCenter] - [$box xCenter]) + abs([$leaf yCenter] - [$box yCenter])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  [$flop findITerm CLK] connect [[$nearest getFirstOutput] getNet]
+}
+utl::info FLW 931 "hung [llength $::clock_spares] spare flop clock pins on leaves of the free-running tree"
 detailed_placement
 
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
