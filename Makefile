@@ -124,13 +124,18 @@ route: $(RESULTS)/5_route.odb
 # The last timing misses are repaired on the routed database: sizing, threshold swap and
 # buffering, with only the nets of new, resized or moved cells routed again. The stage runs
 # in every build, reports what it changed and does nothing where every endpoint meets its
-# margin. It writes the filled database that the final report reads.
+# margin. It writes the filled database that the final report reads. It times the database
+# as sign-off does, in each grade, and leaves its tables beside the flow's reports.
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
+TIMER_HOOK = $(PROJECT_DIR)/tools/views_timing.tcl
+
 $(BUILD)/eco.hash: FORCE | $(RESULTS)/5_route.odb
-	$(call hash_inputs,$(BUILD)/route.hash flow/eco.tcl)
+	$(call hash_inputs,$(BUILD)/route.hash flow/eco.tcl flow/eco_parasitics.tcl $(TIMER_HOOK))
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(BUILD)/eco.hash
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_TIMING_HOOK=$(TIMER_HOOK) \
+	  ECO_GRADES="$(foreach grade,$(GRADES),$(grade) $(PERIOD_$(grade)))" > /dev/null
 	grep "^eco:" $(LOGS)/5_4_eco.log
 	grep -q "^eco: done" $(LOGS)/5_4_eco.log
 
@@ -360,7 +365,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
   $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FINAL_RESULTS) VIEWS_DIR=$(VIEWS) \
-  VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
+  VIEW_TIMING_HOOK=$(TIMER_HOOK)
 CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
 .PHONY: views check-views check-views-fails pin-order check-pin-order check-pin-order-fails
