@@ -538,6 +538,35 @@ path-tables: $(FINAL_RESULTS)/6_final.odb
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(FINAL_RESULTS)/6_final.def | tee $(CHECKS_DIR)/added_cells.txt
 
+# CLOSING ECO TIMING
+# The closing ECO's worst slack per path class at SS and FF, on the database that it wrote and
+# under sign-off's constraints, must lie within 10 ps of that of each grade's last sign-off run.
+# The chain class under the flow's own budget is set beside row timing's worst side.
+ECO_TIMING = python3 scripts/eco_timing_table.py
+ECO_TIMING_DIR = $(BUILD)/eco_timing
+
+.PHONY: eco-timing eco-timing-fails
+
+eco-timing: $(RESULTS)/6_1_fill.odb
+	@status=0; for grade in $(GRADES); do \
+	  $(ECO_TIMING) $(REPORTS)/5_4_eco_end_$$grade $(SIGNOFF_RUNS)/$$grade --share $(REPORTS)/5_4_eco_end_share \
+	    --row $(ROW_DIR)/row2.txt --title "Closing ECO against sign-off, $$grade" || status=1; \
+	done; exit $$status
+
+# The check must fail on the 1,200 MHz grade's tables with the lane accumulate class 12 ps
+# better at SS than the stage read it, and with the control class left out at FF.
+eco-timing-fails: $(RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_TIMING_DIR)
+	python3 tests/cases/shift_eco_class.py $(REPORTS)/5_4_eco_end_$(DESIGN)_1200_SS.tsv "lane accumulate" 12 \
+	  $(ECO_TIMING_DIR)/changed_SS.tsv
+	python3 tests/cases/shift_eco_class.py $(REPORTS)/5_4_eco_end_$(DESIGN)_1200_FF.tsv control drop \
+	  $(ECO_TIMING_DIR)/changed_FF.tsv
+	@if $(ECO_TIMING) $(ECO_TIMING_DIR)/changed $(SIGNOFF_RUNS)/$(DESIGN)_1200 > $(ECO_TIMING_DIR)/changed.txt; then \
+	  echo "the eco timing table passed a class 12 ps off and a class left out"; exit 1; fi
+	grep "^FAIL lane accumulate at SS: ECO .* ps apart" $(ECO_TIMING_DIR)/changed.txt
+	grep "^FAIL control at FF: missing in the ECO stage's table" $(ECO_TIMING_DIR)/changed.txt
+	grep "^eco timing FAILED: 2 failures" $(ECO_TIMING_DIR)/changed.txt
+
 # LANE GROUPS
 # Place, reach and command-path slack of every lane group on the final layout, at SS.
 # Each run writes the table (lane_groups.rst) and the summary (lane_groups.txt).
