@@ -249,3 +249,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,136
      - ``r19_release_2_1.rst``
+   * - 20
+     - 4d48e72
+     - closing ECO on release 2.1's routed database with sign-off's parasitics, timer setting and constraints: no cell changed, every class within 0.2 ps of sign-off of the same database at SS and FF; slack at 833 ps
+     - +35.2
+     - 0
+     - +12.8
+     - 
+     - 
+     - 7,136
+     - ``r20_eco_timer.rst``
