@@ -125,13 +125,18 @@ route: $(RESULTS)/5_route.odb
 # The last timing misses are repaired on the routed database: sizing, threshold swap and
 # buffering, with only the nets of new, resized or moved cells routed again. The stage runs
 # in every build, reports what it changed and does nothing where every endpoint meets its
-# margin. It writes the filled database that the final report reads.
+# margin. It writes the filled database that the final report reads. It times the database
+# as sign-off does, in each grade, and leaves its tables beside the flow's reports.
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
+TIMER_HOOK = $(PROJECT_DIR)/tools/views_timing.tcl
+
 $(BUILD)/eco.hash: FORCE | $(RESULTS)/5_route.odb
-	$(call hash_inputs,$(BUILD)/route.hash flow/eco.tcl)
+	$(call hash_inputs,$(BUILD)/route.hash flow/eco.tcl flow/eco_parasitics.tcl $(TIMER_HOOK))
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(BUILD)/eco.hash
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_TIMING_HOOK=$(TIMER_HOOK) \
+	  ECO_GRADES="$(foreach grade,$(GRADES),$(grade) $(PERIOD_$(grade)))" > /dev/null
 	grep "^eco:" $(LOGS)/5_4_eco.log
 	grep -q "^eco: done" $(LOGS)/5_4_eco.log
 
@@ -375,7 +380,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDCS) \
   $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FINAL_RESULTS) VIEWS_DIR=$(VIEWS) \
-  VIEW_TIMING_HOOK=$(PROJECT_DIR)/tools/views_timing.tcl
+  VIEW_TIMING_HOOK=$(TIMER_HOOK)
 CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
 .PHONY: views check-views check-views-fails pin-order check-pin-order check-pin-order-fails
@@ -547,6 +552,35 @@ path-tables: $(FINAL_RESULTS)/6_final.odb
 	done
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(FINAL_RESULTS)/6_final.def | tee $(CHECKS_DIR)/added_cells.txt
+
+# CLOSING ECO TIMING
+# The closing ECO's worst slack per path class at SS and FF, on the database that it wrote and
+# under sign-off's constraints, must lie within 10 ps of that of each grade's last sign-off run.
+# The chain class under the flow's own budget is set beside row timing's worst side.
+ECO_TIMING = python3 scripts/eco_timing_table.py
+ECO_TIMING_DIR = $(BUILD)/eco_timing
+
+.PHONY: eco-timing eco-timing-fails
+
+eco-timing: $(RESULTS)/6_1_fill.odb
+	@status=0; for grade in $(GRADES); do \
+	  $(ECO_TIMING) $(REPORTS)/5_4_eco_end_$$grade $(SIGNOFF_RUNS)/$$grade --share $(REPORTS)/5_4_eco_end_share \
+	    --row $(ROW_DIR)/row2.txt --title "Closing ECO against sign-off, $$grade" || status=1; \
+	done; exit $$status
+
+# The check must fail on the 1,200 MHz grade's tables with the lane accumulate class 12 ps
+# better at SS than the stage read it, and with the control class left out at FF.
+eco-timing-fails: $(RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_TIMING_DIR)
+	python3 tests/cases/shift_eco_class.py $(REPORTS)/5_4_eco_end_$(DESIGN)_1200_SS.tsv "lane accumulate" 12 \
+	  $(ECO_TIMING_DIR)/changed_SS.tsv
+	python3 tests/cases/shift_eco_class.py $(REPORTS)/5_4_eco_end_$(DESIGN)_1200_FF.tsv control drop \
+	  $(ECO_TIMING_DIR)/changed_FF.tsv
+	@if $(ECO_TIMING) $(ECO_TIMING_DIR)/changed $(SIGNOFF_RUNS)/$(DESIGN)_1200 > $(ECO_TIMING_DIR)/changed.txt; then \
+	  echo "the eco timing table passed a class 12 ps off and a class left out"; exit 1; fi
+	grep "^FAIL lane accumulate at SS: ECO .* ps apart" $(ECO_TIMING_DIR)/changed.txt
+	grep "^FAIL control at FF: missing in the ECO stage's table" $(ECO_TIMING_DIR)/changed.txt
+	grep "^eco timing FAILED: 2 failures" $(ECO_TIMING_DIR)/changed.txt
 
 # LANE GROUPS
 # Place, reach and command-path slack of every lane group on the final layout, at SS.
