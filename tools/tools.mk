@@ -28,3 +28,6 @@ EQUIV_EXE ?= eqcheck
 
 # Proves a placed or routed database equal to the RTL: database, work folder, RTL files.
 EQUIV_SCRIPT = $(PROJECT_DIR)/tools/equiv.sh
+
+# Proves a netlist file equal to the RTL: netlist, work folder, RTL files.
+EQUIV_NETLIST_SCRIPT = $(PROJECT_DIR)/tools/equiv_netlist.sh
