@@ -717,3 +717,55 @@ stage-power: $(RESULTS)/$(STAGE).odb
 	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl \
 	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --estimate --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
 	sed -n '/^Power by group/,/^total/p' $(POWER_DIR)/$(STAGE)/breakdown.rst
+
+# ECO TAPS
+# Release 2.3's metal ECO taps nets that the final netlist already has. The finder names them
+# by their function over registers and ports (eco/taps.json), and the proof brings each out as
+# a port of a copy of the netlist and proves it against the same signal brought out of a
+# patched copy of the RTL. ECO_NETLIST may name another build's final netlist.
+ECO_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+ECO_TAPS = $(CHECKS_DIR)/eco_taps
+ECO_FOUND = $(ECO_TAPS)/found.json
+ECO_RTL = $(ECO_TAPS)/rtl
+FIND_TAPS = python3 scripts/eco_taps.py
+
+.PHONY: eco-taps eco-taps-fails eco-taps-proof eco-taps-proof-fails
+
+$(FINAL_RESULTS)/6_final.v: $(FINAL_RESULTS)/6_final.odb ;
+
+$(ECO_FOUND): $(ECO_NETLIST) eco/taps.json scripts/eco_taps.py
+	@mkdir -p $(@D)
+	$(FIND_TAPS) $(ECO_NETLIST) eco/taps.json $@.new > $(ECO_TAPS)/found.txt || { cat $(ECO_TAPS)/found.txt; exit 1; }
+	@cat $(ECO_TAPS)/found.txt
+	mv $@.new $@
+
+eco-taps: $(ECO_FOUND)
+
+# The finder must fail on three taps that release 2.1's netlist lacks: the new clear term,
+# shifted_i[18], which synthesis folded into the fits test, and write_status in true polarity.
+eco-taps-fails: $(ECO_NETLIST)
+	@mkdir -p $(ECO_TAPS)
+	@if $(FIND_TAPS) $(ECO_NETLIST) tests/cases/eco_taps_missing.json $(ECO_TAPS)/missing.json > $(ECO_TAPS)/missing.txt; then \
+	  echo "the tap finder passed signals that the netlist lacks"; exit 1; fi
+	grep "FAIL no net of the netlist equals status_clear_11 " $(ECO_TAPS)/missing.txt
+	grep "FAIL no net of the netlist equals shifted_i_18 " $(ECO_TAPS)/missing.txt
+	grep "FAIL write_status exists only as the complement" $(ECO_TAPS)/missing.txt
+
+$(ECO_RTL)/rtl/guahayona_ce.sv: $(RTL_FILES) eco/taps_rtl.patch
+	@rm -rf $(ECO_RTL)
+	@mkdir -p $(ECO_RTL)
+	cp -r rtl $(ECO_RTL)/
+	patch -s -p1 -d $(ECO_RTL) < eco/taps_rtl.patch
+
+eco-taps-proof: $(ECO_FOUND) $(ECO_RTL)/rtl/guahayona_ce.sv
+	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed.v
+	$(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed.v $(ECO_TAPS)/proof $(addprefix $(ECO_RTL)/,$(RTL_FILES))
+
+# The proof must fail when the ID read select's port is given the STATUS read select's net.
+eco-taps-proof-fails: $(ECO_FOUND) $(ECO_RTL)/rtl/guahayona_ce.sv
+	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed_swapped.v \
+	  --swap tests/cases/eco_taps_swapped.json
+	@if $(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed_swapped.v $(ECO_TAPS)/proof_swapped \
+	  $(addprefix $(ECO_RTL)/,$(RTL_FILES)) > $(ECO_TAPS)/proof_swapped.txt; then \
+	  echo "the tap proof passed the STATUS read select on the ID select's port"; exit 1; fi
+	grep "equivalence: differs at probe_read_id_n" $(ECO_TAPS)/proof_swapped.txt
