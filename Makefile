@@ -722,8 +722,11 @@ stage-power: $(RESULTS)/$(STAGE).odb
 # Release 2.3's metal ECO taps nets that the final netlist already has. The finder names them
 # by their function over registers and ports (eco/taps.json), and the proof brings each out as
 # a port of a copy of the netlist and proves it against the same signal brought out of a
-# patched copy of the RTL. ECO_NETLIST may name another build's final netlist.
+# patched copy of the RTL. Where a table entry names a register to be near, the finder takes
+# the copy of the net whose driver is nearest it in the DEF. ECO_NETLIST and ECO_DEF may name
+# another build's final netlist and DEF.
 ECO_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+ECO_DEF ?= $(FINAL_RESULTS)/6_final.def
 ECO_TAPS = $(CHECKS_DIR)/eco_taps
 ECO_FOUND = $(ECO_TAPS)/found.json
 ECO_RTL = $(ECO_TAPS)/rtl
@@ -733,9 +736,10 @@ FIND_TAPS = python3 scripts/eco_taps.py
 
 $(FINAL_RESULTS)/6_final.v: $(FINAL_RESULTS)/6_final.odb ;
 
-$(ECO_FOUND): $(ECO_NETLIST) eco/taps.json scripts/eco_taps.py
+$(ECO_FOUND): $(ECO_NETLIST) $(ECO_DEF) eco/taps.json scripts/eco_taps.py
 	@mkdir -p $(@D)
-	$(FIND_TAPS) $(ECO_NETLIST) eco/taps.json $@.new > $(ECO_TAPS)/found.txt || { cat $(ECO_TAPS)/found.txt; exit 1; }
+	$(FIND_TAPS) $(ECO_NETLIST) eco/taps.json $@.new --def $(ECO_DEF) > $(ECO_TAPS)/found.txt || \
+	  { cat $(ECO_TAPS)/found.txt; exit 1; }
 	@cat $(ECO_TAPS)/found.txt
 	mv $@.new $@
 

@@ -1,7 +1,7 @@
 {
   "constants": {"scan_en": 0},
   "signals": [
-    {"name": "reset",
+    {"name": "reset", "near": "u_regs.overrun_seen",
      "inputs": {"rst": "u_reset.rst"},
      "function": "rst"},
     {"name": "scaler_valid_n",
@@ -20,7 +20,7 @@
                 "remaining": "u_cfg.remaining[7:0]", "consume": "u_cfg.packet_consume",
                 "register_write": "u_cfg.packet_register_write", "address": "u_cfg.address[15:0]"},
      "function": "not (word_valid and phase == 0 and (not forward or not center_valid or center_ready) and not first and remaining != 0 and consume and register_write and address == 4)"},
-    {"name": "write_data_11_n",
+    {"name": "write_data_11_n", "near": "u_regs.overrun_seen",
      "inputs": {"data": "u_cfg.u_in_stage.out_data[11]"},
      "function": "not data"},
     {"name": "read_status_n",
@@ -29,10 +29,10 @@
     {"name": "read_id_n",
      "inputs": {"address": "u_cfg.u_reply.address[15:0]"},
      "function": "address != 0"},
-    {"name": "training",
+    {"name": "training", "near": "u_cfg.u_reply.data[16]",
      "inputs": {"training": "u_cfg.u_reply.training"},
      "function": "training"},
-    {"name": "training_n",
+    {"name": "training_n", "near": "u_cfg.u_reply.data[11]",
      "inputs": {"training": "u_cfg.u_reply.training"},
      "function": "not training"},
     {"name": "read_data_11_next_n",

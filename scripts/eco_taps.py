@@ -278,6 +278,19 @@ def read_netlist(path):
     return netlist
 
 
+# PLACEMENT
+PLACED = re.compile(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+
+
+def read_placement(path):
+    places = {}
+    for line in open(path):
+        match = PLACED.match(line)
+        if match:
+            places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
 # REGISTER NAMES
 # Synthesis keeps the RTL name of every register and adds the kind of flop after a dollar sign
 # (u_regs.overrun_seen$_DFF_P_).
@@ -432,6 +445,12 @@ class Model:
                 nets[pins[pin][0]] = eval(code, {"MASK": mask}, {"v": inputs})
         return nets
 
+    def driver_instance(self, net):
+        driver = self.driver.get(net)
+        if driver and driver[0] != "assign":
+            return self.netlist.instances[driver[0]][1]
+        return None
+
     def root(self, net):
         # Walks back through buffers, inverters and assigns.
         inverted = False
@@ -484,6 +503,7 @@ class Signal:
     def __init__(self, entry, variables):
         self.name = entry["name"]
         self.polarity = entry.get("polarity", "true")
+        self.near = entry.get("near")
         if self.polarity not in ("true", "inverted", "either"):
             sys.exit("eco_taps: %s: polarity must be true, inverted or either" % self.name)
         self.inputs = {}
@@ -683,7 +703,7 @@ def find(model, signals, rng, points, constants):
     return results, total
 
 
-def choose(signal, candidates):
+def choose(signal, candidates, model, places):
     kept = [candidate for candidate in candidates if not candidate["rejected"]]
     if not kept:
         return None, "no net of the netlist equals %s in either polarity" % signal.name
@@ -696,6 +716,19 @@ def choose(signal, candidates):
     polarities = {"true": [False], "inverted": [True], "either": [False, True]}[signal.polarity]
     copies = [copy for copy in best["copies"] if copy[1] in polarities]
     copies.sort(key=lambda copy: copy[1])
+    # With a placement, the copy whose driver is nearest the named register is taken, so the
+    # ECO's wire stays short.
+    if places and signal.near and copies:
+        register = model.variables.get(signal.near)
+        if register is None or model.driver_instance(register) not in places:
+            return None, "%s: register %s to be near is not placed" % (signal.name, signal.near)
+        x, y = places[model.driver_instance(register)]
+
+        def distance(copy):
+            place = places.get(model.driver_instance(copy[0]))
+            return abs(place[0] - x) + abs(place[1] - y) if place else float("inf")
+
+        copies.sort(key=distance)
     if not copies:
         return None, ("%s exists only as the %s of net %s, and the table asks for polarity %s"
                       % (signal.name, "complement" if best["copies"][0][1] else "true value", best["root"], signal.polarity))
@@ -711,6 +744,7 @@ def main():
                                                           "platforms/asap7/lib/NLDM"))
     parser.add_argument("--points", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--def", dest="placement", help="placed DEF, to take the copy of a net nearest its entry's register")
     args = parser.parse_args()
     started = time.time()
 
@@ -718,6 +752,7 @@ def main():
     netlist = read_netlist(args.netlist)
     cells = read_liberty(args.liberty, set(cell for cell, name, pins in netlist.instances))
     model = Model(netlist, cells)
+    places = read_placement(args.placement) if args.placement else {}
     read_time = time.time() - started
 
     constants = table.get("constants", {})
@@ -735,7 +770,7 @@ def main():
     report = {"netlist": os.path.abspath(args.netlist), "vectors": width, "signals": []}
     failures = []
     for signal, essential, candidates in results:
-        best, chosen = choose(signal, candidates)
+        best, chosen = choose(signal, candidates, model, places)
         entry = {"name": signal.name, "inputs_that_matter": sorted(essential)}
         if best is None:
             failures.append(chosen)
@@ -744,6 +779,7 @@ def main():
             net, inverted, hops = chosen
             entry.update({
                 "net": net,
+                "driver": model.driver_instance(net),
                 "inverted": inverted,
                 "root": best["root"],
                 "root_inverted": best["root_inverted"],
