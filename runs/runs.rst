@@ -249,3 +249,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,136
      - ``r19_release_2_1.rst``
+   * - 20
+     - 0c23466
+     - nets for release 2.3's ECO found and proved on release 2.1's final netlist (12 taps, 10 spare gates and one flop)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_eco_taps.rst``
