@@ -734,7 +734,7 @@ FIND_TAPS = python3 scripts/eco_taps.py
 
 .PHONY: eco-taps eco-taps-fails eco-taps-proof eco-taps-proof-fails
 
-$(FINAL_RESULTS)/6_final.v: $(FINAL_RESULTS)/6_final.odb ;
+$(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.def: $(FINAL_RESULTS)/6_final.odb ;
 
 $(ECO_FOUND): $(ECO_NETLIST) $(ECO_DEF) eco/taps.json scripts/eco_taps.py
 	@mkdir -p $(@D)
