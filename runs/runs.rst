@@ -259,3 +259,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 
      - 7,136
      - ``r20_eco_timer.rst``
+   * - 21
+     - 0c23466
+     - nets for release 2.3's ECO found and proved on release 2.1's final netlist (12 taps, 10 spare gates and one flop)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r21_eco_taps.rst``
