@@ -733,3 +733,116 @@ Not built
 - A clock gate on the SRAM clock: the macros' clock-pin energy is a property of their model (an estimate), and it does not count toward the logic figure, while a gate in the wrapper would undo the early SRAM clock and its hold savings.
 - A slower clock tree: the tree stays SLVT, and the insertion at the sample input registers is held to release 2.0's within 5 ps at FF.
 - A lower hold margin: the hold buffers draw 0.75 mW, mostly on nets that the workload barely moves, and sign-off reads only 10.9 ps of hold at FF with the flow's 15 ps margin.
+
+Release 2.3: saturation flag and revision
+=========================================
+
+Release 2.3 tells the host when ``SHIFT`` is too small for the channel.
+``STATUS`` bit 11, ``saturation_seen``, is set when the scaler writes a tap whose I or Q was clamped by saturate16 (interface note, Estimate), and ``ID`` bits 23:16, ``revision``, read 1 instead of 0, so that software can tell the changed block from release 2.2.
+Nothing else changes: the ports, every other register, the cycle counts and the pipeline depths stay those of release 2.2.
+
+The change is made by metal only on release 2.2's routed database, so the main line's RTL stays release 2.2's.
+The RTL, reference model and testbench change is a patch in ``eco/``, which make applies to a copy of the checkout (``make eco-src``).
+
+Rule
+----
+
+- A tap sets the bit when its shifted value, (C + 2^(s-1)) >> s or C at s = 0, lies outside -32,768 to 32,767.
+  A tap that lands exactly on 32,767 or -32,768 is not clamped and leaves the bit as it was.
+- The bit is sticky.
+  A write to ``STATUS`` with bit 11 high clears it, and a write with bit 11 low leaves it, whatever its other bits.
+- Reset clears it.
+- A set and a clear in the same cycle leave it set, as for the other sticky bits.
+
+Logic
+-----
+
+The scaler computes the flag beside its saturation mux and hands it to the register file with the tap:
+
+.. code-block:: systemverilog
+
+   assign overflow_i = (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
+   assign overflow_q = (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
+   assign tap_saturated = rounded_valid & (overflow_i | overflow_q);
+
+   saturation_seen <= saturation | (saturation_seen & ~(write_status & write_data[11]));
+
+- ``tap_saturated`` is high in the cycle in which the tap is loaded into ``tap_i`` and ``tap_q``, and it reaches ``ce_regs`` as ``saturation`` through ``ce_core`` and the top, beside ``overrun``.
+- Bits 18 to 15 of the shifted value are compared and bit 19 is left out.
+  A rounded sum lies between -2^18 and 2^18 + 2^14, and in that range bits 19 to 15 are all equal exactly when bits 18 to 15 are.
+- The flag is qualified by ``rounded_valid``, the scaler's valid for the tap being written.
+  The mux's select must not stand in for it, because the select runs on whatever the data registers hold between taps and after power-up, and synthesis may raise it at exactly 32,767 and -32,768, where both mux inputs are equal.
+- ``saturation_seen`` is one new flop with a synchronous reset to 0, in the style of ``overrun_seen``.
+  The read mux gains ``saturation_seen`` at bit 11 of ``STATUS`` and the constant 1 at bits 23:16 of ``ID``.
+
+No stage is added, so a tap reaches tap memory in the same cycle as before.
+
+Cycles at the ports
+-------------------
+
+The set of a tap and the effect of a register write are counted in rising edges of ``clk`` from port events.
+F is the edge that samples ``smp_valid`` and ``smp_frame`` high for sample 0 of a burst.
+The counts hold when the burst's samples are taken in consecutive cycles and the result chain is free, so that the sequencer never stalls.
+An earlier estimate's final drain then ends long before the capture completes, and the estimate starts without waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Tap j of the estimate (counted from 0 in the order the taps leave) is written and sets ``saturation_seen`` if it clamps
+     - F + 2,155 + 1,120 x floor(j / 96) + (j mod 96)
+   * - A register write whose payload word is taken at ``cfg_in`` at edge W takes effect
+     - W + 1
+
+The first tap leaves the scaler 2,155 cycles after F: 1,023 cycles for the rest of the burst, 1,120 for the first pass, which drains nothing, and 12 for capture completion, the estimate start, the command distribution, lane 0 and the scaler.
+The taps of pass p drain one a cycle in the priming cycles of pass p + 1, and those of the last pass in the final drain, which follows it in the same way.
+
+A clearing write therefore meets the set of a clamping tap at edge S when its payload word is taken at edge S - 1, and the bit stays set.
+Taken at S - 2 or earlier, the write clears the bit and the tap sets it again.
+Taken at S or later, it clears the bit after the set.
+
+We measured both counts in the simulator on the patched RTL.
+A probe beside the testbench printed the edge at which the scaler wrote each tap against F, and the edge at which the register file acted on each ``STATUS`` write against the edge at which its payload word was taken.
+Every tap of the ``workload`` run (``MODE`` 0xB1, 4,608 taps) and of the ``meet`` run (``MODE`` 0x00, 0x10 and 0x11, 3,648 taps) matched the first row, and every write the second.
+The testbench repeats both from the ports (below).
+
+Tests
+-----
+
+The testbench of the patched copy models the bit and checks it in every read of ``STATUS``.
+While a tap that clamps is expected and has not yet left ``res_out``, the bit is not judged, because the read may come before or after its set.
+It also reads ``ID`` with revision 1 beside the lane count and ``strap_id``, in every run that reads ``ID``.
+The cases aimed at the new bit are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Bit 11 afterwards
+   * - ``interface``
+     - model cases 0, 2 and 5 clamp, then writes of 0x700, 0x000 and 0xFFFFF7FF
+     - 1
+   * - ``interface``
+     - a write of 0x800 while idle
+     - 0
+   * - ``interface``
+     - one tap that lands exactly on 32,767 or -32,768 in I or in Q, at shift 0, and on 32,767 after shift 2 from a sum over 2^17
+     - 0
+   * - ``interface``
+     - one tap that clamps in I only or in Q only, to 32,767 and to -32,768, at shift 0, and to 32,767 after shift 2, then a write of 0x800 while idle
+     - 1, then 0
+   * - ``meet``
+     - a clearing write taken at edge S - 3 to S + 1 around the set edge S of one clamping tap (tap 55, and tap 137 in the final drain)
+     - 1 up to S - 1, 0 from S
+   * - ``reset``
+     - reads of ``STATUS`` and ``ID`` straight after power-up, then estimates that clamp nothing; also from random start states in the simulator
+     - 0
+   * - ``reset``
+     - a reset in mid-estimate after the first of its clamping taps has left, and a read 6,000 cycles after the reset
+     - 0
+
+In the ``interface`` cases the tap that may clamp is the last of its estimate, so the scaler's registers still hold it when the clearing write comes.
+A single tap is made to clamp by giving transmit channel 0 the symbol -1 - j at n = 0 and 1 + j elsewhere, and the received channel a constant sample x + jy with one sample p moved by u + jv.
+Every lag but p then sums to 1,022 (x + y) + u + v in I and 1,022 (y - x) + v - u in Q, and lag p subtracts the move instead of adding it.
