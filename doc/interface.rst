@@ -294,7 +294,7 @@ Unused bits read as 0, writes to read-only registers and unknown addresses are i
    * - 0x0000
      - ``ID``
      - read
-     - 3:0 ``strap_id``; 15:8 lane count (96)
+     - 3:0 ``strap_id``; 15:8 lane count (96); 23:16 ``revision``, 0 up to release 2.2 and 1 from release 2.3
      - 
    * - 0x0001
      - ``CONTROL``
@@ -313,8 +313,8 @@ Unused bits read as 0, writes to read-only registers and unknown addresses are i
      - 0xBB
    * - 0x0004
      - ``STATUS``
-     - read, write 1 to clear bits 10:8
-     - 0 ``capture_busy``; 1 ``computing``; 2 ``taps_pending``; 8 ``drop_seen``; 9 ``train_error``; 10 ``overrun_seen``
+     - read, write 1 to clear bits 11:8
+     - 0 ``capture_busy``; 1 ``computing``; 2 ``taps_pending``; 8 ``drop_seen``; 9 ``train_error``; 10 ``overrun_seen``; 11 ``saturation_seen``, from release 2.3 (reads 0 before)
      - 0
    * - 0x0005
      - ``DROP_COUNT``
@@ -334,6 +334,9 @@ Unused bits read as 0, writes to read-only registers and unknown addresses are i
 
 ``STATUS.computing`` is set from the start of an estimate until its last tap is written to tap memory.
 ``STATUS.taps_pending`` is set while tap memory or the drain buffer holds taps that have not yet been handed to the result chain.
+From release 2.3 ``STATUS.saturation_seen`` is set when the scaler writes a tap whose I or Q was clamped by saturate16 (see Estimate).
+A tap that lands exactly on 32,767 or -32,768 is not clamped.
+The bit tells the host that ``SHIFT`` is too small for the channel, and the cycle in which a given tap sets it is given in the specification (Release 2.3).
 A counter increment and a clearing write in the same cycle leave the counter at 0.
 A sticky bit that is set and cleared in the same cycle stays set.
 
@@ -452,5 +455,7 @@ Outcomes where requests meet
      - the estimate takes the old value
    * - counter increment and clearing write in one cycle
      - counter reads 0
+   * - tap that clamps and a write of 1 to ``STATUS`` bit 11 taking effect in one cycle (release 2.3)
+     - ``STATUS.saturation_seen`` stays set
    * - reset alone in mid-traffic
      - see Reset; the first transfer after reset is taken, and configuration words before the next header are discarded
