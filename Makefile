@@ -248,7 +248,10 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim reset-state reset-state-fails flow-ci check-floorplan-fails check-placed-fails equiv early
+ci: signoff-ci sim reset-state reset-state-fails flow-ci check-floorplan-fails check-placed-fails equiv early \
+  eco-signoff-ci eco-sim
+
+include eco/eco.mk
 
 # RESET STATE
 # The chain stages and the sequencer must hold their reset values in internal reset and in
