@@ -781,7 +781,7 @@ ECO_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 ECO_DEF ?= $(FINAL_RESULTS)/6_final.def
 ECO_TAPS = $(CHECKS_DIR)/eco_taps
 ECO_FOUND = $(ECO_TAPS)/found.json
-ECO_RTL = $(ECO_TAPS)/rtl
+TAPS_RTL = $(ECO_TAPS)/rtl
 FIND_TAPS = python3 scripts/eco_taps.py
 
 .PHONY: eco-taps eco-taps-fails eco-taps-proof eco-taps-proof-fails
@@ -807,21 +807,21 @@ eco-taps-fails: $(ECO_NETLIST)
 	grep "FAIL no net of the netlist equals shifted_i_18 " $(ECO_TAPS)/missing.txt
 	grep "FAIL write_status exists only as the complement" $(ECO_TAPS)/missing.txt
 
-$(ECO_RTL)/rtl/guahayona_ce.sv: $(RTL_FILES) eco/taps_rtl.patch
-	@rm -rf $(ECO_RTL)
-	@mkdir -p $(ECO_RTL)
-	cp -r rtl $(ECO_RTL)/
-	patch -s -p1 -d $(ECO_RTL) < eco/taps_rtl.patch
+$(TAPS_RTL)/rtl/guahayona_ce.sv: $(RTL_FILES) eco/taps_rtl.patch
+	@rm -rf $(TAPS_RTL)
+	@mkdir -p $(TAPS_RTL)
+	cp -r rtl $(TAPS_RTL)/
+	patch -s -p1 -d $(TAPS_RTL) < eco/taps_rtl.patch
 
-eco-taps-proof: $(ECO_FOUND) $(ECO_RTL)/rtl/guahayona_ce.sv
+eco-taps-proof: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
 	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed.v
-	$(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed.v $(ECO_TAPS)/proof $(addprefix $(ECO_RTL)/,$(RTL_FILES))
+	$(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed.v $(ECO_TAPS)/proof $(addprefix $(TAPS_RTL)/,$(RTL_FILES))
 
 # The proof must fail when the ID read select's port is given the STATUS read select's net.
-eco-taps-proof-fails: $(ECO_FOUND) $(ECO_RTL)/rtl/guahayona_ce.sv
+eco-taps-proof-fails: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
 	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed_swapped.v \
 	  --swap tests/cases/eco_taps_swapped.json
 	@if $(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed_swapped.v $(ECO_TAPS)/proof_swapped \
-	  $(addprefix $(ECO_RTL)/,$(RTL_FILES)) > $(ECO_TAPS)/proof_swapped.txt; then \
+	  $(addprefix $(TAPS_RTL)/,$(RTL_FILES)) > $(ECO_TAPS)/proof_swapped.txt; then \
 	  echo "the tap proof passed the STATUS read select on the ID select's port"; exit 1; fi
 	grep "equivalence: differs at probe_read_id_n" $(ECO_TAPS)/proof_swapped.txt

@@ -761,15 +761,14 @@ The scaler computes the flag beside its saturation mux and hands it to the regis
 
 .. code-block:: systemverilog
 
-   assign overflow_i = (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
-   assign overflow_q = (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
+   assign overflow_i = (shifted_i[SUM_WIDTH-1:TAP_WIDTH-1] != '0) & (shifted_i[SUM_WIDTH-1:TAP_WIDTH-1] != '1);
+   assign overflow_q = (shifted_q[SUM_WIDTH-1:TAP_WIDTH-1] != '0) & (shifted_q[SUM_WIDTH-1:TAP_WIDTH-1] != '1);
    assign tap_saturated = rounded_valid & (overflow_i | overflow_q);
 
    saturation_seen <= saturation | (saturation_seen & ~(write_status & write_data[11]));
 
 - ``tap_saturated`` is high in the cycle in which the tap is loaded into ``tap_i`` and ``tap_q``, and it reaches ``ce_regs`` as ``saturation`` through ``ce_core`` and the top, beside ``overrun``.
-- Bits 18 to 15 of the shifted value are compared and bit 19 is left out.
-  A rounded sum lies between -2^18 and 2^18 + 2^14, and in that range bits 19 to 15 are all equal exactly when bits 18 to 15 are.
+- Bits 19 to 15 of the shifted value are compared, as saturate's own test compares them, so the overflow is the exact complement of the test that the mux already uses and the layout's net for that test can be tapped once the equivalence checker has proved it equal.
 - The flag is qualified by ``rounded_valid``, the scaler's valid for the tap being written.
   The mux's select must not stand in for it, because the select runs on whatever the data registers hold between taps and after power-up, and synthesis may raise it at exactly 32,767 and -32,768, where both mux inputs are equal.
 - ``saturation_seen`` is one new flop with a synchronous reset to 0, in the style of ``overrun_seen``.

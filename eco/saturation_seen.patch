@@ -177,13 +177,13 @@ index e529cc1..71c72a2 100644
 +  // SATURATION FLAG
 +  // The flag is the overflow of the shifted value, qualified by the tap's valid. The mux's
 +  // select must not stand in for it, because it also runs between taps and may be high where
-+  // both mux inputs agree (32,767 and -32,768). A rounded sum lies between -2^18 and
-+  // 2^18 + 2^14, so bits 18 to 15 alone tell whether the value fits.
++  // both mux inputs agree (32,767 and -32,768). The test is saturate's own, on every bit
++  // above bit 15.
 +  logic overflow_i;
 +  logic overflow_q;
 +
-+  assign overflow_i = (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_i[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
-+  assign overflow_q = (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '0) & (shifted_q[SUM_WIDTH-2:TAP_WIDTH-1] != '1);
++  assign overflow_i = (shifted_i[SUM_WIDTH-1:TAP_WIDTH-1] != '0) & (shifted_i[SUM_WIDTH-1:TAP_WIDTH-1] != '1);
++  assign overflow_q = (shifted_q[SUM_WIDTH-1:TAP_WIDTH-1] != '0) & (shifted_q[SUM_WIDTH-1:TAP_WIDTH-1] != '1);
 +  assign tap_saturated = rounded_valid & (overflow_i | overflow_q);
 +
    ce_clock_gate u_output_gate (
