@@ -477,7 +477,7 @@ Scan
 ====
 
 The plan gave 16 scan chains of about 470 flops each, about 7,500 flops in all.
-The built design has 9,579 flops (9,516 in release 2.0 and 9,309 before it), so the chains hold 598 or 599 flops each.
+The built design has 9,579 flops (9,516 in release 2.0 and 9,309 before it), and release 2.2 adds 64 spare flops, so the chains hold 602 or 603 flops each (598 or 599 in release 2.1).
 The lanes hold 96 x 64 = 6,144 of them (the 16-bit sample, two 20-bit sums, from release 2.0 two pending carries, and the six-bit lane command register), and the control and the chains hold the rest.
 
 - Flops are swapped to SDFH by a database script after the floorplan.
@@ -733,6 +733,155 @@ Not built
 - A clock gate on the SRAM clock: the macros' clock-pin energy is a property of their model (an estimate), and it does not count toward the logic figure, while a gate in the wrapper would undo the early SRAM clock and its hold savings.
 - A slower clock tree: the tree stays SLVT, and the insertion at the sample input registers is held to release 2.0's within 5 ps at FF.
 - A lower hold margin: the hold buffers draw 0.75 mW, mostly on nets that the workload barely moves, and sign-off reads only 10.9 ps of hold at FF with the flow's 15 ps margin.
+
+Release 2.2: the spare base
+===========================
+
+Release 2.2 is release 2.1 with spare cells, so that a later change can be made on metal alone.
+The die (282.019 x 143.010 um), the pins with their edges, layers, offsets and order, the function, the interface note, 26,880 cycles a received channel and 3 cycles of chain pass-through stay as they are, and the LEF abstract must equal release 2.1's.
+Both grades keep every target of section Release 2.0, with the spares counted, and these budgets: cell area at most 7,350 um2, logic power at 1,200 MHz at most 32.5 mW (the accepted 34.9 mW goal stays) and setup at SS at 0.833 ns at least +25 ps in every class.
+
+Spare group
+-----------
+
+A group holds fourteen LVT cells, 1.63 um2 in all.
+The gates are of the smallest drive that the block may use (the xp sizes are barred from repair), and the buffer has drive 4 so that it can drive a long net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+     - Output
+   * - ``SDFHx1`` scan flop
+     - 1
+     - D to TIELO
+     - QN, in a scan chain
+   * - ``NAND2x1``
+     - 2
+     - TIELO
+     - 1
+   * - ``NOR2x1``
+     - 2
+     - TIEHI
+     - 0
+   * - ``INVx1``
+     - 2
+     - TIELO
+     - 1
+   * - ``AOI22x1``
+     - 1
+     - TIEHI
+     - 0
+   * - ``OAI22x1``
+     - 1
+     - TIEHI
+     - 0
+   * - ``XOR2x1``
+     - 1
+     - TIELO
+     - 0
+   * - ``XNOR2x1``
+     - 1
+     - TIEHI
+     - 1
+   * - ``BUFx4``
+     - 1
+     - TIELO
+     - 0
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 
+     - 10 and 14 loads
+
+Every gate input is tied to its group's tie cells, so no input floats and every output is constant; the outputs are left open.
+Gates, tie cells and tie nets are dont_touch, so repair, buffering and the closing ECO leave them alone.
+The flop is left free, because a dont_touch flop stops the tree builder and repair may size it.
+
+Where the groups stand
+----------------------
+
+64 groups, 896 cells, are set down after the first global placement at planned points and legalized with the rest of the design by detailed placement.
+The points follow the floorplan and the units where a late change is most likely, and none lies in an SRAM halo or in a gap between SRAM pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Points (um)
+   * - lane band
+     - 32
+     - rows at y 121.0 and 133.5, x 24 to 249 every 25; rows at y 95.0 and 107.5, x 26, 50, 74, 210, 232 and 254 beside the control cluster
+   * - control cluster (register file, sequencer, scaler, reply and result arbiter)
+     - 20
+     - x 104, 126, 148, 170 and 192 at y 93, 99, 105 and 111
+   * - west chain-stage strip
+     - 6
+     - x 7.0, y 96 to 126 every 6
+   * - east chain-stage strip
+     - 6
+     - x 275.0, y 96 to 126 every 6
+
+The control cluster's 20 groups hold 240 gates and 20 flops within about 20 um of the configuration registers and the scaler.
+
+Clock and scan of the spare flops
+---------------------------------
+
+- D is tied low and SE is on the scan enable.
+- The flops are inserted before the chains are stitched, and the chains are stitched by location with them, so every chain holds 602 or 603 flops (9,643 in all, 64 of them spares).
+  A flop that a late change takes is then already scanned and flushed by the scan shift run.
+- A spare flop is clocked from the free-running clock at the leaf buffer nearest its group.
+  It is taken off the clock net before the tree is built and joined to that leaf after it, as the SRAM clock pins are.
+  Left to the tree builder, the 64 flops drew the free-running tree out over the lane band (278 tree buffers against 218) and took the sample input registers to 172.2 ps at FF, 5.7 ps past release 2.0's arrival, over the 5 ps that review P5 allows.
+- Insertion, skew, hold and the scan shift run count the spare flops like any other.
+
+Cost
+----
+
+The spares were measured on the layout of run record 22, at TT on the workload for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run record 18)
+     - Release 2.2 (run record 22)
+   * - Placed cells
+     - 45,170
+     - 45,564, of them 896 spare cells
+   * - Cell area
+     - 7,135.9 um2
+     - 7,187.7 um2, of it 104.5 um2 in spare cells (budget 7,350 um2)
+   * - Logic power at 1,200 MHz
+     - 31.80 mW
+     - 31.67 mW, of it 0.095 mW in spare cells, 0.076 mW on their clock pins (budget 32.5 mW)
+   * - Worst class, setup at SS at 0.833 ns
+     - +35.2 ps
+     - +48.4 ps (budget +25 ps)
+   * - SLVT share
+     - 5.9%
+     - 5.5%
+
+The spares take 2.0% of the cells and 1.5% of the cell area.
+The hold buffers fell from 3,251 to 2,581 with a new placement, which more than pays for the spare cells' area and power, so the block's totals moved less than the spares alone cost.
+
+Closing ECO timing
+------------------
+
+The closing ECO stage (run record 20) times the routed database as sign-off does before it repairs anything: the same parasitics, extracted by OpenROAD from a DEF of the database with the platform's via resistances (the router's own extraction gave 8% more wire capacitance and no via resistance), the same constraints of each grade read again over the built tree, and the sign-off timer's handling of a gate's inputs that carry one signal.
+Its setup and hold margins (10 and 8 ps) apply under sign-off's constraints.
+The flow's tighter chain budget (``constraints/chain_share.sdc``, our side held to 350 ps) is still read, and a chain path is repaired only where it is over that budget.
+In release 2.1 that budget was what put the stage's worst slack at +2.8 ps against sign-off's +35.2 ps.
+
+On release 2.2's database every path class agrees with sign-off within 1.5 ps at SS and at FF, in both grades (``make eco-timing``, run record 22).
+The chain class under the flow's budget reads 325.1 ps of our side, 14.1 ps above row timing's worst side (311.0 ps), because the block's constraints count from the reference register's late clock arrival and add the port's driver model, while row timing splits the path at the mean arrival and leaves the driver to the neighbor.
+
+Identification
+--------------
+
+``ID`` bits 23:16 are named ``revision``; they read 0 in this release, as they did before.
 
 Release 2.3: saturation flag and revision
 =========================================

@@ -269,3 +269,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 
      - 
      - ``r21_eco_taps.rst``
+   * - 22
+     - 50547e9
+     - release 2.2's spare base, 64 groups of 14 cells, to sign-off in both grades, record renewed; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r22_spare_base.rst``

@@ -2,33 +2,33 @@ name,figure,value
 guahayona_ce,bench_cfg_pass_cycles,3
 guahayona_ce,bench_res_pass_cycles,3
 guahayona_ce,bench_rx_channel_cycles,26880
-guahayona_ce,cell_area_um2,7135.86
+guahayona_ce,cell_area_um2,7187.71
 guahayona_ce,core_area_um2,38572.2
 guahayona_ce,die_area_um2,40331.5
 guahayona_ce,excepted_endpoints,1564
 guahayona_ce,exceptions,5
-guahayona_ce,hold_slack_ns,0.012858
+guahayona_ce,hold_slack_ns,0.011292
 guahayona_ce,max_delays_ns,1
 guahayona_ce,period_ns,1
-guahayona_ce,power_mw,69.75
-guahayona_ce,setup_slack_ns,0.176919
+guahayona_ce,power_mw,69.6458
+guahayona_ce,setup_slack_ns,0.2107
 guahayona_ce,synth_cells,39124
-guahayona_ce,timed_endpoints,51609
-guahayona_ce,wire_length_um,311502
+guahayona_ce,timed_endpoints,51801
+guahayona_ce,wire_length_um,313931
 guahayona_ce_1200,bench_cfg_pass_cycles,3
 guahayona_ce_1200,bench_res_pass_cycles,3
 guahayona_ce_1200,bench_rx_channel_cycles,26880
-guahayona_ce_1200,cell_area_um2,7135.86
+guahayona_ce_1200,cell_area_um2,7187.71
 guahayona_ce_1200,core_area_um2,38572.2
 guahayona_ce_1200,die_area_um2,40331.5
 guahayona_ce_1200,excepted_endpoints,1564
 guahayona_ce_1200,exceptions,5
-guahayona_ce_1200,hold_slack_ns,0.012858
-guahayona_ce_1200,logic_power_mw,31.7967
+guahayona_ce_1200,hold_slack_ns,0.011292
+guahayona_ce_1200,logic_power_mw,31.6719
 guahayona_ce_1200,max_delays_ns,1
 guahayona_ce_1200,period_ns,0.833
-guahayona_ce_1200,power_mw,83.3828
-guahayona_ce_1200,setup_slack_ns,0.035167
+guahayona_ce_1200,power_mw,83.2577
+guahayona_ce_1200,setup_slack_ns,0.048438
 guahayona_ce_1200,synth_cells,39124
-guahayona_ce_1200,timed_endpoints,51609
-guahayona_ce_1200,wire_length_um,311502
+guahayona_ce_1200,timed_endpoints,51801
+guahayona_ce_1200,wire_length_um,313931

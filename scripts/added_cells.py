@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import Layout, read_lef_sizes
 
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
-KINDS = ["synthesized", "port buffers", "repair buffers", "scan enable tree", "clock tree", "hold buffers"]
+KINDS = ["synthesized", "port buffers", "repair buffers", "scan enable tree", "clock tree", "hold buffers", "spare cells"]
 
 
 def buffer_tree(layout, port):
@@ -67,6 +67,8 @@ def hold_targets(layout):
 
 
 def kind_of(name, scan_tree):
+    if name.startswith("spare_"):
+        return "spare cells"
     if name in scan_tree:
         return "scan enable tree"
     if re.match(r"(clkbuf_|clk_trunk_|sram_clock_)", name):

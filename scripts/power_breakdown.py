@@ -17,7 +17,7 @@ REGISTER = re.compile(r"(SDF|DFF)")
 GROUPS = ["clock tree buffers", "clock gates", "register clock pins", "register data", "combinational logic",
           "repair buffers", "port buffers", "scan enable tree", "hold buffers", "leakage"]
 UNITS = ["lane array", "sample line", "command distribution", "capture and sample input", "control and scaler",
-         "tap store and drain", "chains"]
+         "tap store and drain", "chains", "spare cells"]
 
 
 def plain(name):
@@ -25,6 +25,8 @@ def plain(name):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith("u_core.u_lane_array."):
         leaf = name.rsplit(".", 2)
         if re.match(r"(sample|u_sample_gate)", leaf[-1]) or leaf[-2] == "u_sample_gate":
