@@ -279,3 +279,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r22_spare_base.rst``
+   * - 23
+     - eb06538
+     - release 2.2: plain ``make signoff`` from a clean checkout, both grades SIGNOFF PASS, figures equal to run 22's; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r23_release_2_2.rst``
