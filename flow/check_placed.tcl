@@ -82,6 +82,18 @@ foreach macro $macros {
     [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
 
+# Spares that a metal change has taken are listed beside the database, and only their ties
+# and the flop's D are not judged.
+set used [dict create]
+set used_file [file join [file dirname $::env(CHECK_DB)] spares_used.txt]
+if {[file exists $used_file]} {
+  set source [open $used_file]
+  foreach name [read $source] {
+    dict set used $name 1
+  }
+  close $source
+}
+
 set region_counts [dict create]
 set index 0
 set spare_cells 0
@@ -157,6 +169,9 @@ foreach point $spare_points {
     }
   }
   foreach {name master value} $spare_gates {
+    if {[dict exists $used ${group}_$name]} {
+      continue
+    }
     foreach iterm [[$block findInst ${group}_$name] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne [dict get $ties $value]} {
         puts "FAIL spare ${group}_$name input [[$iterm getMTerm] getName] is not on its group's tie $value"
@@ -167,7 +182,7 @@ foreach point $spare_points {
 
   # Flop
   set flop [$block findInst ${group}_flop]
-  if {[[$flop findITerm D] getNet] ne [dict get $ties low]} {
+  if {![dict exists $used ${group}_flop] && [[$flop findITerm D] getNet] ne [dict get $ties low]} {
     puts "FAIL spare ${group}_flop D is not tied low"
     incr failures
   }
@@ -188,6 +203,7 @@ foreach region $spare_regions {
     incr failures
   }
 }
+puts "spares used: [dict size $used]"
 puts "spares: [join [lmap region $spare_regions {format "%s %d" $region [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]}] {, }] groups, $spare_cells cells"
 
 # CHAINS

@@ -358,6 +358,9 @@ class Model:
             cell = cells[cell_name]
             if cell.stateful:
                 continue
+            # Spare gates leave their outputs open and feed nothing.
+            if not any(pins.get(pin) for pin in cell.outputs):
+                continue
             if cell_name not in compiled:
                 compiled[cell_name] = {}
                 for pin, function in cell.outputs.items():
