@@ -20,9 +20,28 @@ LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 GRADES = guahayona_ce guahayona_ce_1200
 PERIOD_guahayona_ce = 1000
 PERIOD_guahayona_ce_1200 = 833
+
+# VARIANTS
+# The flow builds release 2.2's layout, the base. The checks, the hand-off set and sign-off
+# judge the layout of VARIANT: by default release 2.3's, the base's database changed by
+# metal only (see eco/eco.mk), with the patched testbenches and its results in folders of
+# its own; VARIANT=base judges release 2.2.
+VARIANT ?= eco
+FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
+FINAL_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
+ifeq ($(VARIANT),base)
 CHECKS_DIR = $(BUILD)
-FINAL_RESULTS = $(RESULTS)
-FINAL_LOGS = $(LOGS)
+TB_ROOT = .
+CONFIG_SUFFIX =
+RUN_SUFFIX =
+else
+CHECKS_DIR = $(BUILD)/$(VARIANT)
+TB_ROOT = $(BUILD_DIR)/eco/src
+CONFIG_SUFFIX = _eco
+RUN_SUFFIX = -eco
+VARIANT_SOURCES = eco-src eco-synth
+VARIANT_CHECKS = eco-taps-fails eco-taps-proof-fails eco-equiv eco-equiv-fails eco-lef eco-lef-fails
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
@@ -256,11 +275,15 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
   row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails \
   reset-state reset-state-fails
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Both grades are judged on the one layout,
-# each with its own configuration, one run at a time.
-signoff: layout $(OWN_CHECKS)
-	signoff run signoff/guahayona_ce.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/guahayona_ce_1200.toml $(SIGNOFF_FLAGS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Release 2.2's layout is judged first, then
+# release 2.3's, each with its own checks and, for each grade, its own configuration, one run
+# at a time.
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base signoff-variant
+	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
+
+signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
+	$(foreach grade,$(GRADES),signoff run signoff/$(grade)$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory path-tables floorplan-picture power-breakdown
 
 # Every testbench run in the simulator, in four states.
@@ -268,29 +291,29 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim reset-state reset-state-fails flow-ci check-floorplan-fails check-placed-fails equiv early \
-  eco-signoff-ci eco-sim
+ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early eco-signoff-ci eco-sim
+	$(MAKE) --no-print-directory VARIANT=base reset-state reset-state-fails
 
 include eco/eco.mk
 
 # RESET STATE
 # The chain stages and the sequencer must hold their reset values in internal reset and in
 # the first cycle after it, also after a reset in mid-traffic, at both grades' periods.
-RESET_STATE = $(BUILD)/reset_state
+RESET_STATE = $(CHECKS_DIR)/reset_state
 
 .PHONY: reset-state reset-state-fails
 
 reset-state:
-	$(RTL_SIM) tests/reset_state_tb.sv $(PROJECT_DIR) $(RESET_STATE)/period_1000 +period_ns=1.0
-	$(RTL_SIM) tests/reset_state_tb.sv $(PROJECT_DIR) $(RESET_STATE)/period_833 +period_ns=0.833
+	$(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(TB_ROOT) $(RESET_STATE)/period_1000 +period_ns=1.0
+	$(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(TB_ROOT) $(RESET_STATE)/period_833 +period_ns=0.833
 
 # The check must fail on RTL whose sequencer does not clear its lag block in reset.
 reset-state-fails:
 	@rm -rf $(RESET_STATE)/block_not_reset
 	@mkdir -p $(RESET_STATE)/block_not_reset/src
-	cp -r rtl $(RESET_STATE)/block_not_reset/src/
+	cp -r $(TB_ROOT)/rtl $(RESET_STATE)/block_not_reset/src/
 	patch -s -p1 -d $(RESET_STATE)/block_not_reset/src < tests/cases/block_not_reset.patch
-	@if $(RTL_SIM) tests/reset_state_tb.sv $(RESET_STATE)/block_not_reset/src $(RESET_STATE)/block_not_reset/run \
+	@if $(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(RESET_STATE)/block_not_reset/src $(RESET_STATE)/block_not_reset/run \
 	  +period_ns=1.0 > $(RESET_STATE)/block_not_reset.txt; then \
 	  echo "the reset state check passed a sequencer whose block is not reset"; exit 1; fi
 	grep -m 1 "sequencer in .* block x .* expected IDLE and 0" $(RESET_STATE)/block_not_reset.txt
@@ -343,27 +366,27 @@ $(GATE_NETLIST): $(FINAL_RESULTS)/6_final.odb tests/write_netlist.tcl
 	grep "^netlist:" $(GATE_DIR)/write_netlist.log
 
 scan-shift: $(GATE_NETLIST)
-	$(GATE_SIM) tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
+	$(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $< $(GATE_DIR)/scan_shift +chains=$(SCAN_CHAINS)
 	grep -q "^scan shift: PASS" $(GATE_DIR)/scan_shift/sim.log
 
 # The check must fail on chain 5 with the scan inputs of its flops 100 and 300 swapped,
 # which shortens it by 200 flops.
 scan-shift-fails: $(GATE_NETLIST)
 	python3 tests/cases/swap_scan_inputs.py $< $(SCAN_CHAINS) 5 100 300 $(GATE_DIR)/swapped_scan_inputs.v
-	@if $(GATE_SIM) tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
+	@if $(GATE_SIM) $(TB_ROOT)/tests/scan_shift_tb.sv $(GATE_DIR)/swapped_scan_inputs.v $(GATE_DIR)/scan_shift_swapped \
 	  +chains=$(SCAN_CHAINS) > $(GATE_DIR)/scan_shift_swapped.txt; then \
 	  echo "the scan shift check passed a chain with swapped scan inputs"; exit 1; fi
 	grep "scan chain 5: FAIL" $(GATE_DIR)/scan_shift_swapped.txt
 	grep "scan shift: FAIL, 1 of 16 chains" $(GATE_DIR)/scan_shift_swapped.txt
 
 x-reset: $(GATE_NETLIST)
-	$(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
+	$(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset
 	grep -q "^x-reset: PASS" $(GATE_DIR)/x_reset/sim.log
 
 # The check must fail when rst_n is low for one cycle only, which leaves the control
 # outputs unknown in the first cycle after it.
 x-reset-fails: $(GATE_NETLIST)
-	@if $(GATE_SIM) tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
+	@if $(GATE_SIM) $(TB_ROOT)/tests/x_reset_tb.sv $< $(GATE_DIR)/x_reset_short +reset_cycles=1 \
 	  > $(GATE_DIR)/x_reset_short.txt; then \
 	  echo "the four-state check passed a reset of one cycle"; exit 1; fi
 	grep "x-reset: FAIL in cycle 0 after reset" $(GATE_DIR)/x_reset_short.txt
@@ -545,7 +568,7 @@ stage-paths: $(RESULTS)/$(STAGE).odb
 .PHONY: path-tables
 path-tables: $(FINAL_RESULTS)/6_final.odb
 	@set -e; for grade in $(GRADES); do \
-	  out=build/signoff/$$grade; tables=$(CHECKS_DIR)/path_tables_$$grade.rst; \
+	  out=build/signoff/$$grade$(RUN_SUFFIX); tables=$(CHECKS_DIR)/path_tables_$$grade.rst; \
 	  python3 scripts/path_table.py $$out func SS setup --count 10 > $$tables; \
 	  python3 scripts/path_table.py $$out func FF hold --count 10 >> $$tables; \
 	  python3 scripts/path_table.py $$out shift SS setup --count 5 >> $$tables; \
@@ -736,16 +759,16 @@ MACRO_MW_guahayona_ce_1200 = 1.8
 # Checks that the grade's last sign-off run read this layout, then runs the analysis and the
 # tables: grade.
 define power_grade
-@for file in $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl $(SIGNOFF_RUNS)/$(1)/parasitics/TT.spef $(SIGNOFF_RUNS)/$(1)/layout/final.def; do \
-  test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(1) first)"; exit 1; }; \
+@for file in $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/parasitics/TT.spef $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/layout/final.def; do \
+  test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(1)$(RUN_SUFFIX) first)"; exit 1; }; \
 done
 CLOCK_PERIOD_PS=$(PERIOD_$(1)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(1)/parasitics/TT.spef POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(1)/activity/activity.tcl \
+  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/parasitics/TT.spef POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl \
   POWER_TABLE=$(POWER_DIR)/$(1) $(POWER_ANALYSIS) > $(POWER_DIR)/$(1).log 2>&1 || { tail -3 $(POWER_DIR)/$(1).log; exit 1; }
 grep "^power analysis:" $(POWER_DIR)/$(1).log
 python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(POWER_DIR)/$(1).json \
-  --clock $(POWER_DIR)/$(1).clock.json --activity $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
-  --signoff-def $(SIGNOFF_RUNS)/$(1)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
+  --clock $(POWER_DIR)/$(1).clock.json --activity $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
+  --signoff-def $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
 tail -1 $(POWER_DIR)/breakdown_$(1).rst
 
 endef
@@ -775,22 +798,22 @@ stage-power: $(RESULTS)/$(STAGE).odb
 # by their function over registers and ports (eco/taps.json), and the proof brings each out as
 # a port of a copy of the netlist and proves it against the same signal brought out of a
 # patched copy of the RTL. Where a table entry names a register to be near, the finder takes
-# the copy of the net whose driver is nearest it in the DEF. ECO_NETLIST and ECO_DEF may name
+# the copy of the net whose driver is nearest it in the DEF. TAPS_NETLIST and TAPS_DEF may name
 # another build's final netlist and DEF.
-ECO_NETLIST ?= $(FINAL_RESULTS)/6_final.v
-ECO_DEF ?= $(FINAL_RESULTS)/6_final.def
-ECO_TAPS = $(CHECKS_DIR)/eco_taps
+TAPS_NETLIST ?= $(RESULTS)/6_final.v
+TAPS_DEF ?= $(RESULTS)/6_final.def
+ECO_TAPS = $(BUILD)/eco_taps
 ECO_FOUND = $(ECO_TAPS)/found.json
 TAPS_RTL = $(ECO_TAPS)/rtl
 FIND_TAPS = python3 scripts/eco_taps.py
 
 .PHONY: eco-taps eco-taps-fails eco-taps-proof eco-taps-proof-fails
 
-$(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.def: $(FINAL_RESULTS)/6_final.odb ;
+$(RESULTS)/6_final.v $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
 
-$(ECO_FOUND): $(ECO_NETLIST) $(ECO_DEF) eco/taps.json scripts/eco_taps.py
+$(ECO_FOUND): $(TAPS_NETLIST) $(TAPS_DEF) eco/taps.json scripts/eco_taps.py
 	@mkdir -p $(@D)
-	$(FIND_TAPS) $(ECO_NETLIST) eco/taps.json $@.new --def $(ECO_DEF) > $(ECO_TAPS)/found.txt || \
+	$(FIND_TAPS) $(TAPS_NETLIST) eco/taps.json $@.new --def $(TAPS_DEF) > $(ECO_TAPS)/found.txt || \
 	  { cat $(ECO_TAPS)/found.txt; exit 1; }
 	@cat $(ECO_TAPS)/found.txt
 	mv $@.new $@
@@ -799,9 +822,9 @@ eco-taps: $(ECO_FOUND)
 
 # The finder must fail on three taps that release 2.1's netlist lacks: the new clear term,
 # shifted_i[18], which synthesis folded into the fits test, and write_status in true polarity.
-eco-taps-fails: $(ECO_NETLIST)
+eco-taps-fails: $(TAPS_NETLIST)
 	@mkdir -p $(ECO_TAPS)
-	@if $(FIND_TAPS) $(ECO_NETLIST) tests/cases/eco_taps_missing.json $(ECO_TAPS)/missing.json > $(ECO_TAPS)/missing.txt; then \
+	@if $(FIND_TAPS) $(TAPS_NETLIST) tests/cases/eco_taps_missing.json $(ECO_TAPS)/missing.json > $(ECO_TAPS)/missing.txt; then \
 	  echo "the tap finder passed signals that the netlist lacks"; exit 1; fi
 	grep "FAIL no net of the netlist equals status_clear_11 " $(ECO_TAPS)/missing.txt
 	grep "FAIL no net of the netlist equals shifted_i_18 " $(ECO_TAPS)/missing.txt
@@ -814,12 +837,12 @@ $(TAPS_RTL)/rtl/guahayona_ce.sv: $(RTL_FILES) eco/taps_rtl.patch
 	patch -s -p1 -d $(TAPS_RTL) < eco/taps_rtl.patch
 
 eco-taps-proof: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
-	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed.v
+	python3 scripts/probe_ports.py $(TAPS_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed.v
 	$(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed.v $(ECO_TAPS)/proof $(addprefix $(TAPS_RTL)/,$(RTL_FILES))
 
 # The proof must fail when the ID read select's port is given the STATUS read select's net.
 eco-taps-proof-fails: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
-	python3 scripts/probe_ports.py $(ECO_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed_swapped.v \
+	python3 scripts/probe_ports.py $(TAPS_NETLIST) $(ECO_FOUND) $(ECO_TAPS)/probed_swapped.v \
 	  --swap tests/cases/eco_taps_swapped.json
 	@if $(EQUIV_NETLIST_SCRIPT) $(ECO_TAPS)/probed_swapped.v $(ECO_TAPS)/proof_swapped \
 	  $(addprefix $(TAPS_RTL)/,$(RTL_FILES)) > $(ECO_TAPS)/proof_swapped.txt; then \

@@ -48,3 +48,70 @@ eco-sim: eco-src
 
 eco-signoff-ci: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants
+
+# LAYOUT
+# The change starts from the base's final database, once every net that it taps has been
+# found in the base's netlist and proved against the RTL. It only reconnects pins of spare
+# and existing cells and routes the nets whose pins changed. The flow's final step then
+# extracts the variant eco and writes its DEF and netlist, and the stream step its GDS.
+ECO_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/eco
+
+.PHONY: eco-layout
+
+$(ECO_DIR)/layout.hash: FORCE | $(RESULTS)/6_final.odb
+	$(call hash_inputs,$(BUILD)/eco.hash eco/saturation_seen.tcl eco/taps.json scripts/eco_taps.py)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_DIR)/layout.hash
+	$(MAKE) --no-print-directory eco-taps-proof
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	python3 -c 'import json, sys; [print(s["name"], s["net"]) for s in json.load(open(sys.argv[1]))["signals"]]' \
+	  $(ECO_FOUND) > $(ECO_DIR)/taps.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/saturation_seen.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_TAPS_FOUND=$(ECO_DIR)/taps.txt > /dev/null
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
+	grep -q "^eco: done" $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# CHECKS OF THE CHANGE
+# The changed netlist against the patched RTL, and the base's, which must differ.
+eco-equiv: $(ECO_RESULTS)/6_final.odb eco-src
+	$(EQUIV_SCRIPT) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/equiv $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES))
+
+eco-equiv-fails: $(RESULTS)/6_final.odb eco-src
+	@if $(EQUIV_SCRIPT) $(RESULTS)/6_final.odb $(ECO_DIR)/equiv_release_2_2 $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES)) \
+	  > $(ECO_DIR)/equiv_release_2_2.txt 2>&1; then \
+	  echo "release 2.2's netlist passed equivalence with the patched RTL"; exit 1; fi
+	grep "equivalence: FAIL" $(ECO_DIR)/equiv_release_2_2.txt
+
+# Pins and outline do not change, so the abstract must equal release 2.2's, and the check must
+# fail on a copy with one pin shape 0.036 um off.
+BASE_LEF = $(BUILD)/views/$(DESIGN).lef
+ECO_LEF = $(BUILD)/eco/views/$(DESIGN).lef
+
+eco-lef: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory VARIANT=base $(BASE_LEF)
+	$(MAKE) --no-print-directory VARIANT=eco $(ECO_LEF)
+	@cmp $(BASE_LEF) $(ECO_LEF) || { echo "release 2.3's LEF differs from release 2.2's"; exit 1; }
+	@echo "eco lef: equal to release 2.2's, $$(grep -c '^  PIN ' $(ECO_LEF)) pins"
+
+eco-lef-fails: eco-lef
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  number = re.search(r"RECT\s+\S+\s+(\d+\.\d+)", text); \
+	  print(text[:number.start(1)] + "%.3f" % (float(number.group(1)) + 0.036) + text[number.end(1):], end="")' \
+	  $(ECO_LEF) > $(ECO_DIR)/moved_pin.lef
+	@if cmp -s $(BASE_LEF) $(ECO_DIR)/moved_pin.lef; then \
+	  echo "the LEF comparison passed a pin 0.036 um off"; exit 1; fi
+	@echo "eco lef check fails as it must on a pin 0.036 um off"

@@ -24,6 +24,39 @@ vars = { CLOCK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# FROZEN
+# Release 2.2's final layout as the base flow rebuilds it. The change only reconnects pins and
+# routes again the nets whose pins changed, so cells, fill, the clock tree, pins and outline
+# stay, and so do the layers that no rerouted net reaches: the chip's power layers M8 and M9
+# with the cuts up to them, and V0 inside the cells.
+[frozen]
+start = "$build/results/asap7/guahayona_ce/base/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
+
+# ECO TARGETS
+# Metal only: no cell added, removed, moved or resized. The 29 nets whose pins change are
+# routed again, and the router may move a few neighbors.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+
 # FAULTS
 # The patched testbench must fail on release 2.2's reads of ID and STATUS.
 [[fault]]
