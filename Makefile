@@ -564,7 +564,8 @@ stage-paths: $(RESULTS)/$(STAGE).odb
 
 # FINAL PATHS AND ADDED CELLS
 # The worst endpoints of each grade's last sign-off run by class, and the cells that each
-# stage adds to the placed design.
+# stage adds to the placed design. After a metal change, the D pins that it feeds (the spare
+# flop that it took and the read data bits 11 and 16) get tables of their own.
 .PHONY: path-tables
 path-tables: $(FINAL_RESULTS)/6_final.odb
 	@set -e; for grade in $(GRADES); do \
@@ -575,6 +576,11 @@ path-tables: $(FINAL_RESULTS)/6_final.odb
 	  python3 scripts/path_table.py $$out shift FF hold --count 5 >> $$tables; \
 	  python3 scripts/path_table.py $$out func SS setup --by-class >> $$tables; \
 	  python3 scripts/path_table.py $$out func FF hold --by-class >> $$tables; \
+	  if [ -f $(FINAL_RESULTS)/spares_used.txt ]; then \
+	    pattern="^($$(grep '_flop$$' $(FINAL_RESULTS)/spares_used.txt)|u_cfg[.]u_reply[.]data[[](11|16)[]][^/]*)/D$$"; \
+	    python3 scripts/path_table.py $$out func SS setup --endpoints "$$pattern" >> $$tables; \
+	    python3 scripts/path_table.py $$out func FF hold --endpoints "$$pattern" >> $$tables; \
+	  fi; \
 	done
 	python3 scripts/added_cells.py place=$(RESULTS)/3_place.def cts=$(RESULTS)/4_cts.def \
 	  grt=$(RESULTS)/5_1_grt.def final=$(FINAL_RESULTS)/6_final.def | tee $(CHECKS_DIR)/added_cells.txt

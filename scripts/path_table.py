@@ -56,6 +56,7 @@ def main():
     parser.add_argument("kind", choices=sorted(KINDS))
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--by-class", action="store_true", help="the worst endpoint of each class instead")
+    parser.add_argument("--endpoints", help="only endpoints whose name matches this expression")
     args = parser.parse_args()
 
     table = args.signoff_dir
@@ -69,11 +70,15 @@ def main():
         fields = line.rstrip("\n").split("\t")
         if len(fields) >= 7 and fields[0] == "slack" and fields[1] == KINDS[args.kind] and fields[2] == args.kind:
             rows.append((float(fields[4]) * 1000.0, fields[6], fields[5]))
+    title = "the %d worst endpoints" % args.count
+    if args.endpoints:
+        rows = [row for row in rows if re.search(args.endpoints, row[2])]
+        title = "every endpoint that matches %s" % args.endpoints
+        args.count = len(rows)
     if not rows:
-        print("path table FAILED: no %s slacks in %s" % (args.kind, table))
+        print("path table FAILED: no %s slacks in %s%s" % (args.kind, table, " that match" if args.endpoints else ""))
         return 1
     rows.sort()
-    title = "the %d worst endpoints" % args.count
     if args.by_class:
         worst = {}
         for slack, start, end in rows:
