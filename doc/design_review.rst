@@ -347,3 +347,44 @@ That review modelled the lane accumulation in offset binary against the signed o
      - low
      - Each change was built to a routed layout and judged by sign-off's power check before it was chosen, and the specification gives the cost of the offset-binary terms (about 6,800 fewer cells, 1,076 um2 less, 36.77 to 31.55 mW) and the measured saving of the group gates.
      - run record 17
+
+Findings for releases 2.2 and 2.3, spare base and metal-only ECO
+================================================================
+
+E1 to E5 are the plan's review of its section on the spare base and the metal-only ECO.
+That review worked from the requirements and the plan only, through the spare flop, the change's logic, the tests, the frozen table, the chains and the budgets, and recomputed the budgets (896 spare cells, 1.98% of 45,170; about 7,238 um2 against the 7,350 um2 cap; 0.054 mW of spare clock pins at 1,200 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The saturation mux's select is computed from the scaler's data registers in every cycle, taps or not. After power-up it runs on random sums, and after a clamped last tap it stays high, so a set term taken from it alone sets the bit without a tap and keeps a clear while idle from ever taking effect. At exactly 32,767 and -32,768 the select is free, since both mux inputs are equal.
+     - high
+     - The set is the overflow of the shifted value (bits 19 to 15 not all equal) ANDed with ``rounded_valid``, the scaler's valid for the tap being written. The layout's own fits nets are tapped only after the equivalence checker has proved each equal to the RTL's test, which also fixes their value at the two limits.
+     - ``make eco-taps-proof`` (every tapped net against its RTL signal, before routing); the patched testbench's reads after power-up in ``+test=reset`` (also from three random start states), the clears while idle after a clamped last tap and the exact-limit taps in ``+test=interface``, and the reset in mid-estimate; ``make eco-equiv`` and the ECO configurations' equiv and rtl checks
+   * - E2
+     - In release 2.2 ``STATUS`` bit 11 and ``ID`` bits 23:16 are constant 0, and synthesis folded them into the read data's logic. A change of the sticky flop's cone alone leaves bit 11 reading 0 after a clamp and ``ID`` reading revision 0.
+     - medium-high
+     - The change covers the cone of every register whose next state changes: the sticky flop, and the reply's registered read data bits 11 and 16, whose D gains the ``STATUS`` and ``ID`` read selects. Spare gates near the register file were counted against the change before the script was written: 20 groups in the control cluster, 40 NOR2 for the 5 that the change needs.
+     - every ``STATUS`` read of the patched testbench, against its model, and every ``ID`` read, which expects revision 1; sign-off's fault ``release_2_2_status``; the ECO configurations' equiv check against synthesis of the patched RTL
+   * - E3
+     - A netlist that clears bit 11 on any ``STATUS`` write, on a write of 1 to bit 10 or on a write of 0 to bit 11 passes a test list without those writes, and the set-and-clear rule is defined in internal cycles that a testbench cannot aim at from the ports.
+     - medium
+     - The specification (Release 2.3, Cycles at the ports) gives the set edge of every tap and the effect edge of a register write from port events, and the tests write 0x700, 0x000 and 0xFFFFF7FF while the bit is set and 0x800 while idle, and sweep a clearing write from S - 3 to S + 1 around the set edge S.
+     - ``+test=interface`` and ``+test=meet`` of the patched testbench; sign-off's mutants on the patched RTL, with no survivor in the new logic in the default draw and in draws 2 to 4
+   * - E4
+     - Release 2.3 asked only for SIGNOFF PASS, while the change gives a spare flop a new D cone and new QN loads that the scan shift run and the four-state run see, and the plan's own per-layer GDS comparison repeats what sign-off's [frozen] table judges.
+     - medium
+     - ``make signoff`` runs every own check of the project on the changed database too (``VARIANT=eco``), in both grades, and the GDS comparison is dropped: the masks of the change are the layers that the [frozen] table does not keep.
+     - the own checks of the ECO variant in ``make signoff`` and sign-off's frozen check of both ECO configurations
+   * - E5
+     - Spares stitched into the nearest chain put the 20 control-cluster spares and the 12 strip spares on the few chains that cross those areas, so lengths spread from about 601 to 608 and an odd gain changes a chain's inversion.
+     - low to medium
+     - The spares go in before the chains are stitched, and the chains are stitched by location with them, 602 or 603 flops each.
+     - the placed-design check (chain lengths and every spare flop in a chain, on the placed and the final layout) and ``make scan-shift`` through every chain

@@ -3,8 +3,8 @@ Guahayona-CE integration notes
 ==============================
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
-Release 2.1 is one layout in two grades, 1,000 MHz and 1,200 MHz, built at 1,200 MHz's 833 ps like release 2.0, with the same outline and pins and lower power (sections Release 2.0 and Release 2.1).
-The figures come from that layout as run record 18 built and signed it off, and the release run (run record 19, commit ``7d8f51b``) gave the same, unless a section says otherwise.
+Release 2.3 is one layout in two grades, 1,000 MHz and 1,200 MHz: release 2.2's layout, built at 1,200 MHz's 833 ps like releases 2.0 and 2.1 and with spare cells, changed by metal only (sections Release 2.2 and Release 2.3).
+The figures come from that layout as run record 24 built and signed it off, unless a section says otherwise.
 
 Placement in the row
 ====================
@@ -251,6 +251,29 @@ Every stage inverts through SDFH's QN output, so the chains of odd length (599 f
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
+
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's routed database changed by metal and vias alone (specification, Release 2.3).
+No cell was added, removed, moved or resized, and no fill changed, so the placement, the clock tree, the pins and the LEF are release 2.2's, byte for byte.
+
+- ``STATUS`` bit 11, ``saturation_seen``, tells the host that a tap was clamped to 16 bits since the bit was last cleared, so that ``SHIFT`` is too small for the channel. It is cleared by a write of 1 to bit 11.
+- The host tells release 2.3 from release 2.2 by ``ID`` bits 23:16, ``revision``: 1 in release 2.3, 0 in release 2.2 and before. Bits 15:0 read as before.
+- Every other register, the ports, the cycle counts and the result words are release 2.2's.
+- The change took 11 of the 896 spare cells, in three control-cluster groups: one spare flop holds ``saturation_seen``, and ten gates its next state and the two read data bits. The other 61 groups and the 63 other spare flops stay free for a later change.
+- The masks of the change are M1 to M7 and the cuts V1 to V6; M8, M9, V7, V8 and V0 are release 2.2's.
+- The hand-off set is rebuilt from the changed database, and its views agree with flat timing as release 2.2's do.
+
+Release 2.2
+===========
+
+Release 2.2 keeps release 2.1's outline, pins, LEF, function and grades, and carries spare cells for late changes on metal alone.
+
+- 64 groups of 14 LVT cells (one scan flop, two NAND2, two NOR2, two inverters, AOI22, OAI22, XOR2, XNOR2, a BUFx4, TIELO and TIEHI) stand at planned points: 32 over the lane band, 20 in the control cluster beside the register file and the scaler, and 6 on each chain-stage strip (specification, Release 2.2). None stands in an SRAM halo or a gap between SRAM pairs.
+- Every gate input is tied to its group's tie cells and every output is open, so a spare gate draws only leakage. Gates and tie cells are dont_touch.
+- The spare flops have D tied low and SE on ``scan_en``, are clocked from free-running leaves of the tree, and sit in the scan chains, which hold 602 or 603 flops (9,643 in all).
+- The spares cost 896 cells, 104.5 um2 and 0.1 mW at 1,200 MHz.
 
 Release 2.1
 ===========

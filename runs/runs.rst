@@ -279,3 +279,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r22_spare_base.rst``
+   * - 24
+     - df9c90a
+     - release 2.3's metal-only ECO on release 2.2's database: 11 spares, 31 nets routed again, every own check and every sign-off check but the record passing in both grades; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r24_eco_saturation.rst``
