@@ -63,20 +63,20 @@ The block's tree takes the clock to the registers with these mean arrivals, whic
      - Insertion, latest flop or SRAM
      - Skew inside the block, SRAMs included
    * - SS
-     - 226 ps
-     - 253 ps
-     - 36 ps
+     - 228 ps
+     - 261 ps
+     - 39 ps
    * - TT
-     - 177 ps
-     - 198 ps
-     - 30 ps
+     - 178 ps
+     - 204 ps
+     - 28 ps
    * - FF
-     - 151 ps
-     - 171 ps
-     - 29 ps
+     - 152 ps
+     - 179 ps
+     - 27 ps
 
 The SRAMs are clocked one buffer ahead of the registers beside them, which is most of the skew above.
-The chip's tree must bring ``clk`` to abutted instances within 89.1 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
+The chip's tree must bring ``clk`` to abutted instances within 88.7 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
 
 Chain timing in the row
@@ -88,7 +88,7 @@ The abutment adds no wire, and the clock reaches every ``clk`` pin with the same
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
 The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is about 45 ps optimistic at SS.
 
-Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (225.5 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.3 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
 Each side must stay within 350 ps (specification, Chain timing across the abutment), and the check fails otherwise.
 The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
@@ -102,44 +102,44 @@ The table gives the worst bit of each signal, which is the same at every boundar
      - Setup slack at SS, 833 ps
      - Hold slack at FF
    * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
-     - 197.9 ps
-     - 284.8 ps
-     - 325.2 ps
-     - 89.1 ps
+     - 202.8 ps
+     - 309.2 ps
+     - 302.6 ps
+     - 89.2 ps
    * - ``cfg_out_first`` to ``cfg_in_first``
-     - 229.5 ps
-     - 277.8 ps
-     - 295.7 ps
-     - 96.4 ps
+     - 194.6 ps
+     - 311.0 ps
+     - 297.4 ps
+     - 94.9 ps
    * - ``cfg_out_valid`` to ``cfg_in_valid``
-     - 221.6 ps
-     - 273.3 ps
-     - 308.1 ps
-     - 112.5 ps
+     - 187.3 ps
+     - 291.0 ps
+     - 324.6 ps
+     - 102.9 ps
    * - ``res_out_data`` to ``res_in_data`` (64 bits)
-     - 201.1 ps
-     - 294.5 ps
-     - 331.1 ps
-     - 90.9 ps
+     - 203.7 ps
+     - 288.8 ps
+     - 331.6 ps
+     - 88.7 ps
    * - ``res_out_valid`` to ``res_in_valid``
-     - 204.3 ps
-     - 320.8 ps
-     - 277.9 ps
-     - 109.6 ps
+     - 200.2 ps
+     - 309.0 ps
+     - 293.8 ps
+     - 97.0 ps
    * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
-     - 192.8 ps
-     - 285.1 ps
-     - 325.1 ps
-     - 109.4 ps
+     - 204.4 ps
+     - 267.5 ps
+     - 331.1 ps
+     - 108.5 ps
    * - ``res_in_ready`` to ``res_out_ready`` (west)
-     - 214.5 ps
-     - 317.8 ps
-     - 270.7 ps
-     - 116.7 ps
+     - 203.0 ps
+     - 282.6 ps
+     - 317.4 ps
+     - 103.6 ps
 
-With no skew, each of the three boundaries has 270.7 ps of setup slack at SS at 833 ps (on ``res_in_ready`` to ``res_out_ready``), 437.7 ps at 1,000 ps, and 89.1 ps of hold slack at FF (on ``cfg_in_data``).
-Skew between two neighbors takes from both one for one, so the row tolerates 89.1 ps at either grade, set by hold at FF.
-Every side is within 321 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
+With no skew, each of the three boundaries has 293.8 ps of setup slack at SS at 833 ps (on ``res_out_valid`` to ``res_in_valid``), 460.8 ps at 1,000 ps, and 88.7 ps of hold slack at FF (on ``res_out_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 88.7 ps at either grade, set by hold at FF.
+Every side is within 311 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
 
 Reset and straps
 ================
@@ -165,20 +165,20 @@ Power
      - SRAM figure for the drop
      - Static drop, VDD / VSS
    * - 1,000 MHz
-     - 69.7 mW (73.9 mW in release 2.0)
+     - 69.6 mW (69.7 mW in release 2.1)
      - 43.2 mW
      - 1.5 mW each
-     - 1.38% / 1.27%
+     - 1.35% / 1.25%
    * - 1,200 MHz
-     - 83.4 mW (88.4 mW in release 2.0)
+     - 83.3 mW (83.4 mW in release 2.1)
      - 51.6 mW
      - 1.8 mW each
-     - 1.65% / 1.52%
+     - 1.62% / 1.50%
 
 Leakage is 1.3 mW at TT in both grades, nearly all of it in the SRAMs; the rest scales with the clock.
-The drop is highest at two leaf buffers of the clock tree, so it follows the tree's leaves more than the total power, and it rose by 0.16 points although the power fell.
+The drop is highest at two leaf buffers of the clock tree, so it follows the tree's leaves more than the total power.
 
-Without the SRAM macros, the block draws 31.8 mW at 1,200 MHz and 26.5 mW at 1,000 MHz (36.8 and 30.7 mW in release 2.0).
+Without the SRAM macros, the block draws 31.7 mW at 1,200 MHz and 26.4 mW at 1,000 MHz (31.8 and 26.5 mW in release 2.1), 0.1 mW of it in the spare cells.
 ``make power-breakdown`` gives these by group and by unit, from the workload's activity and the typical parasitics of each grade's sign-off run:
 
 .. list-table:: Logic power by group at TT on the workload (mW)
@@ -188,29 +188,29 @@ Without the SRAM macros, the block draws 31.8 mW at 1,200 MHz and 26.5 mW at 1,0
      - 1,000 MHz
      - 1,200 MHz
    * - Clock tree buffers
-     - 2.74
-     - 3.29
+     - 2.67
+     - 3.21
    * - Clock gates and gated nets
-     - 2.40
-     - 2.88
+     - 2.38
+     - 2.85
    * - Register clock pins
-     - 7.04
-     - 8.45
+     - 7.10
+     - 8.52
    * - Register data
-     - 6.04
-     - 7.25
-   * - Combinational logic
+     - 6.05
      - 7.26
-     - 8.71
+   * - Combinational logic
+     - 7.25
+     - 8.70
    * - Repair, port and hold buffers
-     - 1.00
-     - 1.20
+     - 0.92
+     - 1.10
    * - Leakage
      - 0.04
      - 0.04
    * - All
-     - 26.52
-     - 31.80
+     - 26.42
+     - 31.68
 
 .. list-table:: Logic power by unit at TT on the workload (mW)
    :header-rows: 1
@@ -219,26 +219,29 @@ Without the SRAM macros, the block draws 31.8 mW at 1,200 MHz and 26.5 mW at 1,0
      - 1,000 MHz
      - 1,200 MHz
    * - Lane array
-     - 17.72
-     - 21.25
+     - 17.45
+     - 20.92
    * - Sample line
-     - 4.44
-     - 5.32
+     - 4.65
+     - 5.58
    * - Capture and sample input
-     - 1.70
-     - 2.04
+     - 1.66
+     - 1.99
    * - Chains
-     - 1.32
-     - 1.59
+     - 1.27
+     - 1.53
    * - Control and scaler
-     - 0.69
-     - 0.82
+     - 0.71
+     - 0.85
    * - Command distribution
      - 0.35
      - 0.42
    * - Tap store and drain
-     - 0.31
-     - 0.37
+     - 0.25
+     - 0.30
+   * - Spare cells
+     - 0.08
+     - 0.10
 
 Each SRAM macro is 3.36 mW of the kit's model at 1,200 MHz (2.82 mW at 1,000 MHz) plus the limits' 1.8 or 1.5 mW, whatever its access duty (capture SRAM 0 is accessed in 24.5% of the workload's cycles, the others in under 2%), so the SRAM figure is an estimate and a property of the model.
 
@@ -246,8 +249,8 @@ Scan
 ====
 
 Each instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge, with ``scan_en`` shared.
-Chains 0, 3, 6, 9 and 12 hold 598 flops and the others 599.
-Every stage inverts through SDFH's QN output, so the chains of odd length (599 flops) give out the complement of what was shifted in.
+Chains 0, 3, 6, 9 and 12 hold 602 flops and the others 603, the 64 spare flops included.
+Every stage inverts through SDFH's QN output, so the chains of odd length (603 flops) give out the complement of what was shifted in.
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
@@ -339,7 +342,7 @@ Release 1.1's hand-off set is built from its commit (README, Releases).
 Views and constraints
 =====================
 
-``make views`` builds the hand-off views of release 2.1 into ``build/guahayona_ce/views/`` from a clean checkout, after the layout, and ``make gds`` builds the GDS.
+``make views`` builds the hand-off views of release 2.3 into ``build/guahayona_ce/eco/views/`` from a clean checkout, after ``make signoff``, and ``make gds`` builds its GDS (``VARIANT=base`` gives release 2.2's into ``build/guahayona_ce/views/``).
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +358,10 @@ Views and constraints
      - ``make check-pin-order`` against the final DEF; the Makefile fails on any M8 or M9 shape
    * - ``guahayona_ce_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the router's timing model writer, func mode, one corner in a session of its own, from constraints without the driving-cell lines
-     - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.42 ps at every corner; ``make row-timing``
+     - ``make check-views``, every port's arrival, required time and clock latency against flat analysis, within 0.45 ps at every corner; ``make row-timing``
    * - ``guahayona_ce_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the same writer in shift mode (100 MHz, ``scan_en`` free), one corner in a session of its own, from the shift constraints without the driving-cell lines and the straps' bound
-     - ``make check-views``, every port's arrival, required time and clock latency against flat shift-mode analysis, within 0.42 ps at every corner, the 33 scan ports included
+     - ``make check-views``, every port's arrival, required time and clock latency against flat shift-mode analysis, within 0.45 ps at every corner, the 33 scan ports included
    * - ``guahayona_ce.v``
      - the final netlist of the layout
      - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
@@ -369,7 +372,7 @@ Views and constraints
      - ``flow/views_sdc.tcl``, from the sign-off constraints of each grade, with each port budget as a number for each corner
      - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints of the same grade
 
-The shift views are new in release 2.1; the figures above come from its layout (run record 18).
+The shift views are new in release 2.1; the figures above come from release 2.3's layout (run record 24).
 Shift is 100 MHz in both grades, so one set of shift views serves both.
 
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
@@ -394,4 +397,4 @@ Not checked, or checked only in part:
 - No timing view holds the straps' 1 ns maximum delay, which only the hand-off SDC carries. The views time the straps as ordinary inputs of ``clk``.
 - Row timing reads only the functional views, so the shift views have not been read above the block.
 - The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
-- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+29.5 against +35.2 ps of setup at SS at 833 ps); the 1 ps comparison uses the same SPEF on both sides.
+- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+29.5 against +35.2 ps of setup at SS at 833 ps in release 2.1); the 1 ps comparison uses the same SPEF on both sides.
