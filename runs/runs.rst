@@ -282,6 +282,9 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
    * - 23
      - eb06538
      - release 2.2: plain ``make signoff`` from a clean checkout, both grades SIGNOFF PASS, figures equal to run 22's; slack at 833 ps
+   * - 24
+     - df9c90a
+     - release 2.3's metal-only ECO on release 2.2's database: 11 spares, 31 nets routed again, every own check and every sign-off check but the record passing in both grades; slack at 833 ps
      - +48.4
      - 0
      - +11.3
@@ -289,3 +292,4 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r23_release_2_2.rst``
+     - ``r24_eco_saturation.rst``
