@@ -307,7 +307,8 @@ reset-state:
 	$(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(TB_ROOT) $(RESET_STATE)/period_1000 +period_ns=1.0
 	$(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(TB_ROOT) $(RESET_STATE)/period_833 +period_ns=0.833
 
-# The check must fail on RTL whose sequencer does not clear its lag block in reset.
+# The check must fail on RTL whose sequencer does not clear its lag block in reset, and on RTL
+# whose training memory offers a symbol with its buffer empty.
 reset-state-fails:
 	@rm -rf $(RESET_STATE)/block_not_reset
 	@mkdir -p $(RESET_STATE)/block_not_reset/src
@@ -318,6 +319,15 @@ reset-state-fails:
 	  echo "the reset state check passed a sequencer whose block is not reset"; exit 1; fi
 	grep -m 1 "sequencer in .* block x .* expected IDLE and 0" $(RESET_STATE)/block_not_reset.txt
 	grep -m 1 "sequencer in .* block 1 .* expected IDLE and 0" $(RESET_STATE)/block_not_reset/run/sim.log
+	@rm -rf $(RESET_STATE)/symbol_always_valid
+	@mkdir -p $(RESET_STATE)/symbol_always_valid/src
+	cp -r $(TB_ROOT)/rtl $(RESET_STATE)/symbol_always_valid/src/
+	patch -s -p1 -d $(RESET_STATE)/symbol_always_valid/src < tests/cases/symbol_always_valid.patch
+	@if $(RTL_SIM) $(TB_ROOT)/tests/reset_state_tb.sv $(RESET_STATE)/symbol_always_valid/src \
+	  $(RESET_STATE)/symbol_always_valid/run +period_ns=1.0 > $(RESET_STATE)/symbol_always_valid.txt; then \
+	  echo "the reset state check passed a symbol offered with the buffer empty"; exit 1; fi
+	grep -m 1 "sequencer idle: sample_valid 0 symbol_valid 1, expected 0 and 0" $(RESET_STATE)/symbol_always_valid.txt
+	grep "BENCH FAIL" $(RESET_STATE)/symbol_always_valid/run/sim.log
 
 # Insertion, skew and port registers on the final layout, one corner a session, with the
 # sample input registers' insertion and the tree's threshold. At FF the sample input

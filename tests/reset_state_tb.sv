@@ -193,6 +193,12 @@ module reset_state_tb;
                        dut.u_cfg.u_out_stage.out_valid, dut.u_cfg.u_in_stage.out_valid};
   assign center_valid = {dut.u_res.center_valid, dut.u_cfg.center_valid};
 
+  logic sample_offered;
+  logic symbol_offered;
+
+  assign sample_offered = dut.u_core.u_sequencer.sample_valid;
+  assign symbol_offered = dut.u_core.u_sequencer.symbol_valid;
+
   // RESET CHECKS
   // The history holds ~rst_n as sampled by the last three rising edges, so bit 1 is the internal
   // reset of the current cycle and bit 2 that of the cycle before.
@@ -259,6 +265,33 @@ module reset_state_tb;
       check_skids(1'b1, "in the first cycle after reset");
       check_sequencer("in the first cycle after reset");
       resets_checked++;
+    end
+  end
+
+  // IDLE BUFFERS
+  // An estimate takes every sample and symbol that it fetched, so the feed and the training memory
+  // offer the sequencer nothing while it is idle. The sequencer reads the symbol flag only when it
+  // accumulates, so a flag stuck high shows at no port. It is checked here directly.
+  bit cleared = 1'b0;              // an internal reset has reached the registers
+  bit estimate_seen = 1'b0;        // the sequencer has left IDLE since the last reset
+  int idle_cycles_checked = 0;     // idle cycles after an estimate
+
+  always @(posedge clk) begin
+    if (dut.u_reset.rst === 1'b1) begin
+      cleared <= 1'b1;
+      estimate_seen <= 1'b0;
+    end else if (sequencer_state !== 2'd0) begin
+      estimate_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (cleared && sequencer_state === 2'd0) begin
+      if (sample_offered !== 1'b0 || symbol_offered !== 1'b0)
+        fail($sformatf("sequencer idle%s: sample_valid %b symbol_valid %b, expected 0 and 0",
+                       estimate_seen ? " after an estimate" : "", sample_offered, symbol_offered));
+      if (estimate_seen)
+        idle_cycles_checked++;
     end
   end
 
@@ -389,10 +422,12 @@ module reset_state_tb;
 
     if (resets_checked != 2)
       fail($sformatf("%0d resets checked, expected 2", resets_checked));
+    if (idle_cycles_checked == 0)
+      fail("the sequencer was never idle after an estimate");
     if (results_checked != LAGS + 1)
       fail($sformatf("%0d result words checked after reset, expected %0d", results_checked, LAGS + 1));
-    $display("reset state: %0d cycles, %0d resets checked, %0d result words checked after reset", cycle,
-             resets_checked, results_checked);
+    $display("reset state: %0d cycles, %0d resets checked, %0d result words checked after reset, %0d idle cycles checked after an estimate",
+             cycle, resets_checked, results_checked, idle_cycles_checked);
     finish_bench();
   end
 
