@@ -10,7 +10,17 @@ We made the change on release 2.2's final database (run record 22, as make rebui
    SIGNOFF FAIL guahayona_ce-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
    SIGNOFF FAIL guahayona_ce_1200-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
-The record had no row for the two new configurations yet; run record 25's run renews it.
+The record had no row for the two new configurations yet.
+``make signoff SIGNOFF_FLAGS=--record`` in the main build, started on commit ``92c5273``, then judged both releases in one run (55 min 30 s on eight cores) and renewed the record of all four configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS guahayona_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS guahayona_ce_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS guahayona_ce-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS guahayona_ce_1200-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures are this record's.
 Every other check passed, the frozen check and the fault ``release_2_2_status`` among them.
 
 Taps

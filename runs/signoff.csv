@@ -15,6 +15,22 @@ guahayona_ce,setup_slack_ns,0.2107
 guahayona_ce,synth_cells,39124
 guahayona_ce,timed_endpoints,51801
 guahayona_ce,wire_length_um,313931
+guahayona_ce-eco,bench_cfg_pass_cycles,3
+guahayona_ce-eco,bench_res_pass_cycles,3
+guahayona_ce-eco,bench_rx_channel_cycles,26880
+guahayona_ce-eco,cell_area_um2,7187.71
+guahayona_ce-eco,core_area_um2,38572.2
+guahayona_ce-eco,die_area_um2,40331.5
+guahayona_ce-eco,excepted_endpoints,1568
+guahayona_ce-eco,exceptions,5
+guahayona_ce-eco,hold_slack_ns,0.011292
+guahayona_ce-eco,max_delays_ns,1
+guahayona_ce-eco,period_ns,1
+guahayona_ce-eco,power_mw,69.646
+guahayona_ce-eco,setup_slack_ns,0.209292
+guahayona_ce-eco,synth_cells,39680
+guahayona_ce-eco,timed_endpoints,51803
+guahayona_ce-eco,wire_length_um,314417
 guahayona_ce_1200,bench_cfg_pass_cycles,3
 guahayona_ce_1200,bench_res_pass_cycles,3
 guahayona_ce_1200,bench_rx_channel_cycles,26880
@@ -32,3 +48,20 @@ guahayona_ce_1200,setup_slack_ns,0.048438
 guahayona_ce_1200,synth_cells,39124
 guahayona_ce_1200,timed_endpoints,51801
 guahayona_ce_1200,wire_length_um,313931
+guahayona_ce_1200-eco,bench_cfg_pass_cycles,3
+guahayona_ce_1200-eco,bench_res_pass_cycles,3
+guahayona_ce_1200-eco,bench_rx_channel_cycles,26880
+guahayona_ce_1200-eco,cell_area_um2,7187.71
+guahayona_ce_1200-eco,core_area_um2,38572.2
+guahayona_ce_1200-eco,die_area_um2,40331.5
+guahayona_ce_1200-eco,excepted_endpoints,1568
+guahayona_ce_1200-eco,exceptions,5
+guahayona_ce_1200-eco,hold_slack_ns,0.011292
+guahayona_ce_1200-eco,logic_power_mw,31.6722
+guahayona_ce_1200-eco,max_delays_ns,1
+guahayona_ce_1200-eco,period_ns,0.833
+guahayona_ce_1200-eco,power_mw,83.2579
+guahayona_ce_1200-eco,setup_slack_ns,0.048397
+guahayona_ce_1200-eco,synth_cells,39680
+guahayona_ce_1200-eco,timed_endpoints,51803
+guahayona_ce_1200-eco,wire_length_um,314417
