@@ -293,3 +293,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 7,188
      - ``r23_release_2_2.rst``
      - ``r24_eco_saturation.rst``
+   * - 25
+     - 6aa6502
+     - release 2.3: plain ``make signoff`` from a clean checkout, release 2.2's and release 2.3's layouts, all four configurations SIGNOFF PASS; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r25_release_2_3.rst``
