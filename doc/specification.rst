@@ -994,3 +994,127 @@ The cases aimed at the new bit are these:
 In the ``interface`` cases the tap that may clamp is the last of its estimate, so the scaler's registers still hold it when the clearing write comes.
 A single tap is made to clamp by giving transmit channel 0 the symbol -1 - j at n = 0 and 1 + j elsewhere, and the received channel a constant sample x + jy with one sample p moved by u + jv.
 Every lag but p then sums to 1,022 (x + y) + u + v in I and 1,022 (y - x) + v - u in Q, and lag p subtracts the move instead of adding it.
+
+Release 2.4: timed gate-level simulation
+========================================
+
+Release 2.4 simulates the routed netlists of releases 2.2 and 2.3 with their back-annotated delays at every corner and adds the delay files to the hand-off set.
+The layouts, the limits, the locked testbench and the main line's testbench stay as they are: the timed runs wrap the testbench.
+The timed runs show function under real delays; slack stays sign-off's.
+
+Netlists
+--------
+
+- Release 2.2: the final netlist of the base database, under the locked testbench.
+- Release 2.3: the final netlist of the ECO database, under release 2.3's patched testbench.
+
+Each is the netlist that the final database writes (``tests/write_netlist.tcl``), the same that the zero-delay scan shift and four-state runs read.
+The kit's simulation models have one threshold only, so the simulated copy names every LVT and SLVT cell by its RVT twin (the whole clock tree is SLVT), and the delay file's cell types get the same mapping from the same script.
+The netlist keeps its top name ``guahayona_ce``; the harness is compiled into a library of its own and a configuration places it between the testbench and the netlist, so that the delay file's top cell entry, which holds every wire delay, matches.
+
+Delay files
+-----------
+
+- One SDF per corner (SS, TT, FF) of each final database, written by the timer from OpenROAD's extraction of the final DEF with the platform's via resistances, the extraction that sign-off makes (on release 2.3's database the file equals sign-off's parasitics file but for its date line), with one corner's libraries loaded in each session.
+- Each holds the cells' delays, the interconnect delays of every net (from input ports and into output ports too) and the Liberty's timing checks (setup, hold, recovery, removal, pulse width, the clock gates' checks).
+  Arcs from inputs held constant (tie cells, the functional mode's ``scan_en``) are written with their computed values, since the scan runs switch ``scan_en``.
+- Every triplet field is written: minimum, typical (the timer writes the mean of minimum and maximum when asked) and maximum.
+  A run reads the maximum at SS, the typical at TT and the minimum at FF, and names its field.
+- The files hold no derate and no clock uncertainty; the timer's figures that the runs compare with are taken without both as well.
+- The SRAM model has no timing. The macros are timed at their pins from the abstract Liberty's arcs (clock to read data, the input checks), which the simulator annotates onto the macro model's ports; the internal array stays untimed, an estimate as every SRAM figure.
+- The SDF files join each release's hand-off set as ``guahayona_ce_SS.sdf``, ``guahayona_ce_TT.sdf`` and ``guahayona_ce_FF.sdf``.
+
+Ports under delays
+------------------
+
+The testbench drives every input on its clock edge and samples every output on the next.
+The timed harness (``tests/timed/harness.sv``) takes the block's name and moves each port by the figures below, which ``scripts/timed_ports.tcl`` reads from the functional constraints and from the timer's mean register clock arrival at the corner (the reference pin from which the constraints count every budget), in one generated file a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input changes at (after the testbench's edge)
+     - Output taken at
+   * - chain inputs (``cfg_in_*``, ``res_in_*``, ``cfg_out_ready``, ``res_out_ready``)
+     - A + 350 ps in setup runs, A + 0 in hold runs
+     - (none)
+   * - sample bus, ``rst_n``, ``scan_en``, ``scan_in``
+     - A + 500 ps in setup runs, A + 0 in hold runs
+     - (none)
+   * - ``strap_id``
+     - A + 0 (changes only while reset is held)
+     - (none)
+   * - chain outputs (``cfg_out_*``, ``res_out_*``, ``cfg_in_ready``, ``res_in_ready``)
+     - (none)
+     - A + period - 350 ps
+   * - ``scan_out``
+     - (none)
+     - A + period - 500 ps
+
+A is the mean arrival without derates at the corner, in the field that the run reads.
+SS and TT runs are setup runs, FF runs are hold runs.
+Values set at time 0, before any edge, reach the netlist 1 ps later.
+The output taken at its required time is held for the testbench's next edge.
+From its required time until 10 ps after the next edge's mean arrival, an output must not change; a change inside that window is late (past its budget) or early (before the neighbor's capture edge), and fails the run in every corner.
+The straps' bound (``set_max_delay`` that ignores clock latency) is left to sign-off, since the straps settle during reset in every run.
+
+Runs
+----
+
+Each run is four-state, with every timing check on, negative check limits acting as IEEE 1800 section 31.9 gives them (the simulator's delayed-signal rule; the kit's hold limits at FF are negative) and violations reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner, field, period
+     - Tests
+   * - functional
+     - SS max at 1,000 ps and at 833 ps; TT typ at 833 ps; FF min at 833 ps
+     - ``workload`` (two received channels through all 96 lanes, the tap SRAM drain and the result chain, the sustained workload), ``interface`` (every model case), ``reset`` (seed 2), ``meet``, ``backpressure`` (seed 1); on release 2.3 these carry the new bit's set and clear cases
+   * - scan shift
+     - SS max, FF min, 10,000 ps
+     - the scan shift flush of all 16 chains (``tests/scan_shift_tb.sv``)
+   * - scan capture
+     - SS max, FF min, 10,000 ps
+     - capture patterns: shift in, one cycle with ``scan_en`` low, shift out, against the zero-delay run of the same netlist (``tests/scan_capture_tb.sv``)
+   * - four-state after reset
+     - SS max, FF min, 1,000 ps
+     - every control output known after reset (``tests/x_reset_tb.sv``)
+
+Every run is made on both netlists.
+
+A run passes only when all of these hold:
+
+- the testbench's own comparison passes (its pass line, exit 0);
+- the simulator reports no timing-check violation;
+- the harness reports no error: no compared output unknown after reset (control outputs always, a data bus while its valid is high, ``scan_out`` while ``scan_en`` is high), no change inside an output's window, and the simulated clock arrival at one register of each port group within 5 ps of the timer's arrival without derates;
+- the simulator's annotation report matches the delay file: every cell entry matched with no cell type mismatch, and the counts of IOPATH, INTERCONNECT and timing check entries annotated equal to the file's, with no parse error or skipped construct; fields that are empty in the file itself (the rising field of a falling-only clock gate arc) are counted and must match too;
+- every line of the log is one that the testbench, the harness or the simulator's report is known to write.
+
+A violation, an unknown, an unparsed line, a crash or a time-out fails the run.
+
+Negative runs
+-------------
+
+Each must fail, for the named reason:
+
+- At SS, a period at which the lane loop's slack without derates and uncertainty is -30 ps or worse, with timing-check violations at endpoints that the timer lists as failing at that period.
+- At FF, a copy of the delay file in which the delay of one hold-critical path is cut by its hold margin without derates plus 10 ps, with a hold violation at that path's endpoint.
+- At FF, the testbench driven without the harness (inputs at the port's clock edge, outputs sampled at the next edge).
+
+Both sizes come from the timer without derates and uncertainty and with negative limits acting, never from sign-off's slack.
+
+Power under delays
+------------------
+
+The ``workload`` run at TT at 833 ps writes its switching activity, glitches included.
+The project's power script reads it and gives the logic power at 1,200 MHz by group and unit, beside sign-off's zero-delay 31.7 mW and against the 34.9 mW goal.
+A figure over the goal is a miss with its cause.
+
+Budget
+------
+
+The timed runs go into ``make signoff`` outside CI, eight at a time, and add at most 60 minutes to its run.
+The rate of one received channel at SS fits the list to the budget; the run record gives each run's simulated cycles and time.
