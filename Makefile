@@ -3,6 +3,7 @@ PROJECT_DIR := $(CURDIR)
 BUILD_DIR ?= build/$(DESIGN)
 BUILD := $(abspath $(BUILD_DIR))
 NUM_CORES ?= 8
+TIMED_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -277,10 +278,12 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. Release 2.2's layout is judged first, then
 # release 2.3's, each with its own checks and, for each grade, its own configuration, one run
-# at a time.
+# at a time. The timed gate-level runs of both releases follow, eight at a time
+# (tests/timed/timed.mk).
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base signoff-variant
 	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
+	$(MAKE) --no-print-directory -k -j $(TIMED_JOBS) timed-releases
 
 signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
 	$(foreach grade,$(GRADES),signoff run signoff/$(grade)$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) &&) true
@@ -423,10 +426,26 @@ CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
 views: $(VIEW_FILES)
 
-# The kit has one set of extraction rules, so every corner takes the final parasitics.
-$(VIEWS)/$(DESIGN)_%.spef: $(FINAL_RESULTS)/6_final.odb
+# PARASITICS
+# OpenROAD's extraction of the final DEF with the platform's via resistances, the extraction
+# that sign-off makes; the router's own gave 8% more wire capacitance and no via resistance.
+# The kit has one set of extraction rules, so every corner takes the same parasitics.
+FINAL_SPEF = $(CHECKS_DIR)/parasitics/final.spef
+PLATFORM_PATH = $(FLOW_HOME)/platforms/asap7
+
+$(FINAL_SPEF): $(FINAL_RESULTS)/6_final.odb flow/eco_parasitics.tcl
 	@mkdir -p $(@D)
-	cp $(FINAL_RESULTS)/6_final.spef $@
+	TECH_LEF=$(PLATFORM_PATH)/lef/asap7_tech_1x_201209.lef \
+	SC_LEF="$(foreach vt,R L SL,$(PLATFORM_PATH)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	ADDITIONAL_LEFS=$(PLATFORM_PATH)/lef/$(FAKERAM).lef PLATFORM_DIR=$(PLATFORM_PATH) \
+	RCX_RULES=$(PLATFORM_PATH)/rcx_patterns.rules EXTRACT_DEF=$(FINAL_RESULTS)/6_final.def EXTRACT_SPEF=$@.new \
+	  openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/eco_parasitics.tcl > $(@D)/extract.log 2>&1
+	grep -q "^\*D_NET" $@.new
+	mv $@.new $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views_timing.tcl tools/views_timing.tcl \
   constraints/views.sdc constraints/func.sdc
@@ -864,3 +883,5 @@ eco-taps-proof-fails: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
 	  $(addprefix $(TAPS_RTL)/,$(RTL_FILES)) > $(ECO_TAPS)/proof_swapped.txt; then \
 	  echo "the tap proof passed the STATUS read select on the ID select's port"; exit 1; fi
 	grep "equivalence: differs at probe_read_id_n" $(ECO_TAPS)/proof_swapped.txt
+
+include tests/timed/timed.mk

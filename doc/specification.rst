@@ -1054,6 +1054,7 @@ The timed harness (``tests/timed/harness.sv``) takes the block's name and moves 
 
 A is the mean arrival without derates at the corner, in the field that the run reads.
 SS and TT runs are setup runs, FF runs are hold runs.
+A change that a testbench makes between edges (on the falling edge) counts from the rising edge before it and is never applied before the change itself.
 Values set at time 0, before any edge, reach the netlist 1 ps later.
 The output taken at its required time is held for the testbench's next edge.
 From its required time until 10 ps after the next edge's mean arrival, an output must not change; a change inside that window is late (past its budget) or early (before the neighbor's capture edge), and fails the run in every corner.
@@ -1088,12 +1089,17 @@ Every run is made on both netlists.
 A run passes only when all of these hold:
 
 - the testbench's own comparison passes (its pass line, exit 0);
-- the simulator reports no timing-check violation;
-- the harness reports no error: no compared output unknown after reset (control outputs always, a data bus while its valid is high, ``scan_out`` while ``scan_en`` is high), no change inside an output's window, and the simulated clock arrival at one register of each port group within 5 ps of the timer's arrival without derates;
+- the simulator reports no timing-check violation against any clock edge after the netlist's first;
+- the harness reports no error: no compared output unknown in functional mode after reset (control outputs always, a data bus while its valid is high; ``scan_out`` and the outputs in scan mode are judged by the testbench), no change inside an output's window after the first two edges, and the simulated clock arrival at one register of each port group within 5 ps of the timer's arrival without derates (a register without a clock gate, so that it sees every edge);
 - the simulator's annotation report matches the delay file: every cell entry matched with no cell type mismatch, and the counts of IOPATH, INTERCONNECT and timing check entries annotated equal to the file's, with no parse error or skipped construct; fields that are empty in the file itself (the rising field of a falling-only clock gate arc) are counted and must match too;
 - every line of the log is one that the testbench, the harness or the simulator's report is known to write.
 
 A violation, an unknown, an unparsed line, a crash or a time-out fails the run.
+
+Every net of the netlist starts unknown, and the testbench's values of time 0 need up to 630 ps at SS to pass the input buffers and the ``scan_en`` tree, while the testbench's first rising edge comes half a period after time 0.
+Checks against that first edge therefore see the netlist settle from its start, not a clocked path.
+They are counted and listed in each run's verdict (reference edge before the testbench's second rising edge) and do not fail it; every later edge is judged.
+This is a departure from a rule of no violation at all, and the run record gives the count of every run.
 
 Negative runs
 -------------

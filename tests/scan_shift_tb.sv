@@ -127,14 +127,16 @@ module scan_shift_tb;
     end
     cycles = longest + EXTRA_CYCLES;
 
-    // Shift. Inputs change and outputs are sampled on the falling edge.
+    // Shift. Inputs change on the falling edge, and outputs are sampled 0.1 ns before the
+    // rising edge, so that a delayed netlist's outputs have settled.
     scan_en = 1'b1;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       @(negedge clk);
-      seen.push_back(scan_out);
       drive_functional_inputs();
       scan_in = 16'($urandom);
       sent.push_back(scan_in);
+      #4.9;
+      seen.push_back(scan_out);
     end
 
     // Compare

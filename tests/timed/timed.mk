@@ -1,0 +1,188 @@
+# TIMED GATE-LEVEL RUNS
+# The routed netlist of VARIANT with back-annotated delays at every corner, behind the timed
+# harness, under that release's testbench. The delay files are written from the parasitics
+# of the hand-off views, one corner a session.
+include tools/timed.mk
+
+TIMED = $(CHECKS_DIR)/timed
+TIMED_RUNS = $(TIMED)/runs
+TIMED_CORNERS = SS TT FF
+TIMED_TB_ROOT = $(abspath $(TB_ROOT))
+TIMED_TB = $(TIMED_TB_ROOT)/tb/guahayona_ce_tb_pkg.sv $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv
+TIMED_INPUTS = $(TIMED)/netlist_rvt.v tests/timed/harness.sv $(TIMED_SIM) tools/check_timed_run.py
+
+# Field of the delay file, and the side of the port windows, at each corner.
+FIELD_SS = max
+FIELD_TT = typ
+FIELD_FF = min
+SIDE_SS = setup
+SIDE_TT = setup
+SIDE_FF = hold
+PERIOD_NS_1000 = 1.0
+PERIOD_NS_833 = 0.833
+
+# The design's bench arguments of each functional test.
+TEST_ARGS_workload =
+TEST_ARGS_interface =
+TEST_ARGS_meet =
+TEST_ARGS_reset = +seed=2
+TEST_ARGS_backpressure = +seed=1
+
+.PHONY: timed timed-sdf timed-functional
+
+# DELAY FILES
+$(TIMED)/$(DESIGN)_%.sdf: $(if $(TIMED_ALONE),,$(FINAL_SPEF)) flow/timed_sdf.tcl $(SDF_HOOK) $(TIMER_HOOK) constraints/func.sdc
+	@mkdir -p $(TIMED)
+	CORNER_NAME=$* PLATFORM_DIR=$(PLATFORM_PATH) OUT_DIR=$(TIMED) RESULTS_DIR=$(FINAL_RESULTS) SPEF=$(FINAL_SPEF) \
+	  TIMER_HOOK=$(TIMER_HOOK) SDF_HOOK=$(SDF_HOOK) $(PNR_EXE) -threads 4 -exit flow/timed_sdf.tcl > $(TIMED)/sdf_$*.log 2>&1
+	grep "^timed sdf $*: reference" $(TIMED)/sdf_$*.log
+	grep -q "^timed sdf $*: wrote" $(TIMED)/sdf_$*.log
+
+$(TIMED)/rvt_%.sdf: $(TIMED)/$(DESIGN)_%.sdf scripts/rvt_names.sh
+	scripts/rvt_names.sh sdf $< $@
+
+# TIMED_ALONE=1 takes the final netlist and parasitics as they stand, so that both
+# releases' runs can share one set of jobs after sign-off without stepping through the
+# flow's stages at the same time.
+TIMED_UPSTREAM = $(if $(TIMED_ALONE),,$(GATE_NETLIST))
+
+$(TIMED)/netlist_rvt.v: $(TIMED_UPSTREAM) scripts/rvt_names.sh
+	@mkdir -p $(@D)
+	scripts/rvt_names.sh netlist $(GATE_NETLIST) $@
+
+$(TIMED)/ports_%/timed_ports.svh: $(TIMED)/$(DESIGN)_%.sdf scripts/timed_ports.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	tclsh scripts/timed_ports.tcl constraints/func.sdc $(TIMED)/timer_$*.txt $* $(SIDE_$*) $@
+
+.SECONDARY: $(foreach corner,$(TIMED_CORNERS),$(TIMED)/$(DESIGN)_$(corner).sdf $(TIMED)/rvt_$(corner).sdf \
+  $(TIMED)/ports_$(corner)/timed_ports.svh)
+
+timed-sdf: $(foreach corner,$(TIMED_CORNERS),$(TIMED)/rvt_$(corner).sdf $(TIMED)/ports_$(corner)/timed_ports.svh)
+
+# FUNCTIONAL RUNS
+# Each run leaves NAME.txt with the check's verdict; the recipe fails with the run. The
+# longest tests come first, so that eight runs side by side end close together.
+TIMED_TESTS = interface backpressure meet workload reset
+TIMED_CONDITIONS = SS_1000 SS_833 TT_833 FF_833
+
+# Arguments: corner, period (ps), test.
+define timed_functional
+$(TIMED_RUNS)/func_$(1)_$(2)_$(3).txt: $(TIMED_INPUTS) $(TIMED)/rvt_$(1).sdf $(TIMED)/ports_$(1)/timed_ports.svh $(TIMED_TB)
+	@mkdir -p $(TIMED_RUNS)
+	@start=$$$$(date +%s); cd $(TIMED_TB_ROOT) && $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v $(TIMED)/rvt_$(1).sdf \
+	  $(FIELD_$(1)) $(TIMED)/ports_$(1) $(TIMED_RUNS)/func_$(1)_$(2)_$(3) $(TIMED_TB) -- \
+	  +test=$(3) $(TEST_ARGS_$(3)) +period_ns=$(PERIOD_NS_$(2)); \
+	  echo "wall $$$$(( $$$$(date +%s) - start )) s" > $(TIMED_RUNS)/func_$(1)_$(2)_$(3)/wall.txt
+	@if $(TIMED_CHECK) --log $(TIMED_RUNS)/func_$(1)_$(2)_$(3)/sim.log --sdf $(TIMED)/rvt_$(1).sdf --field $(FIELD_$(1)) \
+	  --pass "BENCH PASS" --checks $(TIMED_RUNS)/func_$(1)_$(2)_$(3)/timing_checks.txt \
+	  --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv --source tests/timed/harness.sv > $$@.new; then \
+	  mv $$@.new $$@; echo "func_$(1)_$(2)_$(3): $$$$(head -1 $$@)"; \
+	else cat $$@.new; mv $$@.new $(TIMED_RUNS)/func_$(1)_$(2)_$(3).failed; exit 1; fi
+endef
+$(foreach condition,$(TIMED_CONDITIONS),$(foreach test,$(TIMED_TESTS),\
+  $(eval $(call timed_functional,$(word 1,$(subst _, ,$(condition))),$(word 2,$(subst _, ,$(condition))),$(test)))))
+
+TIMED_FUNCTIONAL = $(foreach test,$(TIMED_TESTS),$(foreach condition,$(TIMED_CONDITIONS),$(TIMED_RUNS)/func_$(condition)_$(test).txt))
+
+timed-functional: $(TIMED_FUNCTIONAL)
+
+# SCAN AND FOUR-STATE RUNS
+# At SS and FF: the scan shift flush through every chain and the capture patterns at the
+# 100 MHz shift clock, and the run after reset at 1,000 ps.
+TIMED_SCAN_CORNERS = SS FF
+TIMED_CAPTURE_ZERO = $(TIMED_RUNS)/capture_zero_delay.txt
+
+# Arguments: run name, corner, testbench top, testbench file, pass line, plusargs.
+define timed_own
+$(TIMED_RUNS)/$(1)_$(2).txt: $(TIMED_INPUTS) $(TIMED)/rvt_$(2).sdf $(TIMED)/ports_$(2)/timed_ports.svh $(4)
+	@mkdir -p $(TIMED_RUNS)
+	@start=$$$$(date +%s); cd $(TIMED_TB_ROOT) && $(TIMED_SIM) $(3) $(TIMED)/netlist_rvt.v $(TIMED)/rvt_$(2).sdf \
+	  $(FIELD_$(2)) $(TIMED)/ports_$(2) $(TIMED_RUNS)/$(1)_$(2) $(4) -- $(6); \
+	  echo "wall $$$$(( $$$$(date +%s) - start )) s" > $(TIMED_RUNS)/$(1)_$(2)/wall.txt
+	@if $(TIMED_CHECK) --log $(TIMED_RUNS)/$(1)_$(2)/sim.log --sdf $(TIMED)/rvt_$(2).sdf --field $(FIELD_$(2)) \
+	  --pass "$(5)" --checks $(TIMED_RUNS)/$(1)_$(2)/timing_checks.txt --source $(4) --source tests/timed/harness.sv > $$@.new; then \
+	  mv $$@.new $$@; echo "$(1)_$(2): $$$$(head -1 $$@)"; \
+	else cat $$@.new; mv $$@.new $(TIMED_RUNS)/$(1)_$(2).failed; exit 1; fi
+endef
+$(foreach corner,$(TIMED_SCAN_CORNERS),\
+  $(eval $(call timed_own,scan_shift,$(corner),scan_shift_tb,$(TIMED_TB_ROOT)/tests/scan_shift_tb.sv,scan shift: PASS,+chains=$(SCAN_CHAINS) +period_ns=10))\
+  $(eval $(call timed_own,scan_capture,$(corner),scan_capture_tb,$(TIMED_TB_ROOT)/tests/scan_capture_tb.sv,scan capture: DONE,+chains=$(SCAN_CHAINS) +dump=$(TIMED_RUNS)/capture_$(corner).txt +period_ns=10))\
+  $(eval $(call timed_own,x_reset,$(corner),x_reset_tb,$(TIMED_TB_ROOT)/tests/x_reset_tb.sv,x-reset: PASS,+period_ns=1.0)))
+
+# The capture patterns of the zero-delay run of the same netlist, which every timed capture
+# run must match bit for bit.
+$(TIMED_CAPTURE_ZERO): $(TIMED_UPSTREAM) $(TIMED_TB_ROOT)/tests/scan_capture_tb.sv
+	@mkdir -p $(TIMED_RUNS)
+	cd $(TIMED_TB_ROOT) && $(GATE_SIM) tests/scan_capture_tb.sv $(GATE_NETLIST) $(TIMED_RUNS)/capture_zero_delay \
+	  +chains=$(SCAN_CHAINS) +dump=$@.new > /dev/null
+	grep -q "^scan capture: DONE" $(TIMED_RUNS)/capture_zero_delay/sim.log
+	mv $@.new $@
+
+$(TIMED_RUNS)/capture_compare_%.txt: $(TIMED_RUNS)/scan_capture_%.txt $(TIMED_CAPTURE_ZERO) scripts/compare_capture.py
+	python3 scripts/compare_capture.py $(TIMED_CAPTURE_ZERO) $(TIMED_RUNS)/capture_$*.txt --chains $(SCAN_CHAINS) > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	echo "capture $*: $$(head -1 $@)"
+
+TIMED_OWN = $(foreach corner,$(TIMED_SCAN_CORNERS),$(TIMED_RUNS)/scan_shift_$(corner).txt \
+  $(TIMED_RUNS)/capture_compare_$(corner).txt $(TIMED_RUNS)/x_reset_$(corner).txt)
+
+# NEGATIVE RUNS
+# Each must fail for its named reason, sized by the timer without derates and uncertainty.
+# At SS the lane loop is -35 ps at 680 ps. At FF the drain path into lane 29's sum bit 15
+# (launched by lane 30, toggled by every pass) is cut by its hold margin plus 10 ps. The
+# third run leaves the harness out at FF. The check confirms each reason.
+NEGATIVE = $(TIMED)/negative
+NEGATIVE_PERIOD = 680
+NEGATIVE_HOLD_ENDPOINT = u_core.u_lane_array.g_group[2].u_group.g_lane[5].u_lane.sum_q[15]$$_DFF_P_/D
+NEGATIVE_TIMER = PLATFORM_DIR=$(PLATFORM_PATH) RESULTS_DIR=$(FINAL_RESULTS) SPEF=$(FINAL_SPEF) TIMER_HOOK=$(TIMER_HOOK) \
+  $(PNR_EXE) -threads 4 -exit flow/timed_negative.tcl
+NEGATIVE_CHECK = python3 scripts/check_negative_run.py --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv --source tests/timed/harness.sv
+
+$(NEGATIVE)/timer_setup/failing_setup.txt: $(if $(TIMED_ALONE),,$(FINAL_SPEF)) flow/timed_negative.tcl
+	@mkdir -p $(@D)
+	CORNER_NAME=SS CLOCK_PERIOD_PS=$(NEGATIVE_PERIOD) OUT_DIR=$(@D) $(NEGATIVE_TIMER) > $(@D)/timer.log 2>&1
+
+$(NEGATIVE)/timer_hold/hold_path.tsv: $(if $(TIMED_ALONE),,$(FINAL_SPEF)) flow/timed_negative.tcl
+	@mkdir -p $(@D)
+	CORNER_NAME=FF HOLD_ENDPOINT='$(NEGATIVE_HOLD_ENDPOINT)' OUT_DIR=$(@D) $(NEGATIVE_TIMER) > $(@D)/timer.log 2>&1
+
+$(NEGATIVE)/rvt_FF_cut.sdf: $(TIMED)/rvt_FF.sdf $(NEGATIVE)/timer_hold/hold_path.tsv scripts/cut_hold_path.py
+	python3 scripts/cut_hold_path.py --sdf $< --path $(NEGATIVE)/timer_hold/hold_path.tsv --output $@
+
+# Arguments: run name, delay file, field, harness figures, plusargs, checker arguments,
+# environment of the run.
+define timed_negative
+$(NEGATIVE)/$(1).txt: $(TIMED_INPUTS) $(2) $(4)/timed_ports.svh $(TIMED_TB) scripts/check_negative_run.py $(filter %.txt %.tsv,$(6))
+	@mkdir -p $(NEGATIVE)
+	@cd $(TIMED_TB_ROOT) && $(7) $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v $(2) $(3) $(4) $(NEGATIVE)/$(1) $(TIMED_TB) -- $(5)
+	@if $(NEGATIVE_CHECK) --work $(NEGATIVE)/$(1) --sdf $(2) --field $(3) $(6) > $$@.new; then \
+	  mv $$@.new $$@; echo "negative $(1): $$$$(head -1 $$@)"; \
+	else cat $$@.new; mv $$@.new $(NEGATIVE)/$(1).failed; exit 1; fi
+endef
+$(eval $(call timed_negative,setup_SS,$(TIMED)/rvt_SS.sdf,max,$(TIMED)/ports_SS,+test=queue +period_ns=0.$(NEGATIVE_PERIOD),setup --failing $(NEGATIVE)/timer_setup/failing_setup.txt,))
+$(eval $(call timed_negative,hold_FF,$(NEGATIVE)/rvt_FF_cut.sdf,min,$(TIMED)/ports_FF,+test=queue +period_ns=0.833,hold --path $(NEGATIVE)/timer_hold/hold_path.tsv,))
+$(eval $(call timed_negative,harness_FF,$(TIMED)/rvt_FF.sdf,min,$(TIMED)/ports_FF,+test=queue +period_ns=0.833,harness,TIMED_HARNESS=none))
+
+TIMED_NEGATIVE = $(NEGATIVE)/setup_SS.txt $(NEGATIVE)/hold_FF.txt $(NEGATIVE)/harness_FF.txt
+
+# HAND-OFF DELAY FILES
+views: $(foreach corner,$(TIMED_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sdf)
+
+$(VIEWS)/$(DESIGN)_%.sdf: $(TIMED)/$(DESIGN)_%.sdf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ALL RUNS
+# The functional runs first, longest first, then the short ones.
+timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(TIMED_NEGATIVE)
+	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
+	@tail -n 3 $(TIMED)/table.rst
+
+# Both releases' runs in one set of jobs: make -j 8 timed-releases.
+.PHONY: timed-releases timed-base timed-eco
+timed-releases: timed-base timed-eco
+timed-base:
+	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed
+timed-eco:
+	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed
