@@ -9,3 +9,7 @@ TIMED_CHECK = python3 $(PROJECT_DIR)/tools/check_timed_run.py
 
 # Writes the delay file in the timer session of flow/timed_sdf.tcl.
 SDF_HOOK = $(PROJECT_DIR)/tools/write_sdf.tcl
+
+# Switching activity of a timed run, glitches included, for the power under delays: file,
+# scope of the netlist.
+timed_activity = --activity $(1) --activity-scope $(2)
