@@ -388,3 +388,40 @@ That review worked from the requirements and the plan only, through the spare fl
      - low to medium
      - The spares go in before the chains are stitched, and the chains are stitched by location with them, 602 or 603 flops each.
      - the placed-design check (chain lengths and every spare flop in a chain, on the placed and the final layout) and ``make scan-shift`` through every chain
+
+Findings for release 2.4, timed gate-level simulation
+=====================================================
+
+T1 to T4 are the plan's review of its section on timed gate-level simulation.
+That review worked from the requirements and the plan only, looking for timed runs that give a wrong verdict or cannot run as written.
+Run records 26 to 30 hold the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The open timer writes each delay as minimum and maximum and leaves the typical field empty unless asked. A run that reads the empty field annotates nothing, keeps the models' zero delays and passes, and the TT power figure from its activity then holds no glitches.
+     - high
+     - Every field is written (the timer's typical is the mean of minimum and maximum). Each run names its field (maximum at SS, typical at TT, minimum at FF) and negative check limits act as the standard gives them. A run fails when the simulator's count of matched cells and of applied IOPATH, INTERCONNECT and timing check entries differs from the file's, when an empty field is not one the file itself leaves empty, or when the simulated clock arrival at one register of each port group is more than 5 ps from the timer's arrival without derates.
+     - the log check of every timed run (``tools/check_timed_run.py``), with the counts and the eight arrivals in each verdict; the power record compares the timed figure with sign-off's zero-delay one
+   * - T2
+     - The negative runs sized on sign-off's slack, which carries 30 ps of setup uncertainty, 5% derates and 10 ps of hold uncertainty that the delay file does not, leave the simulated paths with margin, so a run that must fail passes.
+     - high
+     - Both are sized from the timer without derates and uncertainty and with the library's negative limits, as the simulator applies them: the lane loop reads +118.0 ps at 833 ps there, against +48.4 ps in sign-off, so the setup run uses 680 ps (-35.0 ps); the hold path into lane 29's sum bit 15 has 44.958 ps and is cut by 54.958 ps.
+     - the negative runs of ``make timed`` on release 2.3's netlist, each judged by ``scripts/check_negative_run.py`` against the timer's endpoints
+   * - T3
+     - The kit's models are RVT only, so the simulated copy renames the LVT and SLVT cells while the delay file keeps their names, and the clock tree, all SLVT, would run unannotated, its capture edge about 200 ps early at SS. A harness that took the block's name would also rename the netlist's top, whose cell entry holds every wire delay.
+     - high
+     - One script renames the netlist's cells and the delay file's cell types with the same rule. The harness is compiled into a library of its own and a configuration places it at the testbench's ``dut`` with the netlist, under its own top name, below it.
+     - the annotation counts and the clock arrivals of T1 in every timed run: every cell entry matched, no cell type mismatch, arrivals within 0.1 ps of the timer
+   * - T4
+     - A harness that samples each output once at its required time passes an out-stage whose early clock branch changes a chain output before the neighbor's capture edge, and the straps, which settle in reset in every run, pass at any delay.
+     - medium
+     - The harness checks that every output keeps the value it sampled from its required time until 10 ps after the next edge's mean arrival, at every corner. The straps' bound is left to sign-off, and the specification says so.
+     - the output window check in every timed run, and the negative run without the harness at FF

@@ -1073,7 +1073,7 @@ Each run is four-state, with every timing check on, negative check limits acting
      - Tests
    * - functional
      - SS max at 1,000 ps and at 833 ps; TT typ at 833 ps; FF min at 833 ps
-     - ``workload`` (two received channels through all 96 lanes, the tap SRAM drain and the result chain, the sustained workload), ``interface`` (every model case), ``reset`` (seed 2), ``meet``, ``backpressure`` (seed 1); on release 2.3 these carry the new bit's set and clear cases
+     - ``interface`` (every model case: full received channels through all 96 lanes, the tap SRAM drain and the result chain), ``reset`` (seed 2), ``meet``, ``backpressure`` (seed 1), and ``workload`` (two received channels, the sustained workload) at SS and TT at 833 ps; on release 2.3 these carry the new bit's set and clear cases
    * - scan shift
      - SS max, FF min, 10,000 ps
      - the scan shift flush of all 16 chains (``tests/scan_shift_tb.sv``)
@@ -1085,6 +1085,7 @@ Each run is four-state, with every timing check on, negative check limits acting
      - every control output known after reset (``tests/x_reset_tb.sv``)
 
 Every run is made on both netlists.
+The sustained workload at SS at 1,000 ps and at FF does not fit the budget (below) and is made by ``make timed-extra`` instead, outside sign-off.
 
 A run passes only when all of these hold:
 
@@ -1104,7 +1105,7 @@ This is a departure from a rule of no violation at all, and the run record gives
 Negative runs
 -------------
 
-Each must fail, for the named reason:
+Each is made on release 2.3's netlist and must fail, for the named reason:
 
 - At SS, a period at which the lane loop's slack without derates and uncertainty is -30 ps or worse, with timing-check violations at endpoints that the timer lists as failing at that period.
 - At FF, a copy of the delay file in which the delay of one hold-critical path is cut by its hold margin without derates plus 10 ps, with a hold violation at that path's endpoint.
@@ -1115,7 +1116,8 @@ Both sizes come from the timer without derates and uncertainty and with negative
 Power under delays
 ------------------
 
-The ``workload`` run at TT at 833 ps writes its switching activity, glitches included.
+The ``workload`` run at TT at 833 ps on release 2.3's netlist writes its switching activity, glitches included (``make timed-power``).
+Writing the activity slows the run several times, so this run is made apart from sign-off.
 The project's power script reads it and gives the logic power at 1,200 MHz by group and unit, beside sign-off's zero-delay 31.7 mW and against the 34.9 mW goal.
 A figure over the goal is a miss with its cause.
 
@@ -1124,3 +1126,4 @@ Budget
 
 The timed runs go into ``make signoff`` outside CI, eight at a time, and add at most 60 minutes to its run.
 The rate of one received channel at SS fits the list to the budget; the run record gives each run's simulated cycles and time.
+At SS a received channel of the workload took 267 s (101 cycles a second, 55,942 cycles in 555 s, alone on the machine), and the other tests ran at 136 to 174 cycles a second, so the list above is about 420 minutes of one core, 53 minutes on eight.

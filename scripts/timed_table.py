@@ -12,6 +12,8 @@ for folder in sorted(glob.glob(os.path.join(timed, "runs", "*")) + glob.glob(os.
         continue
     name = os.path.basename(folder)
     kind = os.path.basename(os.path.dirname(folder))
+    if name == "capture_zero_delay":
+        continue
     text = open(log).read()
     edges = re.search(r"timed harness: (\d+) rising edges of clk in ([0-9.]+) ns", text)
     summary = re.search(r"run summary: (\d+) cycles", text)

@@ -76,15 +76,23 @@ $(TIMED_RUNS)/func_$(1)_$(2)_$(3).txt: $(TIMED_INPUTS) $(TIMED)/rvt_$(1).sdf $(T
 	@if $(TIMED_CHECK) --log $(TIMED_RUNS)/func_$(1)_$(2)_$(3)/sim.log --sdf $(TIMED)/rvt_$(1).sdf --field $(FIELD_$(1)) \
 	  --pass "BENCH PASS" --checks $(TIMED_RUNS)/func_$(1)_$(2)_$(3)/timing_checks.txt \
 	  --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv --source tests/timed/harness.sv > $$@.new; then \
-	  mv $$@.new $$@; echo "func_$(1)_$(2)_$(3): $$$$(head -1 $$@)"; \
+	  rm -f $(TIMED_RUNS)/func_$(1)_$(2)_$(3).failed; mv $$@.new $$@; echo "func_$(1)_$(2)_$(3): $$$$(head -1 $$@)"; \
 	else cat $$@.new; mv $$@.new $(TIMED_RUNS)/func_$(1)_$(2)_$(3).failed; exit 1; fi
 endef
 $(foreach condition,$(TIMED_CONDITIONS),$(foreach test,$(TIMED_TESTS),\
   $(eval $(call timed_functional,$(word 1,$(subst _, ,$(condition))),$(word 2,$(subst _, ,$(condition))),$(test)))))
 
-TIMED_FUNCTIONAL = $(foreach test,$(TIMED_TESTS),$(foreach condition,$(TIMED_CONDITIONS),$(TIMED_RUNS)/func_$(condition)_$(test).txt))
+# Fitted to the budget from the rates of run record 26: every test at every corner, but the
+# sustained workload only at SS and TT at 833 ps. Its runs at SS at 1,000 ps and at FF are
+# made by make timed-extra, outside sign-off.
+TIMED_FITTED_OUT = SS_1000_workload FF_833_workload
+TIMED_FUNCTIONAL = $(filter-out $(foreach run,$(TIMED_FITTED_OUT),$(TIMED_RUNS)/func_$(run).txt), \
+  $(foreach test,$(TIMED_TESTS),$(foreach condition,$(TIMED_CONDITIONS),$(TIMED_RUNS)/func_$(condition)_$(test).txt)))
+TIMED_EXTRA = $(foreach run,$(TIMED_FITTED_OUT),$(TIMED_RUNS)/func_$(run).txt)
 
+.PHONY: timed-extra
 timed-functional: $(TIMED_FUNCTIONAL)
+timed-extra: $(TIMED_EXTRA)
 
 # SCAN AND FOUR-STATE RUNS
 # At SS and FF: the scan shift flush through every chain and the capture patterns at the
@@ -101,7 +109,7 @@ $(TIMED_RUNS)/$(1)_$(2).txt: $(TIMED_INPUTS) $(TIMED)/rvt_$(2).sdf $(TIMED)/port
 	  echo "wall $$$$(( $$$$(date +%s) - start )) s" > $(TIMED_RUNS)/$(1)_$(2)/wall.txt
 	@if $(TIMED_CHECK) --log $(TIMED_RUNS)/$(1)_$(2)/sim.log --sdf $(TIMED)/rvt_$(2).sdf --field $(FIELD_$(2)) \
 	  --pass "$(5)" --checks $(TIMED_RUNS)/$(1)_$(2)/timing_checks.txt --source $(4) --source tests/timed/harness.sv > $$@.new; then \
-	  mv $$@.new $$@; echo "$(1)_$(2): $$$$(head -1 $$@)"; \
+	  rm -f $(TIMED_RUNS)/$(1)_$(2).failed; mv $$@.new $$@; echo "$(1)_$(2): $$$$(head -1 $$@)"; \
 	else cat $$@.new; mv $$@.new $(TIMED_RUNS)/$(1)_$(2).failed; exit 1; fi
 endef
 $(foreach corner,$(TIMED_SCAN_CORNERS),\
@@ -157,7 +165,7 @@ $(NEGATIVE)/$(1).txt: $(TIMED_INPUTS) $(2) $(4)/timed_ports.svh $(TIMED_TB) scri
 	@mkdir -p $(NEGATIVE)
 	@cd $(TIMED_TB_ROOT) && $(7) $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v $(2) $(3) $(4) $(NEGATIVE)/$(1) $(TIMED_TB) -- $(5)
 	@if $(NEGATIVE_CHECK) --work $(NEGATIVE)/$(1) --sdf $(2) --field $(3) $(6) > $$@.new; then \
-	  mv $$@.new $$@; echo "negative $(1): $$$$(head -1 $$@)"; \
+	  rm -f $(NEGATIVE)/$(1).failed; mv $$@.new $$@; echo "negative $(1): $$$$(head -1 $$@)"; \
 	else cat $$@.new; mv $$@.new $(NEGATIVE)/$(1).failed; exit 1; fi
 endef
 $(eval $(call timed_negative,setup_SS,$(TIMED)/rvt_SS.sdf,max,$(TIMED)/ports_SS,+test=queue +period_ns=0.$(NEGATIVE_PERIOD),setup --failing $(NEGATIVE)/timer_setup/failing_setup.txt,))
@@ -174,8 +182,9 @@ $(VIEWS)/$(DESIGN)_%.sdf: $(TIMED)/$(DESIGN)_%.sdf
 	cp $< $@
 
 # ALL RUNS
-# The functional runs first, longest first, then the short ones.
-timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(TIMED_NEGATIVE)
+# The functional runs first, longest first, then the short ones. The negative runs are made
+# once, on release 2.3's netlist.
+timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NEGATIVE))
 	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
 	@tail -n 3 $(TIMED)/table.rst
 
@@ -186,3 +195,40 @@ timed-base:
 	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed
 timed-eco:
 	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed
+
+# POWER UNDER DELAYS
+# The workload at TT at 833 ps with its switching activity, glitches included, read by the
+# power script as sign-off's zero-delay activity is. Writing the activity slows the run
+# several times, so this run is made apart from sign-off (run record 29).
+TIMED_POWER = $(TIMED)/power
+TIMED_POWER_RUN = $(TIMED_POWER)/func_TT_833_workload
+TIMED_SCOPE = guahayona_ce_tb.dut.u_net
+
+.PHONY: timed-power
+timed-power: $(TIMED_POWER)/compare.txt
+
+$(TIMED_POWER)/activity.tcl: $(TIMED_INPUTS) $(TIMED)/rvt_TT.sdf $(TIMED)/ports_TT/timed_ports.svh $(TIMED_TB) scripts/timed_activity.py
+	@mkdir -p $(TIMED_POWER)
+	cd $(TIMED_TB_ROOT) && $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v $(TIMED)/rvt_TT.sdf typ $(TIMED)/ports_TT \
+	  $(TIMED_POWER_RUN) $(TIMED_TB) -- +test=workload +period_ns=0.833 \
+	  $(call timed_activity,$(TIMED_POWER_RUN)/activity.saif,$(TIMED_SCOPE))
+	$(TIMED_CHECK) --log $(TIMED_POWER_RUN)/sim.log --sdf $(TIMED)/rvt_TT.sdf --field typ --pass "BENCH PASS" \
+	  --checks $(TIMED_POWER_RUN)/timing_checks.txt --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv \
+	  --source tests/timed/harness.sv > $(TIMED_POWER)/run.txt || { cat $(TIMED_POWER)/run.txt; exit 1; }
+	python3 scripts/timed_activity.py --saif $(TIMED_POWER_RUN)/activity.saif --scope $(TIMED_SCOPE) \
+	  --netlist $(TIMED)/netlist_rvt.v --lef $(PLATFORM_PATH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --output $@
+
+# Against the 1,200 MHz grade's zero-delay breakdown of the last sign-off run.
+$(TIMED_POWER)/compare.txt: $(TIMED_POWER)/activity.tcl scripts/power_compare.py
+	CLOCK_PERIOD_PS=833 PLATFORM_DIR=$(PLATFORM_PATH) POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
+	  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/parasitics/TT.spef POWER_ACTIVITY=$< \
+	  POWER_TABLE=$(TIMED_POWER)/$(DESIGN)_1200 $(POWER_ANALYSIS) > $(TIMED_POWER)/power.log 2>&1 \
+	  || { tail -3 $(TIMED_POWER)/power.log; exit 1; }
+	grep "^power analysis:" $(TIMED_POWER)/power.log
+	python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(TIMED_POWER)/$(DESIGN)_1200.json \
+	  --clock $(TIMED_POWER)/$(DESIGN)_1200.clock.json --activity $< --macro-mw $(MACRO_MW_$(DESIGN)_1200) \
+	  --signoff-def $(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/layout/final.def \
+	  --title "Power of $(DESIGN)_1200 at TT on the workload, timed run" > $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst
+	python3 scripts/power_compare.py $(POWER_DIR)/breakdown_$(DESIGN)_1200.rst $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst > $@
+	tail -1 $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst
