@@ -174,6 +174,32 @@ $(eval $(call timed_negative,harness_FF,$(TIMED)/rvt_FF.sdf,min,$(TIMED)/ports_F
 
 TIMED_NEGATIVE = $(NEGATIVE)/setup_SS.txt $(NEGATIVE)/hold_FF.txt $(NEGATIVE)/harness_FF.txt
 
+# BAD INPUTS
+# Each check of the timed runs must fail once: the log check on a passing FF run judged
+# against the SS delay file, the negative check on that passing run, the capture compare on
+# a dump with one bit flipped, and the port figures on constraints with a command they do
+# not know.
+TIMED_FAILS = $(NEGATIVE)/checks_fail.txt
+
+$(TIMED_FAILS): $(TIMED_RUNS)/func_FF_833_reset.txt $(TIMED_RUNS)/capture_compare_SS.txt $(NEGATIVE)/timer_hold/hold_path.tsv
+	@mkdir -p $(NEGATIVE)
+	@if $(TIMED_CHECK) --log $(TIMED_RUNS)/func_FF_833_reset/sim.log --sdf $(TIMED)/rvt_SS.sdf --field min --pass "BENCH PASS" \
+	  --checks $(TIMED_RUNS)/func_FF_833_reset/timing_checks.txt --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv \
+	  --source tests/timed/harness.sv > $@.log1; then echo "the log check passed a run against another corner's delay file"; exit 1; fi
+	grep -q "annotation of IOPATH differs" $@.log1
+	@if $(NEGATIVE_CHECK) --work $(TIMED_RUNS)/func_FF_833_reset --sdf $(TIMED)/rvt_FF.sdf --field min \
+	  hold --path $(NEGATIVE)/timer_hold/hold_path.tsv > $@.log2; then echo "the negative check passed a passing run"; exit 1; fi
+	grep -q "^negative run: FAIL" $@.log2
+	awk 'NR == 2 { $$5 = (substr($$5, 1, 1) == "0" ? "1" : "0") substr($$5, 2) } 1' $(TIMED_RUNS)/capture_SS.txt > $@.dump
+	@if python3 scripts/compare_capture.py $(TIMED_CAPTURE_ZERO) $@.dump > $@.log3; then \
+	  echo "the capture compare passed a flipped bit"; exit 1; fi
+	grep -q "DIFFER, 1 of" $@.log3
+	{ cat constraints/func.sdc; echo "set_input_transition 20 [all_inputs]"; } > $@.sdc
+	@if tclsh scripts/timed_ports.tcl $@.sdc $(TIMED)/timer_SS.txt SS setup $@.svh > $@.log4 2>&1; then \
+	  echo "the port figures read constraints with an unknown command"; exit 1; fi
+	grep -q "timed ports FAILED: constraints line not understood" $@.log4
+	cat $@.log1 $@.log2 $@.log3 $@.log4 | grep -E "annotation of IOPATH|^negative run|DIFFER|FAILED" | cut -c 1-160 > $@
+
 # HAND-OFF DELAY FILES
 views: $(foreach corner,$(TIMED_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sdf)
 
@@ -184,7 +210,7 @@ $(VIEWS)/$(DESIGN)_%.sdf: $(TIMED)/$(DESIGN)_%.sdf
 # ALL RUNS
 # The functional runs first, longest first, then the short ones. The negative runs are made
 # once, on release 2.3's netlist.
-timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NEGATIVE))
+timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NEGATIVE) $(TIMED_FAILS))
 	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
 	@tail -n 3 $(TIMED)/table.rst
 
