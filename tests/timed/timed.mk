@@ -215,11 +215,16 @@ timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NE
 	@tail -n 3 $(TIMED)/table.rst
 
 # Both releases' runs in one set of jobs: make -j 8 timed-releases.
-.PHONY: timed-releases timed-base timed-eco
+.PHONY: timed-releases timed-base timed-eco timed-prepare
+timed-prepare: timed-sdf $(TIMED)/netlist_rvt.v
 timed-releases: timed-base timed-eco
+# The delay files come first: a run waits for its corner's file, and make would otherwise
+# start the short runs of the corner written first ahead of the long runs of the others.
 timed-base:
+	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed-prepare
 	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed
 timed-eco:
+	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed-prepare
 	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed
 
 # POWER UNDER DELAYS
