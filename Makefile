@@ -283,7 +283,7 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base signoff-variant
 	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
-	$(MAKE) --no-print-directory -k -j $(TIMED_JOBS) timed-releases
+	$(MAKE) --no-print-directory -k -j 2 timed-releases
 
 signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
 	$(foreach grade,$(GRADES),signoff run signoff/$(grade)$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) &&) true

@@ -214,18 +214,22 @@ timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NE
 	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
 	@tail -n 3 $(TIMED)/table.rst
 
-# Both releases' runs in one set of jobs: make -j 8 timed-releases.
+# Both releases' runs side by side, four at a time each: make timed-releases. Each release
+# takes its own four job slots, because with one shared set the release that asks first
+# takes nearly all of them and the other's long runs start last.
+TIMED_RELEASE_JOBS = $(shell expr $(TIMED_JOBS) / 2)
+
 .PHONY: timed-releases timed-base timed-eco timed-prepare
 timed-prepare: timed-sdf $(TIMED)/netlist_rvt.v
 timed-releases: timed-base timed-eco
 # The delay files come first: a run waits for its corner's file, and make would otherwise
 # start the short runs of the corner written first ahead of the long runs of the others.
 timed-base:
-	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed-prepare
-	+$(MAKE) --no-print-directory VARIANT=base TIMED_ALONE=1 timed
+	$(MAKE) --no-print-directory -j $(TIMED_RELEASE_JOBS) VARIANT=base TIMED_ALONE=1 timed-prepare
+	$(MAKE) --no-print-directory -k -j $(TIMED_RELEASE_JOBS) VARIANT=base TIMED_ALONE=1 timed
 timed-eco:
-	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed-prepare
-	+$(MAKE) --no-print-directory VARIANT=eco TIMED_ALONE=1 timed
+	$(MAKE) --no-print-directory -j $(TIMED_RELEASE_JOBS) VARIANT=eco TIMED_ALONE=1 timed-prepare
+	$(MAKE) --no-print-directory -k -j $(TIMED_RELEASE_JOBS) VARIANT=eco TIMED_ALONE=1 timed
 
 # POWER UNDER DELAYS
 # The workload at TT at 833 ps with its switching activity, glitches included, read by the
