@@ -4,7 +4,8 @@ Guahayona-CE integration notes
 
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
 Release 2.3 is one layout in two grades, 1,000 MHz and 1,200 MHz: release 2.2's layout, built at 1,200 MHz's 833 ps like releases 2.0 and 2.1 and with spare cells, changed by metal only (sections Release 2.2 and Release 2.3).
-The figures come from that layout as run record 24 built and signed it off, unless a section says otherwise.
+Release 2.4 keeps both layouts and adds delay files to their hand-off sets (section Release 2.4).
+The figures come from release 2.3's layout as run record 24 built and signed it off, and the views' and row timing's from release 2.4's release run (run record 30), unless a section says otherwise.
 
 Placement in the row
 ====================
@@ -76,7 +77,7 @@ The block's tree takes the clock to the registers with these mean arrivals, whic
      - 27 ps
 
 The SRAMs are clocked one buffer ahead of the registers beside them, which is most of the skew above.
-The chip's tree must bring ``clk`` to abutted instances within 88.7 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
+The chip's tree must bring ``clk`` to abutted instances within 85.6 ps of each other, the skew that the chain paths between them tolerate at either grade (see Chain timing in the row).
 The port budgets count from the mean arrival at the block's registers.
 
 Chain timing in the row
@@ -88,7 +89,7 @@ The abutment adds no wire, and the clock reaches every ``clk`` pin with the same
 That skew is the largest difference in arrival between two instances, either way, and it is added to both uncertainties because every path of the row runs between two instances.
 The clock is propagated. With an ideal clock the open timer takes the views' latest insertion off the launch and their earliest off the capture, which is about 45 ps optimistic at SS.
 
-Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.3 ps at SS, midway between the early and the late arrival of the register nearest the mean).
+Each path is split into two sides at the mean clock arrival at the registers that the port budgets count from (228.2 ps at SS, midway between the early and the late arrival of the register nearest the mean).
 The launch side is the view's clock-to-output less that arrival, and the receiving side is the view's setup time plus it.
 Each side must stay within 350 ps (specification, Chain timing across the abutment), and the check fails otherwise.
 The table gives the worst bit of each signal, which is the same at every boundary of the row of four:
@@ -102,44 +103,44 @@ The table gives the worst bit of each signal, which is the same at every boundar
      - Setup slack at SS, 833 ps
      - Hold slack at FF
    * - ``cfg_out_data`` to ``cfg_in_data`` (32 bits)
-     - 202.8 ps
-     - 309.2 ps
-     - 302.6 ps
-     - 89.2 ps
+     - 197.3 ps
+     - 306.8 ps
+     - 310.2 ps
+     - 86.9 ps
    * - ``cfg_out_first`` to ``cfg_in_first``
-     - 194.6 ps
-     - 311.0 ps
-     - 297.4 ps
-     - 94.9 ps
+     - 190.8 ps
+     - 308.1 ps
+     - 304.1 ps
+     - 93.2 ps
    * - ``cfg_out_valid`` to ``cfg_in_valid``
-     - 187.3 ps
-     - 291.0 ps
-     - 324.6 ps
-     - 102.9 ps
+     - 182.7 ps
+     - 288.6 ps
+     - 331.8 ps
+     - 98.9 ps
    * - ``res_out_data`` to ``res_in_data`` (64 bits)
-     - 203.7 ps
-     - 288.8 ps
-     - 331.6 ps
-     - 88.7 ps
+     - 198.5 ps
+     - 286.6 ps
+     - 335.5 ps
+     - 85.6 ps
    * - ``res_out_valid`` to ``res_in_valid``
-     - 200.2 ps
-     - 309.0 ps
-     - 293.8 ps
-     - 97.0 ps
+     - 195.3 ps
+     - 306.6 ps
+     - 301.1 ps
+     - 93.6 ps
    * - ``cfg_in_ready`` to ``cfg_out_ready`` (west)
-     - 204.4 ps
-     - 267.5 ps
-     - 331.1 ps
-     - 108.5 ps
+     - 201.5 ps
+     - 266.8 ps
+     - 334.7 ps
+     - 108.4 ps
    * - ``res_in_ready`` to ``res_out_ready`` (west)
-     - 203.0 ps
-     - 282.6 ps
-     - 317.4 ps
-     - 103.6 ps
+     - 199.5 ps
+     - 281.2 ps
+     - 322.3 ps
+     - 102.5 ps
 
-With no skew, each of the three boundaries has 293.8 ps of setup slack at SS at 833 ps (on ``res_out_valid`` to ``res_in_valid``), 460.8 ps at 1,000 ps, and 88.7 ps of hold slack at FF (on ``res_out_data``).
-Skew between two neighbors takes from both one for one, so the row tolerates 88.7 ps at either grade, set by hold at FF.
-Every side is within 311 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
+With no skew, each of the three boundaries has 301.1 ps of setup slack at SS at 833 ps (on ``res_out_valid`` to ``res_in_valid``), 468.1 ps at 1,000 ps, and 85.6 ps of hold slack at FF (on ``res_out_data``).
+Skew between two neighbors takes from both one for one, so the row tolerates 85.6 ps at either grade, set by hold at FF.
+Every side is within 309 ps, because the chain stages stand at the edges beside their pins and the flow repairs the chain ports against our 350 ps share at 833 ps.
 
 Reset and straps
 ================
@@ -255,6 +256,19 @@ The order of the flops in each chain is written to ``scan_chains.txt`` in the bu
 Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
 
+Release 2.4
+===========
+
+Release 2.4 changes no layout: its layouts are release 2.2's and release 2.3's, and it adds to each hand-off set the delay files of the routed netlist at SS, TT and FF, with which both netlists were simulated at every corner (specification, Release 2.4).
+
+- ``guahayona_ce_SS.sdf``, ``guahayona_ce_TT.sdf`` and ``guahayona_ce_FF.sdf`` hold every cell's delays, the interconnect delay of every net (from the input ports and into the output ports too) and the Liberty's timing checks (setup, hold, recovery, removal, pulse width, the clock gates' checks), in ps, with the netlist's own cell names (LVT and SLVT).
+- Every triplet field is written: minimum, maximum and, as typical, their mean. Our runs read the maximum at SS, the typical at TT and the minimum at FF.
+- The files carry no derate and no clock uncertainty, so a run with them is less pessimistic than sign-off, whose slack stays the figure to hold.
+- The SRAM macros are timed at their pins from the abstract's typical-only arcs at every corner, so every SRAM figure is an estimate; their internal timing is not modeled.
+- 19,859 arcs from one output of a cell to another (the full adders' carry to sum) are left out, because a Verilog path cannot start at an output; the sum's own arcs from the inputs carry its delay.
+- The files and the hand-off SPEF come from OpenROAD's extraction of the final layout, the extraction that sign-off makes; from release 2.4 on, the timing views, the hand-off SDC and the row timing read it too (section Views and constraints).
+- A run of the block with these files should start its clock only after the inputs have settled: from time zero the block's input buffers and ``scan_en`` tree take up to 630 ps at SS, and a clock edge before that meets unsettled pins (we count such checks at the first edge and judge every later one).
+
 Release 2.3
 ===========
 
@@ -366,13 +380,16 @@ Views and constraints
      - the final netlist of the layout
      - sign-off's gatesim and equiv checks, ``make scan-shift`` and ``make x-reset``
    * - ``guahayona_ce_SS.spef`` and the others
-     - the router's extraction of the final layout; the kit has one set of extraction rules, so the three files are equal
-     - used by ``make check-views`` and ``make check-handoff-sdc``; sign-off extracts its own parasitics
+     - OpenROAD's extraction of the final DEF with the platform's via resistances, the extraction that sign-off makes (release 2.4; the router's own before); the kit has one set of extraction rules, so the three files are equal
+     - used by ``make check-views``, ``make check-handoff-sdc`` and the delay files
+   * - ``guahayona_ce_SS.sdf``, ``_TT.sdf``, ``_FF.sdf`` (release 2.4)
+     - the timer, one corner in a session of its own, from the SPEF above, without derates or uncertainty, every triplet field written
+     - every timed run of ``make signoff`` reads them and fails unless the simulator applied every entry and the clock reached one register of each port group within 5 ps of the timer
    * - ``guahayona_ce_func.sdc``, ``guahayona_ce_shift.sdc`` (1,000 MHz), ``guahayona_ce_1200_func.sdc``, ``guahayona_ce_1200_shift.sdc`` (1,200 MHz)
      - ``flow/views_sdc.tcl``, from the sign-off constraints of each grade, with each port budget as a number for each corner
      - ``make check-handoff-sdc``, every port's slack and the block's worst within 1 ps of the sign-off constraints of the same grade
 
-The shift views are new in release 2.1; the figures above come from release 2.3's layout (run record 24).
+The shift views are new in release 2.1; the figures above come from release 2.4's views of release 2.3's layout (run record 30).
 Shift is 100 MHz in both grades, so one set of shift views serves both.
 
 The SDC files read on their own, with the netlist, the SPEF and the Liberty files of the kit and the SRAM.
@@ -396,5 +413,4 @@ Not checked, or checked only in part:
 - ``scan_en`` is free in the shift views, as in sign-off's shift mode, so each of their figures is the worse of the shift cycle and the capture cycle at 100 MHz. Holding ``scan_en`` at the chip level does not take the capture arcs out of a view.
 - No timing view holds the straps' 1 ns maximum delay, which only the hand-off SDC carries. The views time the straps as ordinary inputs of ``clk``.
 - Row timing reads only the functional views, so the shift views have not been read above the block.
-- The scan shift and four-state runs of the netlist are zero-delay, and scan capture mode is not simulated at gate level.
-- The hand-off SPEF is the router's extraction, not sign-off's, so slacks read with it differ from sign-off's by a few ps (+29.5 against +35.2 ps of setup at SS at 833 ps in release 2.1); the 1 ps comparison uses the same SPEF on both sides.
+- The timed runs cover the testbench's tests at SS, TT and FF and the scan shift, capture and four-state runs at SS and FF, on both netlists; the straps' bound, the SRAMs' internal timing, derates and uncertainty are left to sign-off, and the sustained workload runs in sign-off only at SS and TT at 833 ps.

@@ -1,6 +1,6 @@
-=============================================
+================================================
 Run 20: the closing ECO's timer against sign-off
-=============================================
+================================================
 
 In release 2.1 the closing ECO stage read a worst setup slack of +2.8 ps at SS on the routed database, where sign-off read +35.2 ps on the same layout, and it resized one cell on the ``res_in_valid`` path that sign-off did not need.
 We timed release 2.1's databases in the router the way the stage did and with each of its differences from sign-off switched off alone, per path class of ``scripts/path_table.py`` (checks at output ports included), in func mode at 833 ps and at 1,000 ps.

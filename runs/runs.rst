@@ -282,6 +282,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
    * - 23
      - eb06538
      - release 2.2: plain ``make signoff`` from a clean checkout, both grades SIGNOFF PASS, figures equal to run 22's; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r23_release_2_2.rst``
    * - 24
      - df9c90a
      - release 2.3's metal-only ECO on release 2.2's database: 11 spares, 31 nets routed again, every own check and every sign-off check but the record passing in both grades; slack at 833 ps
@@ -291,7 +298,6 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 
      - 0
      - 7,188
-     - ``r23_release_2_2.rst``
      - ``r24_eco_saturation.rst``
    * - 25
      - 6aa6502
@@ -303,3 +309,53 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r25_release_2_3.rst``
+   * - 26
+     - 9549f4f, b7b36ef
+     - release 2.4: rate of the timed runs (a received channel in 267 s at SS) and the list fitted to 60 minutes on eight cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26_timed_rate.rst``
+   * - 27
+     - e55e4a6
+     - release 2.4: timed runs of both netlists at SS, TT and FF, every one passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27_timed_runs.rst``
+   * - 28
+     - e55e4a6
+     - release 2.4: the three negative timed runs, each failing for its named reason
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r28_timed_negative.rst``
+   * - 29
+     - e55e4a6
+     - release 2.4: power under delays at 1,200 MHz from the timed workload at TT; not obtained, the run with activity had not ended after 4 hours
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r29_power_under_delays.rst``
+   * - 30
+     - e55e4a6
+     - release 2.4: plain ``make signoff`` from a clean checkout, all four configurations SIGNOFF PASS and every timed run passing; slack at 833 ps
+     - +48.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 7,188
+     - ``r30_release_2_4.rst``
