@@ -1124,6 +1124,6 @@ A figure over the goal is a miss with its cause.
 Budget
 ------
 
-The timed runs go into ``make signoff`` outside CI, eight at a time, and add at most 60 minutes to its run.
+The timed runs go into ``make signoff`` outside CI, eight at a time (four for each release), and add at most 60 minutes to its run.
 The rate of one received channel at SS fits the list to the budget; the run record gives each run's simulated cycles and time.
 At SS a received channel of the workload took 267 s (101 cycles a second, 55,942 cycles in 555 s, alone on the machine), and the other tests ran at 136 to 174 cycles a second, so the list above is about 420 minutes of one core, 53 minutes on eight.

@@ -25,7 +25,7 @@ Time
 The whole command took 2 h 12 min 12 s.
 Sign-off of both layouts with every own check took 70 minutes, 13 more than in run record 25, because the CI command ran beside it for its first 9 minutes and two timed power runs (run record 29) shared the machine throughout.
 The timed runs took 62 minutes, 2 more than the 60 minutes of the budget, for a cause in the make rules: make started every SS run first, because it wrote the SS delay file first and a run waits for its corner's file, so the four ``interface`` runs at TT and FF, the longest of the list, began 39 minutes late.
-Commit ``8996a0b`` writes every delay file before any run starts, and ``ae53c19`` gives each release four job slots of its own, because with one shared set of eight the release that asked first took seven of them and the other's long runs again started late. A run of the timed runs alone with both changes was under way when this record was written.
+Commit ``8996a0b`` writes every delay file before any run starts, and ``ae53c19`` gives each release four job slots of its own, because with one shared set of eight the release that asked first took seven of them and the other's long runs again started late. With both, ``make -j 2 timed-releases`` alone in the main build of ``ae53c19``, on the same databases and with one other simulation beside it, ran the same 51 runs in 59 min 19 s, every run with the verdict it must have: within the budget, by less than a minute.
 
 Hand-off views on sign-off's extraction
 =======================================
