@@ -1127,3 +1127,291 @@ Budget
 The timed runs go into ``make signoff`` outside CI, eight at a time (four for each release), and add at most 60 minutes to its run.
 The rate of one received channel at SS fits the list to the budget; the run record gives each run's simulated cycles and time.
 At SS a received channel of the workload took 267 s (101 cycles a second, 55,942 cycles in 555 s, alone on the machine), and the other tests ran at 136 to 174 cycles a second, so the list above is about 420 minutes of one core, 53 minutes on eight.
+
+Release 3.0: a compact derivative
+=================================
+
+Release 3.0 is a second product of the block for a receiver whose row gives each of its four instances about 15% less area.
+It keeps release 2.3's function exactly (``STATUS`` bit 11 and ``ID`` revision 1 included), the ten 256x128 SRAMs, the ports, modes, port budgets and clock targets, both grades and the 64 spare groups.
+Only the outline is new, with what follows from it: the floorplan, the pins, the grid, the tree and the placement.
+Releases 2.2 and 2.3 stay products as well, and make still rebuilds them exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk`` in ``func``
+   * - 1,000 MHz
+     - ``guahayona_ce_compact``
+     - 1.000 ns
+   * - 1,200 MHz
+     - ``guahayona_ce_compact_1200``, SRAMs at 1.8 mW each
+     - 0.833 ns
+
+Each configuration has locked limits of the same name, equal to the block's limits of its grade but for the die area goal (34,215 to 34,216 um2).
+The top module stays ``guahayona_ce``.
+The RTL is the patched copy that make writes for release 2.3, synthesized with the same script and constraints, and one layout serves both grades, built at 833 ps as release 2.2's was.
+
+Outline
+-------
+
+The specification's 54% starting utilization (section Floorplan, Size) binds the block, whose outline stays frozen in releases 2.2 and 2.3.
+The derivative's outline is its own requirement, set by its row at 65% starting utilization of release 2.2's placed cells and the SRAMs (design review D1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Release 2.2's placed cells (run record 23)
+     - 7,187.7 um2 of 45,564 cells
+   * - SRAMs, 10 x 16.72 um x 84.0 um
+     - 14,044.8 um2
+   * - Core box at 65%
+     - 32,665 um2
+   * - Core box at 2:1
+     - 255.600 um x 127.800 um
+   * - Die, with a 2 um margin on each side
+     - 259.600 um x 131.800 um = 34,215.3 um2 from (0, 0), 84.8% of release 2.2's 40,331.5 um2
+   * - Core, corners snapped to the 0.054 um x 0.270 um placement grid
+     - (2.052, 2.160) to (257.580, 129.600), 255.528 um x 127.440 um = 32,564.5 um2
+   * - Starting utilization of the snapped core
+     - 65.2%
+
+The figure comes from release 2.2's layout and does not follow the derivative's own synthesis, whose netlist has release 2.3's logic (about 30 cells more).
+At the floorplan, before repair, the tree, hold buffers and spares, the cells and SRAMs fill about 61% of this core, as release 2.2's filled 51.4% of its own.
+The floorplan check therefore holds each variant's die and core to its own derivation (release 2.2 at 54% of its frozen netlist, the derivative at 65% of release 2.2's placed cells) and prints the utilization it finds.
+
+North band
+----------
+
+Before any script of the derivative, we measured where release 2.2's cells stand (run record 32).
+The lane loop, the chain-stage strips and most of the control cluster stand in the north band, above the SRAM row and its halo, and the wrapper logic stands in the five channels.
+The pair gaps and halos hold no cell, and the end gaps hold only taps and 8.6 um2 of logic.
+
+.. list-table:: Release 2.2's cell area by region, taps left out (um2)
+   :header-rows: 1
+
+   * - Region
+     - Placed, before the tree
+     - Final
+   * - North band
+     - 5,655.0
+     - 5,849.5
+   * - Channels
+     - 1,117.0
+     - 1,329.6
+   * - End gaps
+     - 8.1
+     - 8.6
+   * - All
+     - 6,780.2
+     - 7,187.7
+
+The lane array is 4,793 um2 of the final band, and the register file, chains, sequencer and scaler another 548 um2.
+In the channels stand the feed and training reads (457 um2), the sample input (305 um2), the tap store and drain (179 um2) and 227 um2 of hold and repair buffers.
+
+The derivative keeps the SRAM row, so its channels and mouths are release 2.2's and only the band shrinks, from 52.78 x 277.938 um (14,670 um2) to 41.44 x 255.528 um (10,589 um2), 72% of its area.
+The channel mouths' soft blockages take 240 um2 of it and the taps about 31 um2, which leaves 10,318 um2 for cells.
+
+.. list-table:: Density of the derivative's band
+   :header-rows: 1
+
+   * - Cells put in the band
+     - Placed, before the tree
+     - Final
+   * - Those above the row in release 2.2
+     - 54.8%
+     - 56.7%
+   * - Those and the channel cells
+     - 65.6%
+     - 69.6%
+
+The plan expected about 50%, and 70% is accepted at global placement with no global-route overflow.
+The channels keep their cells, so the band should stand at about 55% at placement and 57% at the end.
+Where the band cannot hold its cells, they move into the channels and the end gaps before any SRAM moves.
+
+Floorplan
+---------
+
+The floorplan script of the block places the SRAM row unchanged: five face-to-face pairs, channels of 11.988 um, pair gaps of 3.996 um and a 2 um halo.
+The row is 243.124 um long and centred in the core, from x 8.262 to 251.386 um, with its bottom at 2.160 um and its top at 86.160 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 3.0
+   * - Core
+     - 277.938 x 138.780 um
+     - 255.528 x 127.440 um
+   * - Beside each end of the row
+     - 17.4 um
+     - 6.2 um (6.21 west, 6.19 east)
+   * - End-gap rows after the halo
+     - 15.4 um
+     - 4.2 um
+   * - North band, SRAM top plus halo (88.16 um) to the core top
+     - 52.78 x 277.938 um
+     - 41.44 x 255.528 um
+   * - Band density at the final layout
+     - 40.7%
+     - 56.7% (estimate, run record 32)
+
+- The tap step leaves row pieces under 14 um beside a macro without a tap, and every 4.2 um end-gap row is such a piece.
+  The floorplan script already puts a tap at each end of every row piece that has none (section Floorplan, Taps), so the end gaps are tapped and stay open to cells (design review D3).
+  The clock trunk runs north in the west end gap.
+- The lanes are left to the placer, which forms the loop in the band as in release 2.2.
+- The chain stages are held to 10 um strips at the west and east edges beside their pins.
+- The control cluster stands between the loop and the SRAMs and in the channels.
+
+Spare points
+------------
+
+The spare groups keep their cells, their count and their regions, but their points are derived from the band and not scaled from release 2.2's table (design review D2).
+Scaling by the outline moves a point by 0.92 of its height while the band shrinks by 0.79, so the lowest points of release 2.2's table would land on the SRAMs and their halo.
+The band is found by query, from the SRAM tops plus halo to the core top, and release 2.2 keeps its fixed table; only the derivative's settings select the derived points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Points
+   * - lane band
+     - 32
+     - rows at 62% and 86% of the band's height (y 113.85 and 123.80 um), ten each at x = core left + (i + 0.5) x core width / 10 (14.83 to 244.80 um); rows at 13% and 37% (y 93.55 and 103.49 um), three each on the west and east side of the control cluster, spread between the chain-stage strip and the cluster
+   * - control cluster
+     - 20
+     - the centres of a 5 x 4 grid over the cluster's placed box after global placement
+   * - west chain-stage strip
+     - 6
+     - x = core left + 5 um (7.05 um), spread evenly over the chain pins' span less 3 um at each end (y 91.86 to 124.26 um)
+   * - east chain-stage strip
+     - 6
+     - x = core right - 5 um (252.58 um), the same y
+
+The cluster's box spans the 10th to the 90th percentile of the x and y of the cells of the sequencer, scaler, register file, reply, result arbiter, feed, drain and command root, and is kept inside the band.
+Much of the feed and drain stands in the channels, so the box's lower edge will usually be the band's.
+The points are written beside the placed database.
+The placed-design check reads them and fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than 5 um from its point (a figure to be set from the first placement).
+
+Pins
+----
+
+The pins keep release 2.2's sides, layers, counts and script, and their offsets follow the derivative's own edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Offsets, release 2.2 and release 3.0 (um)
+   * - West and east
+     - ``cfg_*``, ``res_*``, 101 on each edge, each east pin at its west twin's offset and layer
+     - M4 and M6, alternating at 0.384 um
+     - centred on the lane band's middle, 94.5 to 132.9 and 88.9 to 127.3
+   * - South
+     - ``clk`` and ``rst_n`` at the west end, ``smp_*`` under the capture channels
+     - M5
+     - capture channel centres 42.15, 91.58, 239.85 and 30.98, 80.40, 228.67
+   * - North
+     - ``strap_id``, ``scan_*``
+     - M5
+     - scan pins over sixteen strips of the core, the straps at its middle (141.02 and 129.82)
+
+The derivative has its own pin-order document, generated from its final DEF by the block's pin table script and held to its LEF and DEF by the pin-order check.
+Its edges are shorter and its offsets differ, so it does not abut release 2.2's block and a row holds derivatives only.
+
+Power grid
+----------
+
+The grid keeps its layers and pitch: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um as the supply pins, the SRAM grid, and nothing on M8 or M9.
+The core has 24 M7 straps of each rail (26 in release 2.2).
+
+We take the chip's M8 straps at a 43.2 um pitch, VDD and VSS alternating 21.6 um apart with release 2.2's phase from the die origin, and feed each rail where its M8 straps cross its M7 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M8 straps at y (um)
+     - M7 straps at x (um)
+     - Points
+   * - VDD
+     - 25.0, 68.2, 111.4
+     - 4.724 + 10.8k, k = 0 to 23
+     - 72
+   * - VSS
+     - 3.4, 46.6, 89.8
+     - 4.052 + 10.8k, k = 0 to 23
+     - 72
+
+The VSS strap at 133.0 um of release 2.2 lies outside the 131.8 um die, and the one at 3.4 um takes its place.
+Note that the north band, which draws most of the logic power, then has one VSS row (89.8 um) where release 2.2 had two.
+Each SRAM is taken at 1.5 mW at 1,000 MHz and 1.8 mW at 1,200 MHz (estimate).
+The same power in 85% of the area raises the current density, so the drop is measured on the derivative's layout and not carried over from release 2.2's 1.35% and 1.62%.
+
+Clock tree
+----------
+
+The tree keeps its structure and scripts (section Clock tree).
+The SLVT trunk runs from the southwest pin north in the west end gap (x about 4.2 um), then east to the root at the core centre (129.8, 65.9 um), about 189 um against 201 um in release 2.2.
+The tree builder's tree below it is bounded to 30 ps of skew, the SRAM clock pins hang on the register tree after it, and the spare flops on free-running leaves after it.
+The farthest sink is about 383 um from the pin, against 417 um.
+
+Budgets
+-------
+
+Both grades are judged on the same layout, built at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Sign-off of ``guahayona_ce_compact`` and ``guahayona_ce_compact_1200``
+     - SIGNOFF PASS
+   * - Setup at SS at 833 ps
+     - at least +25 ps in every class
+   * - Hold at FF
+     - met
+   * - Insertion and skew at every corner
+     - at most 350 ps and within 80 ps
+   * - Port registers from the mean arrival
+     - within 30 ps
+   * - Cell area
+     - at most 7,350 um2
+   * - Logic power at 1,200 MHz
+     - at most 32.5 mW, with the 34.9 mW goal in ``guahayona_ce_compact_1200``
+   * - SLVT
+     - at most 28% of cells
+   * - Static IR drop
+     - within 3% on each rail
+   * - Die area
+     - 34,215 to 34,216 um2
+
+A target missed after three different, well-founded attempts stays listed in ``signoff/pending`` and in the README with its best figure and cause, and the rest goes on.
+
+Verification
+------------
+
+- The derivative's netlist is proved equivalent to release 2.3's patched RTL.
+- Release 2.3's patched testbench runs on the derivative's netlists in sign-off, and release 2.2's reads are a fault that must fail it.
+- Every own check of the project runs on the derivative's layout: scan shift through every chain, the four-state run after reset, the clock tree at every corner, row timing for a row of four derivatives, the views against flat analysis, the hand-off constraints, pin order, and the placed-design and floorplan checks.
+  Each is also seen to fail on its bad input with the derivative's outline.
+- The timed gate-level runs of section Release 2.4 run on the derivative's netlist with release 2.3's list, the derivative's own delay files and its harness figures, under the same pass rule.
+
+Build and hand-off
+------------------
+
+- ``make VARIANT=compact`` builds and judges the derivative in its own build folder, ``build/guahayona_ce_compact/``.
+  Its flow settings (``flow/compact.mk``) take the block's and change only the outline, the spare plan and the derivative's own settings.
+- Every new behaviour of a shared script is selected by the derivative's settings only, with release 2.2's result as the default (design review D4).
+  Release 2.2's netlist, final DEF and LEF rebuilt after such a change are compared with those rebuilt before it, and must be equal.
+- ``make signoff`` builds and signs off all three layouts, six configurations in all, and runs every own check and the timed runs of all three netlists within 4 hours on eight cores, with the derivative's layout and sign-off run beside release 2.2's.
+- CI places the derivative too, with its floorplan check and early sign-off, and stays within 20 minutes.
+- ``make VARIANT=compact views gds`` writes the derivative's hand-off set to ``build/guahayona_ce_compact/views/``: GDS, LEF, the Liberty views of each mode at SS, TT and FF, netlist, SPEF, the hand-off SDC of each grade, the three delay files and its pin-order table.
