@@ -359,3 +359,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r30_release_2_4.rst``
+   * - 32
+     - e55e4a6
+     - release 3.0: release 2.2's placed and final cell area by unit and region, and the derivative's north-band density from it (54.8% placed, 56.7% final)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,188
+     - ``r32_north_band.rst``
