@@ -425,3 +425,42 @@ Run records 26 to 30 hold the runs named below.
      - medium
      - The harness checks that every output keeps the value it sampled from its required time until 10 ps after the next edge's mean arrival, at every corner. The straps' bound is left to sign-off, and the specification says so.
      - the output window check in every timed run, and the negative run without the harness at FF
+
+Findings for release 3.0, the compact derivative
+================================================
+
+D1 to D4 are the plan's review of its section on the compact derivative.
+That review worked from the requirements and the plan only, through the outline, the SRAM row, the spare points, the taps, the pins, the grid, the tree and the build, and recomputed the budgets.
+It found the north band able to hold about 69% even with every cell in it, the row inside the core, enough pin room on the shorter west and east edges and under the capture channels, the farthest sink about 383 um from the clock pin against 417 um, an IR drop of about 1.9% on average and 2.25% in the band (an estimate, to be measured), and chain timing across four derivatives sound.
+Its estimate of ``make signoff`` at about 204 minutes in series led the plan to a 4-hour budget with the derivative's layout built beside release 2.2's.
+Run record 32 holds the measurement of the band, and run records 33 to 35 the first placement, closure and the release run of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - By release 1.0's measure the derivative starts at (6,500 + 14,044.8) / 32,665 = 62.9%, and no outline 15% smaller can start at the specification's 54% with the same function and SRAMs.
+     - not a fault of the plan
+     - Decision: the 54% binds the specification's block, whose outline stays frozen in releases 2.2 and 2.3 and is rebuilt by every ``make signoff``. The derivative is a second product whose outline is its own requirement, 65% of release 2.2's placed cells and the SRAMs, derived in the specification (section Release 3.0, Outline) and held by the die area goal of its locked limits.
+     - the floorplan check, which holds each variant's die and core to its own derivation (release 2.2 at 54%, the derivative at 65%) and is seen failing on each variant's bad input; sign-off's die area goal of ``guahayona_ce_compact`` and ``guahayona_ce_compact_1200`` (run records 33 and 35)
+   * - D2
+     - The outline's height shrinks by 0.92 but the north band by 0.79 (52.78 to 41.44 um above the row and its halo at 88.16 um), so release 2.2's spare points scaled by the outline put the lowest rows, those of the control cluster and the lane band beside it, on the SRAMs or their halo. Legalization then scatters those groups, and the chains are stitched around misplaced flops.
+     - high
+     - Under the derivative's setting only, the points are derived from the band, found by query from the SRAM tops plus halo to the core top, and the control-cluster groups from the cluster's placed box after global placement, kept inside the band. The points are written beside the placed database, and the placed-design check fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than about 5 um from its point.
+     - the placed-design check on the derivative's placed and final layouts, and on its bad input with a group moved into a halo (run records 33 and 35)
+   * - D3
+     - (255.528 - 243.124) / 2 less 2 um of halo leaves 4.2 um of rows at each end of the SRAM row, against 15.4 um in release 2.2. The tap step leaves row pieces under 14 um beside a macro without a tap, some 319 at each end, which breaks the 30 um tap rule.
+     - high
+     - The floorplan script already puts a tap at each end of every row piece that the tap step leaves without one, as it does for the channel rows (R5), so every end-gap row is tapped and the end gaps stay open to cells. The clock trunk runs north in the west end gap.
+     - sign-off's early run on the derivative's placed design in CI, which judges the tap rule, and the placed-design check counting row pieces without a tap, seen failing on a copy with one tap removed (run record 33)
+   * - D4
+     - Release 2.3 maps its change by hand onto named spare gates, and its [frozen] start is the rebuilt release 2.2 database. A spare that a shared script changed for D2 or D3 moved in release 2.2 would therefore not show in the frozen check, and the change would be routed to gates that are no longer where it was mapped.
+     - high
+     - Every new behaviour of a shared script is selected by the derivative's settings only, with release 2.2's result as the default.
+     - release 2.2's netlist, final DEF and LEF rebuilt after the change compared with those rebuilt before it, and equal; release 2.3's two configurations passing in the same ``make signoff`` (run records 34 and 35)
