@@ -5,6 +5,7 @@ Guahayona-CE integration notes
 These notes are for the chip team that places four Guahayona-CE instances in the receiver DSP.
 Release 2.3 is one layout in two grades, 1,000 MHz and 1,200 MHz: release 2.2's layout, built at 1,200 MHz's 833 ps like releases 2.0 and 2.1 and with spare cells, changed by metal only (sections Release 2.2 and Release 2.3).
 Release 2.4 keeps both layouts and adds delay files to their hand-off sets (section Release 2.4).
+Release 3.0 is a derivative with release 2.3's function in a smaller outline, for a second receiver's row, and section Release 3.0 gives what differs for the chip.
 The figures come from release 2.3's layout as run record 24 built and signed it off, and the views' and row timing's from release 2.4's release run (run record 30), unless a section says otherwise.
 
 Placement in the row
@@ -255,6 +256,60 @@ Every stage inverts through SDFH's QN output, so the chains of odd length (603 f
 The order of the flops in each chain is written to ``scan_chains.txt`` in the build's results; after the clock tree, flops on one clock net follow each other.
 Shift is timed at 100 MHz with 3 ns budgets on every port, and the shift views give chip timing these ports at each corner (section Views and constraints).
 The chains of the four instances may be run in parallel or joined at the chip level.
+
+Release 3.0
+===========
+
+Release 3.0 is a derivative of the block for a second receiver, whose row gives each instance about 15% less area.
+It has release 2.3's function and registers (``ID`` revision 1 included), its ports and their behavior, modes, port budgets, clock targets and both grades, in an outline and a layout of its own (specification, Release 3.0).
+Its sign-off configurations are ``guahayona_ce_compact`` (1,000 MHz) and ``guahayona_ce_compact_1200`` (1,200 MHz), and the top module is still ``guahayona_ce``.
+
+The derivative does not abut release 2.2's or release 2.3's block.
+Its west and east edges are shorter and its chain pins stand at other offsets, so a row is built of four derivatives, each unrotated, with no gap, instance k at k times 259.600 um and its ``strap_id`` tied to k.
+The pin sides, layers and abutment rules are those of section Placement in the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 2.2 and 2.3
+     - Release 3.0
+   * - Die, from (0, 0)
+     - 282.019 x 143.010 um
+     - 259.600 x 131.800 um
+   * - Chain pins on the west and east edges, from the south edge
+     - about 94.5 to 132.9 um
+     - about 88.9 to 127.3 um
+   * - Sample bus groups on the south edge, centre of each capture channel
+     - 42.15, 91.58 and 239.85 um
+     - 30.98, 80.40 and 228.67 um
+   * - ``clk`` and ``rst_n``
+     - west end of the south edge
+     - the same, at the same x
+   * - Middle of the straps and scan enable on the north edge
+     - 141.02 um
+     - 129.82 um
+   * - M7 supply straps, VDD at x = 4.724 + 10.8k um, VSS at x = 4.052 + 10.8k um
+     - k = 0 to 25
+     - k = 0 to 23
+   * - Chip M8 straps that the block's drop assumes, at y
+     - VDD at 25.0, 68.2 and 111.4 um, VSS at 46.6, 89.8 and 133.0 um
+     - VDD at 25.0, 68.2 and 111.4 um, VSS at 3.4, 46.6 and 89.8 um
+   * - Supply points a rail
+     - 78
+     - 72
+   * - Pin-order document
+     - Guahayona-CE pin order
+     - the derivative's own, generated from its final DEF
+   * - Hand-off set
+     - ``build/guahayona_ce/eco/views/`` (release 2.3) and ``build/guahayona_ce/views/`` (release 2.2)
+     - ``build/guahayona_ce_compact/views/``, from ``make VARIANT=compact views gds``
+
+The offsets above follow from the floorplan script's rules; the derivative's pin-order document, which the pin-order check holds to its LEF and final DEF, is the reference for the chip.
+The chip's VSS strap at 133.0 um lies outside the derivative's die, so the block's drop assumes the one at 3.4 um instead, and the chip's M8 straps must cross the derivative's M7 straps at the points above.
+
+The hand-off set holds the same kinds of file as release 2.3's: GDS, LEF, the Liberty views of each mode at SS, TT and FF, netlist, SPEF, the hand-off SDC of each grade, the three delay files and the pin-order table.
+The clock arrivals, insertion and skew, the row's chain timing and skew allowance, the power, the static drop and the scan chain lengths of the derivative come from its own layout, and are given in its run records and the README, not in the sections above, which hold release 2.3's.
 
 Release 2.4
 ===========
