@@ -1,17 +1,33 @@
 DESIGN = guahayona_ce
 PROJECT_DIR := $(CURDIR)
-BUILD_DIR ?= build/$(DESIGN)
-BUILD := $(abspath $(BUILD_DIR))
 NUM_CORES ?= 8
 TIMED_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# VARIANTS
+# The flow builds release 2.2's layout, the base. The checks, the hand-off set and sign-off
+# judge the layout of VARIANT: by default release 2.3's, the base's database changed by
+# metal only (see eco/eco.mk), with the patched testbenches and its results in folders of
+# its own; VARIANT=base judges release 2.2. VARIANT=compact builds and judges release 3.0,
+# the derivative in its own outline, from the same patched copy of the checkout as release
+# 2.3, in a build folder of its own beside the base's.
+VARIANT ?= eco
+ifeq ($(VARIANT),compact)
+BASE_BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR ?= $(BASE_BUILD_DIR)_compact
+FLOW_CONFIG = flow/compact.mk
+else
+BUILD_DIR ?= build/$(DESIGN)
+BASE_BUILD_DIR = $(BUILD_DIR)
+FLOW_CONFIG = flow/config.mk
+endif
+BUILD := $(abspath $(BUILD_DIR))
+
 include tools/tools.mk
-include flow/config.mk
+include $(FLOW_CONFIG)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-NETLIST = $(BUILD)/synth/$(DESIGN).v
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/base
 
@@ -22,31 +38,51 @@ GRADES = guahayona_ce guahayona_ce_1200
 PERIOD_guahayona_ce = 1000
 PERIOD_guahayona_ce_1200 = 833
 
-# VARIANTS
-# The flow builds release 2.2's layout, the base. The checks, the hand-off set and sign-off
-# judge the layout of VARIANT: by default release 2.3's, the base's database changed by
-# metal only (see eco/eco.mk), with the patched testbenches and its results in folders of
-# its own; VARIANT=base judges release 2.2.
-VARIANT ?= eco
-FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
-FINAL_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
 ifeq ($(VARIANT),base)
+NETLIST = $(BUILD)/synth/$(DESIGN).v
+FINAL_RESULTS = $(RESULTS)
+FINAL_LOGS = $(LOGS)
 CHECKS_DIR = $(BUILD)
 TB_ROOT = .
-CONFIG_SUFFIX =
 RUN_SUFFIX =
+config_name = $(1)
+run_name = $(1)
+else ifeq ($(VARIANT),compact)
+NETLIST = $(ECO_NETLIST)
+FINAL_RESULTS = $(RESULTS)
+FINAL_LOGS = $(LOGS)
+CHECKS_DIR = $(BUILD)
+TB_ROOT = $(BASE_BUILD_DIR)/eco/src
+config_name = $(patsubst $(DESIGN)%,$(DESIGN)_compact%,$(1))
+run_name = $(call config_name,$(1))
+VARIANT_SOURCES = eco-src eco-synth
+VARIANT_CHECKS = compact-checks-fail
 else
+NETLIST = $(BUILD)/synth/$(DESIGN).v
+FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
+FINAL_LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
 CHECKS_DIR = $(BUILD)/$(VARIANT)
-TB_ROOT = $(BUILD_DIR)/eco/src
-CONFIG_SUFFIX = _eco
+TB_ROOT = $(BASE_BUILD_DIR)/eco/src
 RUN_SUFFIX = -eco
+config_name = $(1)_eco
+run_name = $(1)-eco
 VARIANT_SOURCES = eco-src eco-synth
 VARIANT_CHECKS = eco-taps-fails eco-taps-proof-fails eco-equiv eco-equiv-fails eco-lef eco-lef-fails
 endif
 
+# The RTL that the flow builds and the configurations of the layout that it builds: release
+# 2.2's, or the derivative's from the patched copy.
+ifeq ($(VARIANT),compact)
+FLOW_RTL = $(addprefix $(BASE_BUILD_DIR)/eco/src/,$(RTL_FILES))
+layout_config = $(call config_name,$(1))
+else
+FLOW_RTL = $(RTL_FILES)
+layout_config = $(1)
+endif
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
-  WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BLOCK_DONT_USE)"
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BLOCK_DONT_USE)" SYNTH_NETLIST_FILES=$(NETLIST)
 
 # Each stage keeps a list of its inputs' hashes, which is rewritten only when one of them
 # changes. Stages depend on these lists, so a new date alone redoes nothing. Only the
@@ -67,7 +103,12 @@ endef
   sim ci clean FORCE
 all: place
 
+# Release 2.3's patched copy, its synthesis and its metal change.
+include eco/eco.mk
+
 # SYNTHESIS
+# The derivative takes the patched copy's netlist (eco/eco.mk).
+ifneq ($(VARIANT),compact)
 $(BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 
@@ -77,11 +118,14 @@ $(NETLIST): $(BUILD)/synth.hash
 	$(call run_synthesis,$@.new,$(@D),$(PROJECT_DIR)/constraints/func.sdc,$(RTL_FILES))
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
+endif
+
 synth: $(NETLIST)
 
 # FLOORPLAN
 $(BUILD)/floorplan.hash: FORCE | $(NETLIST)
-	$(call hash_inputs,$(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pdn.tcl)
+	$(call hash_inputs,$(NETLIST) constraints/func.sdc flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
+	  flow/floorplan.tcl flow/pdn.tcl)
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.hash
 	@mkdir -p $(RESULTS) $(LOGS)
@@ -195,7 +239,7 @@ layout: place gds picture
 
 # CHECKS
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
-  --floorplan $(RESULTS)/2_floorplan.def
+  $(foreach file,$(filter-out flow/config.mk,$(FLOW_CONFIG)),--config $(file)) --floorplan $(RESULTS)/2_floorplan.def
 
 # CI stops on a constraint that matches nothing and on ports or endpoints left untimed,
 # then on an illegal macro or a supply in pieces. Cells sit on their rails only after
@@ -258,13 +302,12 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 # EQUIVALENCE
 # The last netlist of the CI flow, with scan stitched, against the RTL.
 equiv: $(RESULTS)/3_place.odb
-	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv $(RTL_FILES)
+	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv $(FLOW_RTL)
 
 # SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/guahayona_ce.toml --early $(RESULTS)/3_place.def
-	signoff run signoff/guahayona_ce_1200.toml --early $(RESULTS)/3_place.def
+	$(foreach grade,$(GRADES),signoff run signoff/$(call layout_config,$(grade)).toml --early $(RESULTS)/3_place.def &&) true
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -286,7 +329,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 timed-releases
 
 signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
-	$(foreach grade,$(GRADES),signoff run signoff/$(grade)$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) &&) true
+	$(foreach grade,$(GRADES),signoff run signoff/$(call config_name,$(grade)).toml $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory path-tables floorplan-picture power-breakdown
 
 # Every testbench run in the simulator, in four states.
@@ -297,7 +340,6 @@ sim:
 ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early eco-signoff-ci eco-sim
 	$(MAKE) --no-print-directory VARIANT=base reset-state reset-state-fails
 
-include eco/eco.mk
 
 # RESET STATE
 # The chain stages and the sequencer must hold their reset values in internal reset and in
@@ -597,8 +639,8 @@ stage-paths: $(RESULTS)/$(STAGE).odb
 # flop that it took and the read data bits 11 and 16) get tables of their own.
 .PHONY: path-tables
 path-tables: $(FINAL_RESULTS)/6_final.odb
-	@set -e; for grade in $(GRADES); do \
-	  out=build/signoff/$$grade$(RUN_SUFFIX); tables=$(CHECKS_DIR)/path_tables_$$grade.rst; \
+	@set -e; for pair in $(foreach grade,$(GRADES),$(grade):$(call run_name,$(grade))); do \
+	  grade=$${pair%%:*}; out=build/signoff/$${pair#*:}; tables=$(CHECKS_DIR)/path_tables_$$grade.rst; \
 	  python3 scripts/path_table.py $$out func SS setup --count 10 > $$tables; \
 	  python3 scripts/path_table.py $$out func FF hold --count 10 >> $$tables; \
 	  python3 scripts/path_table.py $$out shift SS setup --count 5 >> $$tables; \
@@ -794,16 +836,16 @@ MACRO_MW_guahayona_ce_1200 = 1.8
 # Checks that the grade's last sign-off run read this layout, then runs the analysis and the
 # tables: grade.
 define power_grade
-@for file in $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/parasitics/TT.spef $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/layout/final.def; do \
-  test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(1)$(RUN_SUFFIX) first)"; exit 1; }; \
+@for file in $(SIGNOFF_RUNS)/$(call run_name,$(1))/activity/activity.tcl $(SIGNOFF_RUNS)/$(call run_name,$(1))/parasitics/TT.spef $(SIGNOFF_RUNS)/$(call run_name,$(1))/layout/final.def; do \
+  test -f $$file || { echo "power breakdown FAILED: no $$file (run sign-off of $(call run_name,$(1)) first)"; exit 1; }; \
 done
 CLOCK_PERIOD_PS=$(PERIOD_$(1)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/parasitics/TT.spef POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl \
+  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(call run_name,$(1))/parasitics/TT.spef POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(call run_name,$(1))/activity/activity.tcl \
   POWER_TABLE=$(POWER_DIR)/$(1) $(POWER_ANALYSIS) > $(POWER_DIR)/$(1).log 2>&1 || { tail -3 $(POWER_DIR)/$(1).log; exit 1; }
 grep "^power analysis:" $(POWER_DIR)/$(1).log
 python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(POWER_DIR)/$(1).json \
-  --clock $(POWER_DIR)/$(1).clock.json --activity $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
-  --signoff-def $(SIGNOFF_RUNS)/$(1)$(RUN_SUFFIX)/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
+  --clock $(POWER_DIR)/$(1).clock.json --activity $(SIGNOFF_RUNS)/$(call run_name,$(1))/activity/activity.tcl --macro-mw $(MACRO_MW_$(1)) \
+  --signoff-def $(SIGNOFF_RUNS)/$(call run_name,$(1))/layout/final.def --title "Power of $(1) at TT on the workload" > $(POWER_DIR)/breakdown_$(1).rst
 tail -1 $(POWER_DIR)/breakdown_$(1).rst
 
 endef

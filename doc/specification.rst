@@ -1293,10 +1293,11 @@ The band is found by query, from the SRAM tops plus halo to the core top, and re
      - 6
      - x = core right - 5 um (252.58 um), the same y
 
-The cluster's box spans the 10th to the 90th percentile of the x and y of the cells of the sequencer, scaler, register file, reply, result arbiter, feed, drain and command root, and is kept inside the band.
-Much of the feed and drain stands in the channels, so the box's lower edge will usually be the band's.
+The cluster's box spans the 10th to the 90th percentile of the x and y of the registers of the sequencer, scaler, register file, reply, the chains' centre stages and the command root that stand in the band, with its lower edge at least 2 um above the band's.
+The feed and drain stand mostly in the channels and are left out, so the box is short (about 50 x 11 um) and the grid's rows stand about 3 um apart.
 The points are written beside the placed database.
-The placed-design check reads them and fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than 5 um from its point (a figure to be set from the first placement).
+The placed-design check reads them and fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than 8 um from its point.
+At the first placement the lane and control groups stood within 1.4 um of their points and the strip groups within 6.0 um, as in release 2.2, because detailed placement pushes them off the chain-stage regions (run record 33).
 
 Pins
 ----

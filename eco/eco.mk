@@ -2,7 +2,8 @@
 # Release 2.3 changes release 2.2's function by metal only, so the main line keeps release 2.2's
 # RTL and rebuilds its database. The RTL, model and testbench change is a patch applied to a copy
 # of the checkout, and the patched RTL is synthesized with the main line's script and constraints.
-ECO_DIR = $(BUILD)/eco
+# The derivative (VARIANT=compact) is built from the same copy in the base's build folder.
+ECO_DIR = $(abspath $(BASE_BUILD_DIR))/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCH = eco/saturation_seen.patch
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -26,8 +27,8 @@ eco-src:
 	  [ -e "$(ECO_DIR)/src.new/$$file" ] || rm "$$file"; \
 	done
 	@rm -rf $(ECO_DIR)/src.new
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BUILD_DIR)/eco/src > $(ECO_DIR)/design.json
-	python3 scripts/eco_design.py $(ECO_SRC)/designs/$(DESIGN)_1200.json $(BUILD_DIR)/eco/src > $(ECO_DIR)/design_1200.json
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py $(ECO_SRC)/designs/$(DESIGN)_1200.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design_1200.json
 
 # SYNTHESIS
 $(ECO_DIR)/synth.hash: eco-src
@@ -88,10 +89,10 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 # CHECKS OF THE CHANGE
 # The changed netlist against the patched RTL, and the base's, which must differ.
 eco-equiv: $(ECO_RESULTS)/6_final.odb eco-src
-	$(EQUIV_SCRIPT) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/equiv $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES))
+	$(EQUIV_SCRIPT) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/equiv $(addprefix $(BASE_BUILD_DIR)/eco/src/,$(RTL_FILES))
 
 eco-equiv-fails: $(RESULTS)/6_final.odb eco-src
-	@if $(EQUIV_SCRIPT) $(RESULTS)/6_final.odb $(ECO_DIR)/equiv_release_2_2 $(addprefix $(BUILD_DIR)/eco/src/,$(RTL_FILES)) \
+	@if $(EQUIV_SCRIPT) $(RESULTS)/6_final.odb $(ECO_DIR)/equiv_release_2_2 $(addprefix $(BASE_BUILD_DIR)/eco/src/,$(RTL_FILES)) \
 	  > $(ECO_DIR)/equiv_release_2_2.txt 2>&1; then \
 	  echo "release 2.2's netlist passed equivalence with the patched RTL"; exit 1; fi
 	grep "equivalence: FAIL" $(ECO_DIR)/equiv_release_2_2.txt

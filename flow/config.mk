@@ -32,6 +32,8 @@ BLOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 # the placement grid (specification, Floorplan, Size).
 export DIE_AREA = 0 0 282.019 143.010
 export CORE_AREA = 2.052 2.160 279.990 140.940
+STARTING_UTILIZATION = 54
+OUTLINE_CELL_AREA = 20870
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

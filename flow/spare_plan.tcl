@@ -5,24 +5,28 @@
 # registers, sequencer, scaler and result center, and each chain-stage strip a column of six.
 set spare_regions {lane control west east}
 set spare_points {}
-foreach y {121.0 133.5} {
-  foreach x {24 49 74 99 124 149 174 199 224 249} {
-    lappend spare_points [list lane $x $y]
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) eq "band"} {
+  source [file join [file dirname [info script]] spare_band.tcl]
+} else {
+  foreach y {121.0 133.5} {
+    foreach x {24 49 74 99 124 149 174 199 224 249} {
+      lappend spare_points [list lane $x $y]
+    }
   }
-}
-foreach y {95.0 107.5} {
-  foreach x {26 50 74 210 232 254} {
-    lappend spare_points [list lane $x $y]
+  foreach y {95.0 107.5} {
+    foreach x {26 50 74 210 232 254} {
+      lappend spare_points [list lane $x $y]
+    }
   }
-}
-foreach y {93.0 99.0 105.0 111.0} {
-  foreach x {104 126 148 170 192} {
-    lappend spare_points [list control $x $y]
+  foreach y {93.0 99.0 105.0 111.0} {
+    foreach x {104 126 148 170 192} {
+      lappend spare_points [list control $x $y]
+    }
   }
-}
-foreach y {96 102 108 114 120 126} {
-  lappend spare_points [list west 7.0 $y]
-  lappend spare_points [list east 275.0 $y]
+  foreach y {96 102 108 114 120 126} {
+    lappend spare_points [list west 7.0 $y]
+    lappend spare_points [list east 275.0 $y]
+  }
 }
 
 # The cells of one group and the tie cell that holds each one's inputs. The flop's D is

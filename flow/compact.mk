@@ -1,0 +1,17 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/flow/config.mk
+
+# FLOORPLAN
+# Release 3.0's own outline: the core box of 65% starting utilization at 2:1 around release
+# 2.2's 7,187.7 um2 of placed cells and the 14,044.8 um2 of SRAMs, 2 um inside the die, with
+# its corner snapped to the placement grid (specification, Release 3.0).
+export DIE_AREA = 0 0 259.600 131.800
+export CORE_AREA = 2.052 2.160 257.580 129.600
+STARTING_UTILIZATION = 65
+OUTLINE_CELL_AREA = 21232.5
+
+# PLACEMENT
+# Spare points are derived from the north band and the control cluster as placed, and the
+# placed-design check holds each group within SPARE_REACH (um) of its point.
+export SPARE_PLAN = band
+export SPARE_REACH = 8.0
