@@ -54,7 +54,7 @@ puts "macros: [llength $macros] checked"
 # Gate inputs sit on their group's tie cells, gates and ties are dont_touch, and each flop
 # is free, on the ungated clock and the scan enable, with D tied low.
 source [file join [file dirname [info script]] spare_plan.tcl]
-set spare_reach 15.0
+set spare_reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 15.0}]
 
 proc driver_through_buffers {net} {
   while {$net ne "NULL"} {
@@ -82,6 +82,17 @@ foreach macro $macros {
     [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
 
+# Pair gaps, between the halos of two SRAMs side by side.
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    set b [$second getBBox]
+    if {[$b xMin] >= [$a xMax] && [$b xMin] - [$a xMax] < [ord::microns_to_dbu 10.0] && [$a yMin] == [$b yMin]} {
+      lappend halos [list "gap of [$first getName]" [$a xMax] [$a yMin] [$b xMin] [$a yMax]]
+    }
+  }
+}
+
 # Spares that a metal change has taken are listed beside the database, and only their ties
 # and the flop's D are not judged.
 set used [dict create]
@@ -95,12 +106,22 @@ if {[file exists $used_file]} {
 }
 
 set region_counts [dict create]
+set farthest [dict create]
 set index 0
 set spare_cells 0
 foreach point $spare_points {
   lassign $point region x y
   set group [format "spare_%s_%02d" $region $index]
   incr index
+  set point_x [ord::microns_to_dbu $x]
+  set point_y [ord::microns_to_dbu $y]
+  foreach halo $halos {
+    lassign $halo macro left bottom right top
+    if {$left <= $point_x && $point_x <= $right && $bottom <= $point_y && $point_y <= $top} {
+      puts [format "FAIL spare group %s has its point (%.1f, %.1f) in the halo of %s" $group $x $y $macro]
+      incr failures
+    }
+  }
   set expected [list tielo $spare_tie_low tiehi $spare_tie_high flop $spare_flop]
   foreach {name master value} $spare_gates {
     lappend expected $name $master
@@ -152,6 +173,9 @@ foreach point $spare_points {
     continue
   }
   set distance [expr {hypot($sum_x / 14 - $x, $sum_y / 14 - $y)}]
+  if {![dict exists $farthest $region] || $distance > [dict get $farthest $region]} {
+    dict set farthest $region $distance
+  }
   if {$distance > $spare_reach} {
     puts [format "FAIL spare group %s is %.1f um from its point (%.1f, %.1f), over %.0f um" $group $distance $x $y $spare_reach]
     incr failures
@@ -204,7 +228,42 @@ foreach region $spare_regions {
   }
 }
 puts "spares used: [dict size $used]"
+puts "spares farthest from their points: [join [lmap region $spare_regions {format "%s %.1f um" $region [expr {[dict exists $farthest $region] ? [dict get $farthest $region] : 0}]}] {, }], limit $spare_reach um"
 puts "spares: [join [lmap region $spare_regions {format "%s %d" $region [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]}] {, }] groups, $spare_cells cells"
+
+# TAPS
+# Every row piece holds a tap, the short ones beside the SRAMs and at the row's ends too.
+set tapped [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend tapped [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set untapped 0
+set pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr pieces
+  set found 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach span [dict get $tapped [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    if {$untapped < 10} {
+      puts [format "FAIL row piece %s at (%.3f, %.3f) has no tap" [$row getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+    incr untapped
+    incr failures
+  }
+}
+puts "taps: $pieces row pieces, $untapped without a tap"
 
 # CHAINS
 # Sixteen chains of 602 or 603 flops, spare flops included.

@@ -14,6 +14,7 @@ ROW_HEIGHT = 0.27
 OUTLINE_TOLERANCE = 0.001
 CHANNEL_WIDTH = (11.0, 13.0)
 PAIR_GAP_MIN = 2.0
+UTILIZATION_TOLERANCE = 0.5
 
 
 def read_config(path):
@@ -173,6 +174,15 @@ def check_floorplan(layout, settings, faults):
     print("floorplan: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, utilization %.2f%% of cells and macros" %
           (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1], die_area,
            core_right - core_left, core_top - core_bottom, 100.0 * used / core_area))
+    # The outline was set from a cell and SRAM area at a starting utilization, each variant its own.
+    if "STARTING_UTILIZATION" not in settings or "OUTLINE_CELL_AREA" not in settings:
+        faults.append("the flow settings give no STARTING_UTILIZATION and OUTLINE_CELL_AREA")
+    else:
+        starting = 100.0 * float(settings["OUTLINE_CELL_AREA"]) / core_area
+        wanted = float(settings["STARTING_UTILIZATION"])
+        print("floorplan: starting utilization %.2f%% of %s um2, against %.0f%%" % (starting, settings["OUTLINE_CELL_AREA"], wanted))
+        if abs(starting - wanted) > UTILIZATION_TOLERANCE:
+            faults.append("starting utilization is %.2f%%, not %.0f%% within %.1f points" % (starting, wanted, UTILIZATION_TOLERANCE))
     aspect = (core_top - core_bottom) / (core_right - core_left)
     if abs(aspect - ASPECT_RATIO) > 0.02:
         faults.append("core height over width is %.3f, not %.2f" % (aspect, ASPECT_RATIO))
@@ -371,14 +381,17 @@ def check_threshold_mix(layout, limit, faults):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings; a later file overrides an earlier one")
     parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement, with the chains stitched")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell sizes; default the platform's")
     parser.add_argument("--max-slvt-percent", type=float, default=28.0)
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = args.lef or glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")) + \
         [os.path.join(platform, "fakeram_256x128.lef")]
