@@ -56,7 +56,7 @@ TB_ROOT = $(BASE_BUILD_DIR)/eco/src
 config_name = $(patsubst $(DESIGN)%,$(DESIGN)_compact%,$(1))
 run_name = $(call config_name,$(1))
 VARIANT_SOURCES = eco-src eco-synth
-VARIANT_CHECKS = compact-checks-fail
+VARIANT_CHECKS = check-floorplan-fails check-placed-fails compact-checks-fail
 else
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
@@ -273,12 +273,16 @@ check-placed-fails: $(RESULTS)/3_place.odb
 	grep "FAIL spare group spare_east_63 is .* um from its point" $(BUILD)/check_spares_bad.txt
 	grep "FAIL spare groups in region east: 5 of 6" $(BUILD)/check_spares_bad.txt
 
-# The check must fail on a floorplan with a rotated SRAM and an east pin off its west twin, on
-# an SLVT share over its bound, and on an outline moved by 0.54 um.
+# The check must fail on a floorplan in the variant's outline with a rotated SRAM and an east pin
+# off its west twin, on an SLVT share over its bound, on an outline moved by 0.54 um, and on
+# the other variant's starting utilization.
+BAD_FLOORPLAN = tests/cases/bad_floorplan$(if $(filter compact,$(VARIANT)),_compact).def
+OTHER_UTILIZATION = $(if $(filter compact,$(VARIANT)),54,65)
+
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)
-	@if python3 scripts/check_floorplan.py --config flow/config.mk --floorplan tests/cases/bad_floorplan.def \
-	  --placed tests/cases/bad_floorplan.def > $(BUILD)/check_floorplan_bad.txt; then \
+	@if python3 scripts/check_floorplan.py --config flow/config.mk $(foreach file,$(filter-out flow/config.mk,$(FLOW_CONFIG)),--config $(file)) \
+	  --floorplan $(BAD_FLOORPLAN) --placed $(BAD_FLOORPLAN) > $(BUILD)/check_floorplan_bad.txt; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	grep "SRAM cap3 is placed S" $(BUILD)/check_floorplan_bad.txt
 	grep "cfg_in_valid .* and its east twin .* differ" $(BUILD)/check_floorplan_bad.txt
@@ -290,6 +294,22 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	  echo "the floorplan check passed a moved outline"; exit 1; fi
 	grep "placed die is .* not DIE_AREA" $(BUILD)/check_outline_bad.txt
 	grep "placed rows span .* not CORE_AREA" $(BUILD)/check_outline_bad.txt
+	echo "STARTING_UTILIZATION = $(OTHER_UTILIZATION)" > $(BUILD)/other_utilization.mk
+	@if $(CHECK_FLOORPLAN) --config $(BUILD)/other_utilization.mk --placed $(RESULTS)/3_place.def > $(BUILD)/check_utilization_bad.txt; then \
+	  echo "the floorplan check passed a starting utilization of $(OTHER_UTILIZATION)%"; exit 1; fi
+	grep "starting utilization is .* not $(OTHER_UTILIZATION)%" $(BUILD)/check_utilization_bad.txt
+
+# The derivative's placed-design check must fail on a control group moved onto an SRAM's halo
+# (design review D2) and on an end-gap row whose tap is removed (D3).
+compact-checks-fail: $(RESULTS)/3_place.odb
+	CHECK_DB=$(RESULTS)/3_place.odb BAD_DB=$(RESULTS)/compact_faults.odb \
+	  $(PNR_EXE) -exit tests/cases/compact_faults.tcl > $(BUILD)/compact_faults.log 2>&1
+	@if CHECK_DB=$(RESULTS)/compact_faults.odb $(CHECK_PLACED) > $(BUILD)/check_compact_bad.txt 2>&1; then \
+	  echo "the placed design check passed a group on a halo and a row without a tap"; exit 1; fi
+	grep -m 1 "FAIL spare spare_control_40_.* lies in the halo of .*u_training" $(BUILD)/check_compact_bad.txt
+	grep "FAIL spare group spare_control_40 is .* um from its point" $(BUILD)/check_compact_bad.txt
+	grep "FAIL row piece .* has no tap" $(BUILD)/check_compact_bad.txt
+	grep "^taps: .* 1 without a tap" $(BUILD)/check_compact_bad.txt
 
 # The same targets on the final layout: outline, macros, pins, layers, taps, chains and the
 # SLVT share, then supplies, macros and spare groups.
@@ -319,17 +339,35 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
   row-timing row-timing-fails lane-groups lane-groups-fails check-pin-order check-pin-order-fails \
   reset-state reset-state-fails
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Release 2.2's layout is judged first, then
-# release 2.3's, each with its own checks and, for each grade, its own configuration, one run
-# at a time. The timed gate-level runs of both releases follow, eight at a time
-# (tests/timed/timed.mk).
+# Two lines run side by side. Release 2.2's layout is judged, then release 2.3's change on it,
+# each with its own checks and, for each grade, its own configuration. Beside them the
+# derivative's layout is built and judged. Each line's timed gate-level runs follow its
+# layouts, all sharing TIMED_JOBS slots (tests/timed/timed.mk), so that the derivative's runs
+# fill the cores while release 2.3 is judged. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# one sign-off run at a time, because every run writes the whole file.
+.PHONY: signoff-lines signoff-release-2 signoff-release-3 signoff-variant
+
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base signoff-variant
-	$(MAKE) --no-print-directory VARIANT=eco signoff-variant
-	$(MAKE) --no-print-directory -k -j 2 timed-releases
+	$(MAKE) --no-print-directory -j $(TIMED_JOBS) signoff-lines
+
+signoff-lines: signoff-release-2 signoff-release-3
+
+signoff-release-2:
+	$(MAKE) --no-print-directory -j 1 VARIANT=base signoff-variant
+	$(MAKE) --no-print-directory -k signoff-eco-beside-timed-base
+	$(MAKE) --no-print-directory -k timed-shared-eco
+
+signoff-eco-beside-timed-base: timed-shared-base
+	$(MAKE) --no-print-directory -j 1 VARIANT=eco signoff-variant
+
+signoff-release-3:
+	$(MAKE) --no-print-directory -j 1 VARIANT=compact signoff-variant
+	$(MAKE) --no-print-directory -k timed-shared-compact
+
+RECORD_LOCK = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock $(abspath build)/record.lock )
 
 signoff-variant: $(VARIANT_SOURCES) layout $(OWN_CHECKS) $(VARIANT_CHECKS)
-	$(foreach grade,$(GRADES),signoff run signoff/$(call config_name,$(grade)).toml $(SIGNOFF_FLAGS) &&) true
+	$(foreach grade,$(GRADES),$(RECORD_LOCK)signoff run signoff/$(call config_name,$(grade)).toml $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory path-tables floorplan-picture power-breakdown
 
 # Every testbench run in the simulator, in four states.
@@ -339,6 +377,8 @@ sim:
 # The test command of the README.
 ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early eco-signoff-ci eco-sim
 	$(MAKE) --no-print-directory VARIANT=base reset-state reset-state-fails
+	$(MAKE) --no-print-directory VARIANT=compact flow-ci check-floorplan-fails check-placed-fails compact-checks-fail \
+	  equiv early
 
 
 # RESET STATE
@@ -379,7 +419,9 @@ reset-state-fails:
 # registers must keep release 2.0's mean late arrival (run record 16) within 5 ps.
 CHECK_CLOCK_TREE = $(PNR_EXE) -exit scripts/check_clock_tree.tcl
 CLOCK_CORNERS = SS TT FF
-CLOCK_SAMPLE_REFERENCE_FF = 166.5
+# The derivative's tree is its own, so its sample input registers are not held to release 2.0's
+# arrival. Their setup is judged by sign-off's slack of the sample input class.
+CLOCK_SAMPLE_REFERENCE_FF = $(if $(filter compact,$(VARIANT)),,166.5)
 
 check-clock-tree: $(FINAL_RESULTS)/6_final.odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
@@ -396,7 +438,7 @@ check-clock-tree-fails: $(FINAL_RESULTS)/6_final.odb
 	  $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_tight.txt 2>&1; then \
 	  echo "the clock tree check passed a skew limit of 5 ps"; exit 1; fi
 	grep "^skew .* over" $(CHECKS_DIR)/clock_tree_tight.txt
-	@arrival=$$(sed -n 's/^samples .*mean late arrival, .*//p; s/^samples .* mean \([0-9.]*\) ps against.*/\1/p' $(CHECKS_DIR)/clock_tree_FF.txt); \
+	@arrival=$$(sed -n 's/^samples *\([0-9.]*\) ps  mean late arrival, .*/\1/p; s/^samples .* mean \([0-9.]*\) ps against.*/\1/p' $(CHECKS_DIR)/clock_tree_FF.txt); \
 	test -n "$$arrival" || { echo "no sample input arrival in $(CHECKS_DIR)/clock_tree_FF.txt"; exit 1; }; \
 	if CORNER_NAME=FF RESULTS_DIR=$(FINAL_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  CLOCK_SAMPLE_REFERENCE=$$(python3 -c "print($$arrival - 10)") $(CHECK_CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_moved.txt 2>&1; then \
@@ -591,9 +633,11 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_shift_SS.lib $(V
 	grep "^FAIL unparsed line in flat_shift_SS.txt" $(VIEW_DAMAGED)/views_cut.txt
 	grep "^FAIL no figure in flat_shift_SS.txt" $(VIEW_DAMAGED)/views_empty.txt
 
-# The pin table of doc/pin_order.rst, from the final DEF.
+# The pin table of the variant's pin-order document, from the final DEF.
+PIN_ORDER_DOC = doc/pin_order$(if $(filter compact,$(VARIANT)),_compact).rst
+
 pin-order: $(FINAL_RESULTS)/6_final.odb
-	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def doc/pin_order.rst
+	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def $(PIN_ORDER_DOC)
 
 # The committed pin tables must be those of the final DEF, and every pin must stand in
 # the LEF abstract on the layer and at the offset that they give.
@@ -601,19 +645,21 @@ PIN_CHECK = $(CHECKS_DIR)/pin_order
 
 check-pin-order: $(FINAL_RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(PIN_CHECK)
-	cp doc/pin_order.rst $(PIN_CHECK)/pin_order.rst
+	cp $(PIN_ORDER_DOC) $(PIN_CHECK)/pin_order.rst
 	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def $(PIN_CHECK)/pin_order.rst
-	@cmp -s doc/pin_order.rst $(PIN_CHECK)/pin_order.rst || \
-	  { echo "doc/pin_order.rst differs from the final DEF's pins (make pin-order)"; exit 1; }
-	python3 scripts/check_pin_order.py doc/pin_order.rst $(VIEWS)/$(DESIGN).lef
+	@cmp -s $(PIN_ORDER_DOC) $(PIN_CHECK)/pin_order.rst || \
+	  { echo "$(PIN_ORDER_DOC) differs from the final DEF's pins (make pin-order)"; exit 1; }
+	python3 scripts/check_pin_order.py $(PIN_ORDER_DOC) $(VIEWS)/$(DESIGN).lef
 
 # The check must fail on a document in which one west pin and its east twin are 0.36 um off.
+PIN_SHIFTED = $(if $(filter compact,$(VARIANT)),124.188 um in the LEF$(comma) M4 at 124.548 um,129.852 um in the LEF$(comma) M4 at 130.212 um)
+comma = ,
 check-pin-order-fails: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(PIN_CHECK)
-	python3 tests/cases/shift_pin_offset.py doc/pin_order.rst "cfg_in_data[5]" 0.36 $(PIN_CHECK)/shifted.rst
+	python3 tests/cases/shift_pin_offset.py $(PIN_ORDER_DOC) "cfg_in_data[5]" 0.36 $(PIN_CHECK)/shifted.rst
 	@if python3 scripts/check_pin_order.py $(PIN_CHECK)/shifted.rst $(VIEWS)/$(DESIGN).lef > $(PIN_CHECK)/shifted.txt; then \
 	  echo "the pin order check passed a pin 0.36 um off"; exit 1; fi
-	grep "FAIL pin cfg_in_data\[5\] is M4 at 129.852 um in the LEF, M4 at 130.212 um in the document" $(PIN_CHECK)/shifted.txt
+	grep "FAIL pin cfg_in_data\[5\] is M4 at $(PIN_SHIFTED) in the document" $(PIN_CHECK)/shifted.txt
 
 # STAGE PATHS
 # The worst endpoints by class at SS (setup) and FF (hold) on a stage before sign-off, with
@@ -857,16 +903,18 @@ power-breakdown: $(FINAL_RESULTS)/6_final.odb
 # An estimate on a stage before sign-off (STAGE=3_place or 5_1_grt), with wires estimated
 # from the stage and the 1,200 MHz grade's last workload activity. Cells that the workload's
 # netlist did not have get activity propagated by the timer. Good enough to rank ideas.
+STAGE_POWER_RUN = $(call layout_config,guahayona_ce_1200)
+
 stage-power: $(RESULTS)/$(STAGE).odb
 	@mkdir -p $(POWER_DIR)/$(STAGE)
-	@test -f $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl || \
-	  { echo "stage power FAILED: no workload activity (run sign-off of guahayona_ce_1200 first)"; exit 1; }
+	@test -f $(SIGNOFF_RUNS)/$(STAGE_POWER_RUN)/activity/activity.tcl || \
+	  { echo "stage power FAILED: no workload activity (run sign-off of $(STAGE_POWER_RUN) first)"; exit 1; }
 	CLOCK_PERIOD_PS=$(PERIOD_guahayona_ce_1200) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_DATABASE=$(RESULTS)/$(STAGE).odb \
 	  POWER_PARASITICS=$(if $(filter 5_%,$(STAGE)),global_routing,placement) \
-	  POWER_ACTIVITY=$(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl POWER_TABLE=$(POWER_DIR)/$(STAGE)/estimate \
+	  POWER_ACTIVITY=$(SIGNOFF_RUNS)/$(STAGE_POWER_RUN)/activity/activity.tcl POWER_TABLE=$(POWER_DIR)/$(STAGE)/estimate \
 	  $(POWER_ANALYSIS) > $(POWER_DIR)/$(STAGE)/estimate.log 2>&1 || { tail -3 $(POWER_DIR)/$(STAGE)/estimate.log; exit 1; }
 	python3 scripts/power_breakdown.py --def $(RESULTS)/$(STAGE).def --power $(POWER_DIR)/$(STAGE)/estimate.json \
-	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity $(SIGNOFF_RUNS)/guahayona_ce_1200/activity/activity.tcl \
+	  --clock $(POWER_DIR)/$(STAGE)/estimate.clock.json --activity $(SIGNOFF_RUNS)/$(STAGE_POWER_RUN)/activity/activity.tcl \
 	  --macro-mw $(MACRO_MW_guahayona_ce_1200) --estimate --title "Estimate of $(STAGE) at 1,200 MHz" > $(POWER_DIR)/$(STAGE)/breakdown.rst
 	sed -n '/^Power by group/,/^total/p' $(POWER_DIR)/$(STAGE)/breakdown.rst
 

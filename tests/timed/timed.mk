@@ -214,7 +214,8 @@ timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NE
 	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
 	@tail -n 3 $(TIMED)/table.rst
 
-# Both releases' runs side by side, four at a time each: make timed-releases. Each release
+# Both releases' runs side by side, four at a time each: make timed-releases (the derivative's
+# alone: make VARIANT=compact timed). Each release
 # takes its own four job slots, because with one shared set the release that asks first
 # takes nearly all of them and the other's long runs start last.
 TIMED_RELEASE_JOBS = $(shell expr $(TIMED_JOBS) / 2)
@@ -230,6 +231,13 @@ timed-base:
 timed-eco:
 	$(MAKE) --no-print-directory -j $(TIMED_RELEASE_JOBS) VARIANT=eco TIMED_ALONE=1 timed-prepare
 	$(MAKE) --no-print-directory -k -j $(TIMED_RELEASE_JOBS) VARIANT=eco TIMED_ALONE=1 timed
+
+# In make signoff each line's runs take slots from the jobs of the whole command as they come
+# free, so that the derivative's runs start while release 2.3 is still being judged.
+.PHONY: timed-shared-base timed-shared-eco timed-shared-compact
+timed-shared-base timed-shared-eco timed-shared-compact: timed-shared-%:
+	$(MAKE) --no-print-directory VARIANT=$* TIMED_ALONE=1 timed-prepare
+	$(MAKE) --no-print-directory -k VARIANT=$* TIMED_ALONE=1 timed
 
 # POWER UNDER DELAYS
 # The workload at TT at 833 ps with its switching activity, glitches included, read by the
