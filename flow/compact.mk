@@ -15,3 +15,10 @@ OUTLINE_CELL_AREA = 21232.5
 # placed-design check holds each group within SPARE_REACH (um) of its point.
 export SPARE_PLAN = band
 export SPARE_REACH = 8.0
+
+# CLOCK TREE
+# With the tree builder's own clusters the derivative's tree had 308 leaves, many of 6 to 15
+# sinks, and 317 buffers against release 2.2's 244. Clusters of up to 40 sinks within 60 um
+# take it to 261 leaves and the logic power at 1,200 MHz under 32.5 mW (run record 34).
+export CTS_ARGS = -max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+  -buf_list "BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
