@@ -70,6 +70,9 @@ VARIANT_SOURCES = eco-src eco-synth
 VARIANT_CHECKS = eco-taps-fails eco-taps-proof-fails eco-equiv eco-equiv-fails eco-lef eco-lef-fails
 endif
 
+# The variant's pin-order document.
+PIN_ORDER_DOC = doc/pin_order$(if $(filter compact,$(VARIANT)),_compact).rst
+
 # The RTL that the flow builds and the configurations of the layout that it builds: release
 # 2.2's, or the derivative's from the patched copy.
 ifeq ($(VARIANT),compact)
@@ -227,13 +230,15 @@ $(PICTURE): $(FINAL_RESULTS)/6_final.odb flow/picture.tcl
 
 picture: $(PICTURE)
 
-# The README's picture is the small floorplan picture, committed.
-doc/floorplan.png: $(FINAL_RESULTS)/6_final.odb scripts/floorplan_picture.py
+# The README's pictures are the small floorplan pictures of the variant, committed.
+README_PICTURE = doc/floorplan$(if $(filter compact,$(VARIANT)),_compact).png
+
+$(README_PICTURE): $(FINAL_RESULTS)/6_final.odb scripts/floorplan_picture.py
 	@mkdir -p $(FLOORPLAN)
 	python3 scripts/floorplan_picture.py --def $(FINAL_RESULTS)/6_final.def $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
 	  --picture $@ 800 --caption $(FLOORPLAN)/readme_floorplan.txt
 
-readme-picture: doc/floorplan.png
+readme-picture: $(README_PICTURE)
 
 layout: place gds picture
 
@@ -345,23 +350,34 @@ OWN_CHECKS = check-final check-clock-tree check-clock-tree-fails scan-shift scan
 # layouts, all sharing TIMED_JOBS slots (tests/timed/timed.mk), so that the derivative's runs
 # fill the cores while release 2.3 is judged. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
 # one sign-off run at a time, because every run writes the whole file.
-.PHONY: signoff-lines signoff-release-2 signoff-release-3 signoff-variant
+.PHONY: signoff-lines signoff-release-2 signoff-release-3 signoff-eco-beside-timed-base signoff-eco signoff-variant
 
 signoff:
 	$(MAKE) --no-print-directory -j $(TIMED_JOBS) signoff-lines
 
 signoff-lines: signoff-release-2 signoff-release-3
 
+# Each part prints its start and end time on lines that begin with "signoff part".
+part_time = @echo "signoff part $(1) $(2) at $$(date +%T)"
+
 signoff-release-2:
+	$(call part_time,release 2.2 layout and checks,starts)
 	$(MAKE) --no-print-directory -j 1 VARIANT=base signoff-variant
+	$(call part_time,release 2.2 layout and checks,ends)
 	$(MAKE) --no-print-directory -k signoff-eco-beside-timed-base
 	$(MAKE) --no-print-directory -k timed-shared-eco
 
-signoff-eco-beside-timed-base: timed-shared-base
+signoff-eco-beside-timed-base: timed-shared-base signoff-eco
+
+signoff-eco:
+	$(call part_time,release 2.3 change and checks,starts)
 	$(MAKE) --no-print-directory -j 1 VARIANT=eco signoff-variant
+	$(call part_time,release 2.3 change and checks,ends)
 
 signoff-release-3:
+	$(call part_time,release 3.0 layout and checks,starts)
 	$(MAKE) --no-print-directory -j 1 VARIANT=compact signoff-variant
+	$(call part_time,release 3.0 layout and checks,ends)
 	$(MAKE) --no-print-directory -k timed-shared-compact
 
 RECORD_LOCK = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock $(abspath build)/record.lock )
@@ -510,6 +526,19 @@ CHECK_VIEWS = sta -no_splash -exit scripts/check_views.tcl
 
 views: $(VIEW_FILES)
 
+# The derivative's set also holds its GDS and pin-order table, since it has a folder of its own.
+ifeq ($(VARIANT),compact)
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/pin_order.rst
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pin_order.rst: $(PIN_ORDER_DOC)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # PARASITICS
 # OpenROAD's extraction of the final DEF with the platform's via resistances, the extraction
 # that sign-off makes; the router's own gave 8% more wire capacitance and no via resistance.
@@ -634,7 +663,6 @@ check-views-fails: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_shift_SS.lib $(V
 	grep "^FAIL no figure in flat_shift_SS.txt" $(VIEW_DAMAGED)/views_empty.txt
 
 # The pin table of the variant's pin-order document, from the final DEF.
-PIN_ORDER_DOC = doc/pin_order$(if $(filter compact,$(VARIANT)),_compact).rst
 
 pin-order: $(FINAL_RESULTS)/6_final.odb
 	python3 scripts/pin_table.py $(FINAL_RESULTS)/6_final.def $(PIN_ORDER_DOC)

@@ -369,3 +369,23 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 
      - 7,188
      - ``r32_north_band.rst``
+   * - 33
+     - 280fc8b
+     - release 3.0: the derivative's first layout (band 49.7% at placement, 7 overflow edges at global route, none after routing) and first sign-off at 1,200 MHz, all but the record passing; logic power 32.65 mW over its 32.5 mW budget; slack at 833 ps
+     - +39.7
+     - 0
+     - +11.8
+     - 7
+     - 0
+     - 7,307
+     - ``r33_compact_first_layout.rst``
+   * - 34
+     - 435802c
+     - release 3.0: five attempts at the derivative's logic power (tree clusters, slew aim, SRAM clock tap, placement density 0.65 and 0.70); clusters of 40 within 60 um kept, 32.47 mW at 2.96% IR drop; slack at 833 ps
+     - +37.4
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 
+     - ``r34_compact_power.rst``

@@ -236,8 +236,10 @@ timed-eco:
 # free, so that the derivative's runs start while release 2.3 is still being judged.
 .PHONY: timed-shared-base timed-shared-eco timed-shared-compact
 timed-shared-base timed-shared-eco timed-shared-compact: timed-shared-%:
+	@echo "signoff part timed runs of $* starts at $$(date +%T)"
 	$(MAKE) --no-print-directory VARIANT=$* TIMED_ALONE=1 timed-prepare
 	$(MAKE) --no-print-directory -k VARIANT=$* TIMED_ALONE=1 timed
+	@echo "signoff part timed runs of $* ends at $$(date +%T)"
 
 # POWER UNDER DELAYS
 # The workload at TT at 833 ps with its switching activity, glitches included, read by the
