@@ -61,10 +61,16 @@ fi
 # as in the timer. The fakeram model has no specify block, so the macros are timed at their
 # pins from the abstract's arcs. Wire delays into the netlist's output ports act too.
 # Violations are reported, not turned into unknowns, and each one fails the run.
+# A delay file named none gives the zero-delay run of the same netlist (cells without their
+# specify blocks), against which the power under delays is checked.
+if [ "$sdf" = none ]; then
+  delays=(-nospecify)
+else
+  delays=(+neg_tchk -sdf_port_wires -sdf_macro fakeram_256x128 -sdf "$field:$scope=$(realpath "$sdf")"
+    -tchk_report "$work/timing_checks.txt")
+fi
 status=0
 poppy sim -f "$work/files.f" --top timed --seed "${SIM_SEED:-1}" --threads 1 --build-threads 2 \
-  --timescale-override 1ns/1fs +neg_tchk -sdf_port_wires -sdf_macro fakeram_256x128 \
-  -sdf "$field:$scope=$(realpath "$sdf")" -tchk_report "$work/timing_checks.txt" \
-  "$@" > "$work/sim.log" 2>&1 || status=$?
+  --timescale-override 1ns/1fs "${delays[@]}" "$@" > "$work/sim.log" 2>&1 || status=$?
 echo "simulator exit $status" >> "$work/sim.log"
 exit 0
