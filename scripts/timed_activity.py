@@ -3,45 +3,12 @@ import argparse
 import re
 import sys
 
-TOKEN = re.compile(r'\s*(?:(\()|(\))|("(?:[^"\\]|\\.)*")|((?:[^\s()"\\]|\\.)+))')
-STATES = {"T0", "T1", "TX", "TZ", "TC", "IG", "TB"}
-TIMESCALE = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
+RECORDER = re.compile(r"activity recorder: (window opens at|window closes at|end of run at) (\d+)$")
+HEADER = re.compile(r"activity counts: tick (\S+) fs, window (\d+) (\d+), scope (\S+), (\d+) nets, (\d+) changes$")
 
 
 class Unparsed(Exception):
     pass
-
-
-def tokens(text):
-    position = 0
-    end = len(text.rstrip())
-    while position < end:
-        match = TOKEN.match(text, position)
-        if not match or match.end() == position:
-            line = text.count("\n", 0, position) + 1
-            raise Unparsed("line %d: cannot read %r" % (line, text[position:position + 40]))
-        position = match.end()
-        opening, closing, quoted, word = match.groups()
-        yield "(" if opening else ")" if closing else quoted if quoted else word
-
-
-def tree(text):
-    stack = [[]]
-    for token in tokens(text):
-        if token == "(":
-            stack.append([])
-        elif token == ")":
-            if len(stack) == 1:
-                raise Unparsed("a closing parenthesis without its opening one")
-            done = stack.pop()
-            stack[-1].append(done)
-        else:
-            stack[-1].append(token)
-    if len(stack) != 1:
-        raise Unparsed("%d parentheses left open (file cut short?)" % (len(stack) - 1))
-    if len(stack[0]) != 1 or not isinstance(stack[0][0], list) or stack[0][0][:1] != ["SAIFILE"]:
-        raise Unparsed("not one SAIFILE form")
-    return stack[0][0]
 
 
 def plain(name):
@@ -52,98 +19,64 @@ def tcl_name(name):
     return re.sub(r'([\\\[\]$"{}])', r"\\\1", name)
 
 
-def number(text, what):
-    if not re.fullmatch(r"\d+", text):
-        raise Unparsed("%s: %r is not a count" % (what, text))
-    return int(text)
+# COUNTS OF ONE PART
+# A part's counts hold, for each net, the time at 0, 1 and unknown and the toggles within its
+# window. The run's own log must give the same window, and the run's end.
+def read_part(counts_path, log_path):
+    with open(counts_path) as counts:
+        header = HEADER.match(counts.readline().rstrip("\n"))
+        if not header:
+            raise Unparsed("%s: no header line" % counts_path)
+        tick, start, end = float(header.group(1)), int(header.group(2)), int(header.group(3))
+        nets = {}
+        for number, line in enumerate(counts, 2):
+            words = line.split()
+            if len(words) != 5 or not all(re.fullmatch(r"\d+", word) for word in words[1:]):
+                raise Unparsed("%s line %d: not a net's counts: %r" % (counts_path, number, line[:60]))
+            low, high, unknown, toggles = map(int, words[1:])
+            if low + high + unknown != end - start:
+                raise Unparsed("%s: %s: states add up to %d, window %d" % (counts_path, words[0], low + high + unknown, end - start))
+            nets[words[0]] = {"T0": low, "T1": high, "TX": unknown, "TC": toggles}
+    if len(nets) != int(header.group(5)):
+        raise Unparsed("%s: %d nets, the header says %s (file cut short?)" % (counts_path, len(nets), header.group(5)))
+    marks = {}
+    for text in open(log_path, errors="replace"):
+        match = RECORDER.search(text.rstrip("\n"))
+        if match:
+            marks[match.group(1)] = int(match.group(2))
+    if marks.get("window opens at") != start or marks.get("window closes at") != end or "end of run at" not in marks:
+        raise Unparsed("%s: the recorder's lines %s do not match the window %d to %d" % (log_path, marks, start, end))
+    return {"tick": tick, "start": start, "end": end, "run end": marks["end of run at"], "nets": nets, "path": counts_path}
 
 
-# NET ENTRIES
-# One entry is (NAME (T0 n) (T1 n) (TX n) (TC n)), and the states must add up to the
-# duration, which also catches a file whose numbers were damaged.
-def net_entries(form, where, duration):
-    entries = {}
-    for entry in form[1:]:
-        if not isinstance(entry, list) or not entry or isinstance(entry[0], list):
-            raise Unparsed("%s: a net entry without a name: %r" % (where, entry))
-        name = plain(entry[0])
-        values = {}
-        for item in entry[1:]:
-            if not isinstance(item, list) or len(item) != 2 or item[0] not in STATES:
-                raise Unparsed("%s.%s: unknown field %r" % (where, name, item))
-            values[item[0]] = number(item[1], "%s.%s %s" % (where, name, item[0]))
-        if "TC" not in values or "T0" not in values or "T1" not in values:
-            raise Unparsed("%s.%s: T0, T1 or TC missing" % (where, name))
-        states = values["T0"] + values["T1"] + values.get("TX", 0) + values.get("TZ", 0)
-        if states != duration:
-            raise Unparsed("%s.%s: states add up to %d, duration %d" % (where, name, states, duration))
-        entries[name] = values
-    return entries
-
-
-def instance_parts(form, where):
-    names = [item for item in form[1:] if not isinstance(item, list)]
-    if not names:
-        raise Unparsed("%s: an instance without a name" % where)
-    nets, children = {}, []
-    for item in form[1:]:
-        if isinstance(item, list):
-            if item[:1] in (["NET"], ["PORT"]):
-                nets[item[0]] = nets.get(item[0], []) + [item]
-            elif item[:1] == ["INSTANCE"]:
-                children.append(item)
-            else:
-                raise Unparsed("%s: unknown form %r" % (where, item[:1]))
-    return plain(names[-1]), nets, children
-
-
-def read_saif(path, scope):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Unparsed(str(error))
-    saif = tree(text)
-    header = {}
-    instances = []
-    for item in saif[1:]:
-        if not isinstance(item, list) or not item:
-            raise Unparsed("stray text %r at the top" % item)
-        if item[0] == "INSTANCE":
-            instances.append(item)
-        elif item[0] in ("SAIFVERSION", "DIRECTION", "DESIGN", "PROGRAM_NAME", "PROGRAM_VERSION", "DATE",
-                         "VENDOR", "VERSION", "DIVIDER", "TIMESCALE", "DURATION"):
-            header[item[0]] = item[1:]
-        else:
-            raise Unparsed("unknown header form %r" % item[0])
-    if len(header.get("TIMESCALE", [])) != 2 or header["TIMESCALE"][1] not in TIMESCALE:
-        raise Unparsed("no TIMESCALE")
-    if len(header.get("DURATION", [])) != 1:
-        raise Unparsed("no DURATION")
-    tick = number(header["TIMESCALE"][0], "TIMESCALE") * TIMESCALE[header["TIMESCALE"][1]]
-    duration = number(header["DURATION"][0], "DURATION")
-    if duration == 0:
-        raise Unparsed("zero duration")
-
-    # Walk down to the netlist's top, then read its nets and one level of cells below it.
-    # Deeper levels are the nets inside the cell models.
-    level = instances
-    where = ""
-    for part in scope.split("."):
-        found = [form for form in level if instance_parts(form, where)[0] == part]
-        if len(found) != 1:
-            raise Unparsed("scope %s not found at %s" % (scope, where or "the top"))
-        where = (where + "." + part).lstrip(".")
-        _, nets, level = instance_parts(found[0], where)
-    top_nets = {}
-    for form in sum(nets.values(), []):
-        top_nets.update(net_entries(form, where, duration))
-    cells = {}
-    for form in level:
-        name, nets, _ = instance_parts(form, where)
-        cells[name] = {}
-        for item in sum(nets.values(), []):
-            cells[name].update(net_entries(item, where + "." + name, duration))
-    return tick, duration, top_nets, cells
+# WINDOW COVERAGE
+# The parts must come from one run (the same end) and cover it from time 0 to its end
+# exactly once: each part starts where the one before it ended.
+def cover(parts):
+    parts = sorted(parts, key=lambda part: part["start"])
+    ends = {part["run end"] for part in parts}
+    if len(ends) != 1:
+        raise Unparsed("the parts come from runs that ended at different times: %s" % sorted(ends))
+    if len({part["tick"] for part in parts}) != 1:
+        raise Unparsed("the parts have different ticks")
+    position = 0
+    for part in parts:
+        if part["start"] != position:
+            raise Unparsed("%s starts at %d, not at %d: %s" % (part["path"], part["start"], position,
+                                                             "a gap" if part["start"] > position else "an overlap"))
+        position = part["end"]
+    if position != ends.pop():
+        raise Unparsed("the last part ends at %d, before the run's end" % position)
+    names = set(parts[0]["nets"])
+    total = {}
+    for part in parts:
+        if set(part["nets"]) != names:
+            raise Unparsed("%s records other nets than %s" % (part["path"], parts[0]["path"]))
+        for name, values in part["nets"].items():
+            summed = total.setdefault(name, {"T0": 0, "T1": 0, "TX": 0, "TC": 0})
+            for key in summed:
+                summed[key] += values[key]
+    return parts[0]["tick"] * 1e-15, position, total
 
 
 # PINS OF THE NETLIST
@@ -199,8 +132,8 @@ def netlist_cells(path, top):
     return ports, instances
 
 
-# A pin's net is a name, a bit of a bus or a constant. A concatenation (a macro's bus) is
-# kept whole, and the macro's pins are read from the run's own entries for the macro.
+# A pin's net is a name, a bit of a bus or a constant. A concatenation (a macro's bus) gives
+# one net to each bit of the pin, the first element to the highest bit.
 def connections(words, instance):
     pins = {}
     position = 0
@@ -223,8 +156,21 @@ def connections(words, instance):
             pins[pin] = net[0]
         elif len(net) == 4 and net[1] == "[" and net[3] == "]":
             pins[pin] = "%s[%s]" % (net[0], net[2])
-        elif net[0] == "{":
-            pins[pin] = None
+        elif net[0] == "{" and net[-1] == "}":
+            elements, element = [], []
+            for word in net[1:-1] + [","]:
+                if word != ",":
+                    element.append(word)
+                    continue
+                if len(element) == 1:
+                    elements.append(element[0])
+                elif len(element) == 4 and element[1] == "[" and element[3] == "]":
+                    elements.append("%s[%s]" % (element[0], element[2]))
+                else:
+                    raise Unparsed("bus of %s.%s not understood: %s" % (instance, pin, " ".join(element)))
+                element = []
+            for bit, element in enumerate(reversed(elements)):
+                pins["%s[%d]" % (pin, bit)] = element
         else:
             raise Unparsed("net of %s.%s not understood: %s" % (instance, pin, " ".join(net)))
     return pins
@@ -235,8 +181,8 @@ CONSTANT = re.compile(r"\d*'[bB]([01])$")
 
 def main():
     parser = argparse.ArgumentParser(description="Switching activity of a timed run, in the power script's format.")
-    parser.add_argument("--saif", required=True, help="the simulator's activity file")
-    parser.add_argument("--scope", required=True, help="the netlist's instance in the run")
+    parser.add_argument("--part", nargs=2, action="append", required=True, metavar=("COUNTS", "LOG"),
+                        help="the net counts of one part of the window, and the log of its run")
     parser.add_argument("--netlist", required=True, help="the simulated netlist")
     parser.add_argument("--top", default="guahayona_ce")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for the pin names")
@@ -245,17 +191,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        tick, duration, top_nets, cells = read_saif(args.saif, args.scope)
+        parts = [read_part(counts, log) for counts, log in args.part]
+        tick, duration, top_nets = cover(parts)
         ports, instances = netlist_cells(args.netlist, args.top)
     except (Unparsed, OSError) as error:
-        print("timed activity FAILED: %s: %s" % (args.saif, error))
+        print("timed activity FAILED: %s" % error)
         return 1
     pins_of = lef_pins(args.lef)
     seconds = duration * tick
+    print("timed activity: %d parts cover 0 to %d ticks once: %s" % (len(parts), duration,
+          ", ".join("%d-%d" % (part["start"], part["end"]) for part in sorted(parts, key=lambda part: part["start"]))))
 
     # MATCH
-    # A cell pin takes the activity of its net. The run keeps entries of its own only for
-    # the macros, whose models are modules rather than library cells.
+    # A cell pin takes the activity of its net.
     lines, missing, open_pins, matched, unknown_x = [], [], [], 0, 0
     expected = 0
     for port in ports:
@@ -272,16 +220,12 @@ def main():
             print("timed activity FAILED: cell %s of %s is in no LEF" % (cell, name))
             return 1
         for pin in pins_of[cell]:
-            bus = re.match(r"(\w+)\[\d+\]$", pin)
-            if name in cells:
-                values = cells[name].get(pin)
-            elif pin not in nets and not (bus and bus.group(1) in nets):
+            if pin not in nets:
                 open_pins.append(name + "." + pin)
                 continue
-            else:
-                net = nets.get(pin)
-                constant = CONSTANT.match(net or "")
-                values = (high if constant.group(1) == "1" else low) if constant else top_nets.get(net)
+            net = nets[pin]
+            constant = CONSTANT.match(net)
+            values = (high if constant.group(1) == "1" else low) if constant else top_nets.get(net)
             expected += 1
             if values is None:
                 missing.append(name + "." + pin)
@@ -296,7 +240,6 @@ def main():
         print("timed activity FAILED: %d nets of the run are not in %s, such as %s"
               % (len(strangers), args.netlist, ", ".join(strangers[:3])))
         return 1
-    glitches = sum(values.get("IG", 0) for _, values in lines)
     with open(args.output, "w") as out:
         for name, values in lines:
             known = values["T0"] + values["T1"]
@@ -305,10 +248,8 @@ def main():
             out.write('set "::so::activity(%s)" {%g %g}\n' % (tcl_name(name), values["TC"] / seconds, duty))
 
     share = matched / expected if expected else 0.0
-    print("timed activity: window %.3f ns, %d of %d connected pins and ports matched (%.2f%%), %d with unknown time, "
-          "%d glitch counts, %d cells in the run not in the netlist"
-          % (seconds * 1e9, matched, expected, 100 * share, unknown_x, glitches,
-             len(set(cells) - {name for _, name, _ in instances})))
+    print("timed activity: window %.3f ns, %d of %d connected pins and ports matched (%.2f%%), %d with unknown time"
+          % (seconds * 1e9, matched, expected, 100 * share, unknown_x))
     print("timed activity: %d open pins left to the timer, such as %s" % (len(open_pins), ", ".join(open_pins[:3])))
     if missing:
         print("timed activity: %d pins unmatched, such as %s" % (len(missing), ", ".join(missing[:5])))

@@ -232,38 +232,114 @@ timed-eco:
 	$(MAKE) --no-print-directory -k -j $(TIMED_RELEASE_JOBS) VARIANT=eco TIMED_ALONE=1 timed
 
 # POWER UNDER DELAYS
-# The workload at TT at 833 ps with its switching activity, glitches included, read by the
-# power script as sign-off's zero-delay activity is. Writing the activity slows the run
-# several times, so this run is made apart from sign-off (run record 29).
+# The workload at TT at 833 ps with the switching activity of the netlist's own nets, glitches
+# included, read by the power script as sign-off's zero-delay activity is. The simulator
+# writes a value-change file of those nets into a pipe, and scripts/vcd_activity.py counts
+# it as it comes. Two ways over the same window, the whole run from time 0:
+#   make timed-power        one run that records the whole window
+#   make timed-power-parts  the window cut into parts of equal simulated time, each part
+#                           from its own run from time 0, side by side, then summed
+# Each way is run once more on the zero-delay run of the same netlist, which must give
+# sign-off's zero-delay logic power within 1% before its timed figure is compared.
 TIMED_POWER = $(TIMED)/power
-TIMED_POWER_RUN = $(TIMED_POWER)/func_TT_833_workload
-TIMED_SCOPE = guahayona_ce_tb.dut.u_net
+TIMED_POWER_LENGTH_FS = 46600000000
+TIMED_POWER_PARTS = 4
+TIMED_POWER_GOAL_MW = 34.9
+TIMED_POWER_SIGNOFF = $(POWER_DIR)/breakdown_$(DESIGN)_1200.rst
 
-.PHONY: timed-power
-timed-power: $(TIMED_POWER)/compare.txt
+# The zero-delay run leaves the harness out, because the outputs then change at the clock
+# edge itself, inside the harness's output window. The testbench drives the netlist
+# directly, as in sign-off's zero-delay run.
+TIMED_POWER_DELAYS_timed = $(TIMED)/rvt_TT.sdf
+TIMED_POWER_DELAYS_zero = none
+TIMED_POWER_SCOPE_timed = dut.u_net
+TIMED_POWER_SCOPE_zero = dut
+TIMED_POWER_HARNESS_zero = TIMED_HARNESS=none
 
-$(TIMED_POWER)/activity.tcl: $(TIMED_INPUTS) $(TIMED)/rvt_TT.sdf $(TIMED)/ports_TT/timed_ports.svh $(TIMED_TB) scripts/timed_activity.py
-	@mkdir -p $(TIMED_POWER)
-	cd $(TIMED_TB_ROOT) && $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v $(TIMED)/rvt_TT.sdf typ $(TIMED)/ports_TT \
-	  $(TIMED_POWER_RUN) $(TIMED_TB) -- +test=workload +period_ns=0.833 \
-	  $(call timed_activity,$(TIMED_POWER_RUN)/activity.saif,$(TIMED_SCOPE))
-	$(TIMED_CHECK) --log $(TIMED_POWER_RUN)/sim.log --sdf $(TIMED)/rvt_TT.sdf --field typ --pass "BENCH PASS" \
-	  --checks $(TIMED_POWER_RUN)/timing_checks.txt --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv \
-	  --source tests/timed/harness.sv > $(TIMED_POWER)/run.txt || { cat $(TIMED_POWER)/run.txt; exit 1; }
-	python3 scripts/timed_activity.py --saif $(TIMED_POWER_RUN)/activity.saif --scope $(TIMED_SCOPE) \
+.PHONY: timed-power timed-power-parts
+timed-power: $(TIMED_POWER)/whole/compare.txt
+timed-power-parts: $(TIMED_POWER)/parts/compare.txt
+
+$(TIMED_POWER)/recorder_%.sv: scripts/activity_recorder.py
+	@mkdir -p $(@D)
+	python3 scripts/activity_recorder.py --top guahayona_ce_tb --scope $(TIMED_POWER_SCOPE_$*) --output $@
+
+# Arguments: way, delays (timed or zero), part, window start and end (fs, end for the run's
+# end). The converter reads the pipe while the run writes it, and fails on a file cut short,
+# so a run that never opens the pipe is given an empty one to end the converter.
+define timed_power_part
+$(TIMED_POWER)/$(1)_$(2)/part_$(3)/counts.txt: $(TIMED_INPUTS) $(filter-out none,$(TIMED_POWER_DELAYS_$(2))) \
+  $(TIMED)/ports_TT/timed_ports.svh $(TIMED_TB) $(TIMED_POWER)/recorder_$(2).sv scripts/vcd_activity.py
+	@mkdir -p $$(@D)
+	@rm -f $$(@D)/activity.vcd $$@ && mkfifo $$(@D)/activity.vcd
+	@start=$$$$(date +%s); \
+	python3 scripts/vcd_activity.py --vcd $$(@D)/activity.vcd --scope guahayona_ce_tb.$(TIMED_POWER_SCOPE_$(2)) \
+	  --from $(strip $(4)) --to $(strip $(5)) --output $$@.new > $$(@D)/convert.txt 2>&1 & converter=$$$$!; \
+	(cd $(TIMED_TB_ROOT) && $(TIMED_POWER_HARNESS_$(2)) $(TIMED_SIM) guahayona_ce_tb $(TIMED)/netlist_rvt.v \
+	  $(TIMED_POWER_DELAYS_$(2)) typ $(TIMED)/ports_TT $$(@D) $(TIMED_TB) $(TIMED_POWER)/recorder_$(2).sv -- \
+	  +test=workload +period_ns=0.833 +activity_file=$$(@D)/activity.vcd +activity_from_fs=$(strip $(4)) \
+	  $(if $(filter-out end,$(5)),+activity_to_fs=$(strip $(5)))); \
+	if kill -0 $$$$converter 2> /dev/null; then timeout 10 sh -c ': > $$(@D)/activity.vcd' || true; fi; \
+	wait $$$$converter; status=$$$$?; rm -f $$(@D)/activity.vcd; \
+	echo "wall $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/wall.txt; \
+	echo "$(1) $(2) part $(3): $$$$(cat $$(@D)/convert.txt), $$$$(cat $$(@D)/wall.txt)"; test $$$$status = 0
+	$(if $(filter timed,$(2)),$(TIMED_CHECK) --log $$(@D)/sim.log --sdf $(TIMED)/rvt_TT.sdf --field typ --pass "BENCH PASS" \
+	  --checks $$(@D)/timing_checks.txt --source $(TIMED_TB_ROOT)/tb/guahayona_ce_tb.sv --source tests/timed/harness.sv \
+	  --source $(TIMED_POWER)/recorder_$(2).sv > $$(@D)/run.txt || { cat $$(@D)/run.txt; exit 1; },\
+	{ grep -q "^BENCH PASS" $$(@D)/sim.log && grep -q "^simulator exit 0" $$(@D)/sim.log \
+	  && ! grep -qE "^(ERROR|FATAL)" $$(@D)/sim.log; } || { echo "zero-delay run failed"; tail -5 $$(@D)/sim.log; exit 1; })
+	mv $$@.new $$@
+endef
+
+# Part k of n covers (k-1)/n to k/n of the run's length, the last one up to the run's end.
+timed_power_from = $(shell expr \( $(1) - 1 \) \* $(TIMED_POWER_LENGTH_FS) / $(2))
+timed_power_to = $(if $(filter $(1),$(2)),end,$(shell expr $(1) \* $(TIMED_POWER_LENGTH_FS) / $(2)))
+TIMED_POWER_PART_LIST = $(shell seq $(TIMED_POWER_PARTS) -1 1)
+$(foreach delays,timed zero,\
+  $(eval $(call timed_power_part,whole,$(delays),1,0,end))\
+  $(foreach part,$(TIMED_POWER_PART_LIST),$(eval $(call timed_power_part,parts,$(delays),$(part),\
+    $(call timed_power_from,$(part),$(TIMED_POWER_PARTS)),$(call timed_power_to,$(part),$(TIMED_POWER_PARTS))))))
+
+TIMED_POWER_PARTS_whole = 1
+TIMED_POWER_PARTS_parts = $(TIMED_POWER_PART_LIST)
+.SECONDARY: $(foreach way,whole parts,$(TIMED_POWER)/$(way)/zero_check.txt \
+  $(foreach delays,timed zero,$(TIMED_POWER)/$(way)_$(delays)/breakdown.rst))
+
+# Arguments: way, delays.
+define timed_power_activity
+$(TIMED_POWER)/$(1)_$(2)/activity.tcl: $(foreach part,$(TIMED_POWER_PARTS_$(1)),$(TIMED_POWER)/$(1)_$(2)/part_$(part)/counts.txt) \
+  scripts/timed_activity.py
+	python3 scripts/timed_activity.py $(foreach part,$(TIMED_POWER_PARTS_$(1)),\
+	  --part $(TIMED_POWER)/$(1)_$(2)/part_$(part)/counts.txt $(TIMED_POWER)/$(1)_$(2)/part_$(part)/sim.log) \
 	  --netlist $(TIMED)/netlist_rvt.v --lef $(PLATFORM_PATH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --output $@
+	  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --output $$@.new > $$(@D)/activity.txt || { cat $$(@D)/activity.txt; exit 1; }
+	cat $$(@D)/activity.txt
+	mv $$@.new $$@
+endef
+$(foreach way,whole parts,$(foreach delays,timed zero,$(eval $(call timed_power_activity,$(way),$(delays)))))
 
-# Against the 1,200 MHz grade's zero-delay breakdown of the last sign-off run.
-$(TIMED_POWER)/compare.txt: $(TIMED_POWER)/activity.tcl scripts/power_compare.py
+# The 1,200 MHz grade's layout and typical parasitics from its last sign-off run.
+$(TIMED_POWER)/%/breakdown.rst: $(TIMED_POWER)/%/activity.tcl scripts/power_analysis.tcl scripts/power_breakdown.py
 	CLOCK_PERIOD_PS=833 PLATFORM_DIR=$(PLATFORM_PATH) POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
 	  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/parasitics/TT.spef POWER_ACTIVITY=$< \
-	  POWER_TABLE=$(TIMED_POWER)/$(DESIGN)_1200 $(POWER_ANALYSIS) > $(TIMED_POWER)/power.log 2>&1 \
-	  || { tail -3 $(TIMED_POWER)/power.log; exit 1; }
-	grep "^power analysis:" $(TIMED_POWER)/power.log
-	python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(TIMED_POWER)/$(DESIGN)_1200.json \
-	  --clock $(TIMED_POWER)/$(DESIGN)_1200.clock.json --activity $< --macro-mw $(MACRO_MW_$(DESIGN)_1200) \
+	  POWER_TABLE=$(@D)/$(DESIGN)_1200 $(POWER_ANALYSIS) > $(@D)/power.log 2>&1 || { tail -3 $(@D)/power.log; exit 1; }
+	grep "^power analysis:" $(@D)/power.log
+	python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(@D)/$(DESIGN)_1200.json \
+	  --clock $(@D)/$(DESIGN)_1200.clock.json --activity $< --macro-mw $(MACRO_MW_$(DESIGN)_1200) \
 	  --signoff-def $(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/layout/final.def \
-	  --title "Power of $(DESIGN)_1200 at TT on the workload, timed run" > $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst
-	python3 scripts/power_compare.py $(POWER_DIR)/breakdown_$(DESIGN)_1200.rst $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst > $@
-	tail -1 $(TIMED_POWER)/breakdown_$(DESIGN)_1200.rst
+	  --title "Power of $(DESIGN)_1200 at TT on the workload, $(subst _, window and ,$*) delays" > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+# The zero-delay run must give sign-off's logic power within 1%, or the way is not used.
+$(TIMED_POWER)/%/zero_check.txt: $(TIMED_POWER)/%_zero/breakdown.rst $(TIMED_POWER_SIGNOFF) scripts/power_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/power_compare.py $(TIMED_POWER_SIGNOFF) $< --within 1 > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+$(TIMED_POWER)/%/compare.txt: $(TIMED_POWER)/%_timed/breakdown.rst $(TIMED_POWER)/%/zero_check.txt $(TIMED_POWER_SIGNOFF) \
+  scripts/power_compare.py
+	python3 scripts/power_compare.py $(TIMED_POWER_SIGNOFF) $< --goal $(TIMED_POWER_GOAL_MW) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -2 $@
