@@ -258,7 +258,7 @@ TIMED_POWER_HARNESS_zero = TIMED_HARNESS=none
 
 .PHONY: timed-power timed-power-parts
 timed-power: $(TIMED_POWER)/whole/compare.txt
-timed-power-parts: $(TIMED_POWER)/parts/compare.txt
+timed-power-parts: $(TIMED_POWER)/parts/compare.txt $(TIMED_POWER)/parts/checks_fail.txt
 
 $(TIMED_POWER)/recorder_%.sv: scripts/activity_recorder.py
 	@mkdir -p $(@D)
@@ -343,3 +343,30 @@ $(TIMED_POWER)/%/compare.txt: $(TIMED_POWER)/%_timed/breakdown.rst $(TIMED_POWER
 	python3 scripts/power_compare.py $(TIMED_POWER_SIGNOFF) $< --goal $(TIMED_POWER_GOAL_MW) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -2 $@
+
+# BAD INPUTS OF THE POWER UNDER DELAYS
+# The window check must fail on the parts with one left out (a gap) and with one given twice
+# (an overlap), and the converter on a value-change file whose run ended before its window
+# closed.
+TIMED_POWER_FIRST = $(TIMED_POWER)/parts_timed/part_1
+TIMED_POWER_SECOND = $(TIMED_POWER)/parts_timed/part_2
+
+$(TIMED_POWER)/parts/checks_fail.txt: $(TIMED_POWER)/parts_timed/activity.tcl scripts/timed_activity.py scripts/vcd_activity.py
+	@mkdir -p $(@D)
+	@if python3 scripts/timed_activity.py $(foreach part,$(filter-out 2,$(TIMED_POWER_PART_LIST)),\
+	  --part $(TIMED_POWER)/parts_timed/part_$(part)/counts.txt $(TIMED_POWER)/parts_timed/part_$(part)/sim.log) \
+	  --netlist $(TIMED)/netlist_rvt.v --lef $(PLATFORM_PATH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --output $@.tcl > $@.log1; then echo "the window check passed a gap"; exit 1; fi
+	grep -q "a gap" $@.log1
+	@if python3 scripts/timed_activity.py $(foreach part,$(TIMED_POWER_PART_LIST) 1,\
+	  --part $(TIMED_POWER)/parts_timed/part_$(part)/counts.txt $(TIMED_POWER)/parts_timed/part_$(part)/sim.log) \
+	  --netlist $(TIMED)/netlist_rvt.v --lef $(PLATFORM_PATH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --output $@.tcl > $@.log2; then echo "the window check passed an overlap"; exit 1; fi
+	grep -q "an overlap" $@.log2
+	printf '$$timescale 1fs $$end\n$$scope module guahayona_ce_tb $$end\n$$scope module dut $$end\n$$var wire 1 ! clk $$end\n$$upscope $$end\n$$upscope $$end\n$$enddefinitions $$end\n#0\n$$dumpvars\n0!\n$$end\n#416500\n1!\n' > $@.vcd
+	@if python3 scripts/vcd_activity.py --vcd $@.vcd --scope guahayona_ce_tb.dut --from 0 --to end --output $@.counts > $@.log3; then \
+	  echo "the converter passed a run cut short"; exit 1; fi
+	grep -q "cut short" $@.log3
+	rm -f $@.tcl $@.vcd $@.counts
+	cat $@.log1 $@.log2 $@.log3 | grep FAILED | cut -c 1-160 > $@
+	cat $@
