@@ -12,8 +12,9 @@ ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
 .PHONY: eco-src eco-synth eco-sim eco-signoff-ci
 
 # The copy is made anew each time, and the last copy's files are written over only where they
-# differ, so that later stages see no change in the files that the patch leaves alone. Each
-# grade's design description names the copy's sources.
+# differ, so that later stages see no change in the files that the patch leaves alone, and a
+# sign-off run of the derivative beside release 2.3's reads no file half written. Each grade's
+# design description names the copy's sources.
 eco-src:
 	@rm -rf $(ECO_DIR)/src.new
 	@mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
@@ -27,8 +28,11 @@ eco-src:
 	  [ -e "$(ECO_DIR)/src.new/$$file" ] || rm "$$file"; \
 	done
 	@rm -rf $(ECO_DIR)/src.new
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design.json
-	python3 scripts/eco_design.py $(ECO_SRC)/designs/$(DESIGN)_1200.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design_1200.json
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design.json.new
+	python3 scripts/eco_design.py $(ECO_SRC)/designs/$(DESIGN)_1200.json $(BASE_BUILD_DIR)/eco/src > $(ECO_DIR)/design_1200.json.new
+	@for file in design design_1200; do \
+	  cmp -s $(ECO_DIR)/$$file.json.new $(ECO_DIR)/$$file.json && rm $(ECO_DIR)/$$file.json.new || mv $(ECO_DIR)/$$file.json.new $(ECO_DIR)/$$file.json; \
+	done
 
 # SYNTHESIS
 $(ECO_DIR)/synth.hash: eco-src

@@ -103,7 +103,10 @@ module x_reset_tb;
       res_in_valid = (cycle == WORD_CYCLE);
       res_in_data = (cycle == WORD_CYCLE) ? RESULT : 'x;
 
-      #0.4;
+      // Read 50 ps before the next rising edge. Behind the timed harness an output is valid only
+      // from its required time, which at SS falls 0.1 ns before the edge less the mean clock
+      // arrival's excess over 0.25 ns.
+      #0.45;
       if (cycle >= 0) begin
         check_after_reset(cycle);
       end else if (step >= RESET_LATENCY) begin
