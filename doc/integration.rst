@@ -309,7 +309,38 @@ The offsets above follow from the floorplan script's rules; the derivative's pin
 The chip's VSS strap at 133.0 um lies outside the derivative's die, so the block's drop assumes the one at 3.4 um instead, and the chip's M8 straps must cross the derivative's M7 straps at the points above.
 
 The hand-off set holds the same kinds of file as release 2.3's: GDS, LEF, the Liberty views of each mode at SS, TT and FF, netlist, SPEF, the hand-off SDC of each grade, the three delay files and the pin-order table.
-The clock arrivals, insertion and skew, the row's chain timing and skew allowance, the power, the static drop and the scan chain lengths of the derivative come from its own layout, and are given in its run records and the README, not in the sections above, which hold release 2.3's.
+The clock arrivals, insertion and skew, the row's chain timing and skew allowance, the power, the static drop and the scan chain lengths of the derivative come from its own layout, and are given below and in its run records (33 and 34), not in the sections above, which hold release 2.3's.
+
+.. list-table:: The derivative's own figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+   * - Mean clock arrival at the registers, SS / TT / FF
+     - 241.4 / 189.6 / 162.9 ps
+   * - Insertion, latest flop or SRAM, SS / TT / FF
+     - 273 / 214 / 186 ps
+   * - Skew inside the block, SRAMs included, SS / TT / FF
+     - 38 / 30 / 27 ps
+   * - Row of four at 833 ps: setup slack at SS and hold slack at FF at each boundary
+     - 284.8 ps (``cfg_in_ready`` to ``cfg_out_ready``) and 93.0 ps (``res_out_data``)
+   * - Skew that the row tolerates between neighbors, either grade
+     - 93.0 ps
+   * - Worst side of a chain path at SS, against 350 ps
+     - 323.2 ps (``cfg_in_ready`` to ``cfg_out_ready``, receiving side)
+   * - Power at TT on the workload, 1,000 / 1,200 MHz
+     - 70.3 / 84.1 mW, of it SRAMs 43.2 / 51.6 mW (estimate)
+   * - Logic power, 1,000 / 1,200 MHz
+     - 27.1 / 32.5 mW
+   * - Static drop, VDD / VSS, 1,000 MHz
+     - 1.13% / 2.47%
+   * - Static drop, VDD / VSS, 1,200 MHz
+     - 1.36% / 2.96%
+   * - Scan chains
+     - 16, of 602 or 603 flops (9,644 in all)
+
+The VSS drop is highest at the top of the band, 34 um above the VSS feed row at 89.8 um, while VDD has a feed row at 111.4 um in the band.
+The chip's M8 straps at another phase give another figure, so a chip that places them otherwise must judge the derivative's drop again with its own feed points.
 
 Release 2.4
 ===========
