@@ -240,9 +240,11 @@ timed-eco:
 #   make timed-power-parts  the window cut into parts of equal simulated time, each part
 #                           from its own run from time 0, side by side, then summed
 # Each way is run once more on the zero-delay run of the same netlist, which must give
-# sign-off's zero-delay logic power within 1% before its timed figure is compared.
+# sign-off's zero-delay logic power within 1% before its timed figure is compared. Either
+# way takes over two hours, because the recorder slows every run about eight times from
+# time 0 (run record 31).
 TIMED_POWER = $(TIMED)/power
-TIMED_POWER_LENGTH_FS = 46600000000
+TIMED_POWER_LENGTH_FS = 46600000000   # the workload at 833 ps; the last part runs to the end
 TIMED_POWER_PARTS = 4
 TIMED_POWER_GOAL_MW = 34.9
 TIMED_POWER_SIGNOFF = $(POWER_DIR)/breakdown_$(DESIGN)_1200.rst
