@@ -359,3 +359,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,188
      - ``r30_release_2_4.rst``
+   * - 31
+     - 590d175
+     - release 2.4's open item: logic power at 1,200 MHz under delays from the timed workload at TT on release 2.3's netlist, 34.58 mW against sign-off's zero-delay 31.68 mW (goal 34.9 mW), by one run over the whole window and by four parts side by side, each checked at zero delay within 0.13%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r31_power_under_delays.rst``
