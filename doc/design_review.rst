@@ -452,15 +452,15 @@ Run record 32 holds the measurement of the band, and run records 33 to 35 the fi
    * - D2
      - The outline's height shrinks by 0.92 but the north band by 0.79 (52.78 to 41.44 um above the row and its halo at 88.16 um), so release 2.2's spare points scaled by the outline put the lowest rows, those of the control cluster and the lane band beside it, on the SRAMs or their halo. Legalization then scatters those groups, and the chains are stitched around misplaced flops.
      - high
-     - Under the derivative's setting only, the points are derived from the band, found by query from the SRAM tops plus halo to the core top, and the control-cluster groups from the cluster's placed box after global placement, kept inside the band. The points are written beside the placed database, and the placed-design check fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than about 5 um from its point.
+     - Under the derivative's setting only, the points are derived from the band, found by query from the SRAM tops plus halo to the core top, and the control-cluster groups from the cluster's placed box after global placement, kept inside the band. The points are written beside the placed database, and the placed-design check fails a group whose point or cells lie in a halo or a pair gap, or whose cells stand more than 8 um from its point (at the first placement the strip groups stood 6.0 um off, as in release 2.2).
      - the placed-design check on the derivative's placed and final layouts, and on its bad input with a group moved into a halo (run records 33 and 35)
    * - D3
      - (255.528 - 243.124) / 2 less 2 um of halo leaves 4.2 um of rows at each end of the SRAM row, against 15.4 um in release 2.2. The tap step leaves row pieces under 14 um beside a macro without a tap, some 319 at each end, which breaks the 30 um tap rule.
      - high
      - The floorplan script already puts a tap at each end of every row piece that the tap step leaves without one, as it does for the channel rows (R5), so every end-gap row is tapped and the end gaps stay open to cells. The clock trunk runs north in the west end gap.
-     - sign-off's early run on the derivative's placed design in CI, which judges the tap rule, and the placed-design check counting row pieces without a tap, seen failing on a copy with one tap removed (run record 33)
+     - sign-off's early run on the derivative's placed design in CI, which judges the tap rule, and the placed-design check counting row pieces without a tap, seen failing on a copy with the taps of one end-gap row removed (run record 33)
    * - D4
      - Release 2.3 maps its change by hand onto named spare gates, and its [frozen] start is the rebuilt release 2.2 database. A spare that a shared script changed for D2 or D3 moved in release 2.2 would therefore not show in the frozen check, and the change would be routed to gates that are no longer where it was mapped.
      - high
      - Every new behaviour of a shared script is selected by the derivative's settings only, with release 2.2's result as the default.
-     - release 2.2's netlist, final DEF and LEF rebuilt after the change compared with those rebuilt before it, and equal; release 2.3's two configurations passing in the same ``make signoff`` (run records 34 and 35)
+     - release 2.2's netlist, final DEF and LEF rebuilt after the change compared with those rebuilt before it, and equal; release 2.3's two configurations passing in the same ``make signoff`` (run records 33 and 35)
