@@ -132,7 +132,7 @@ Run record 34 gives the attempts at the miss.
 Release 2.2 unchanged
 =====================
 
-Before the derivative's first run, release 2.2 was rebuilt from the floorplan on in the main build with the derivative's changes to the shared scripts and the Makefile (commit ``54ea10b``), and compared with the release run of release 2.4 (run record 30), which was built before them:
+Right after the derivative's first run, release 2.2 was rebuilt from the floorplan on in the main build with the derivative's changes to the shared scripts, the flow settings and the Makefile (those of commit ``280fc8b``), and compared with the release run of release 2.4 (run record 30), which was built before them:
 
 .. code-block:: text
 
@@ -145,3 +145,4 @@ Before the derivative's first run, release 2.2 was rebuilt from the floorplan on
    6_final.gds: 6,573,341 records, equal but for the dates of BGNLIB and BGNSTR
 
 Release 2.2's netlist, placement, final DEF and LEF are byte for byte those built before the derivative's changes, so release 2.3's hand-mapped change finds its spares where it left them (design review D4).
+The release run of ``d1b83f3`` repeated the comparison with every later change in (run record 35).

@@ -399,3 +399,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,289
      - ``r34_compact_power.rst``
+   * - 35
+     - d1b83f3
+     - release 3.0: plain ``make signoff`` from a clean checkout, all six configurations SIGNOFF PASS, every own check passing on three layouts, timed runs 24 of 24 and 27 of 27 on releases 2.2 and 2.3 and 15 of 24 on the derivative (its 9 functional runs at SS fail in cycle 3); 2 h 40 min 47 s, exit 2; slack at 833 ps on the derivative
+     - +37.4
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 7,289
+     - ``r35_release_3_0_run.rst``
