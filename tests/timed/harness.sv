@@ -26,6 +26,8 @@ module guahayona_ce (
   output logic [15:0]  scan_out
 );
   `include "timed_ports.svh"
+  logic static_value;   // scan_en at time 0, which the scan enable pins hold until the first edge
+  `include "timed_static.svh"
 
   localparam real HOLD_AFTER = 0.010;   // output hold past the next edge's mean arrival
   localparam real ARRIVAL_TOLERANCE = 0.005;
@@ -116,6 +118,22 @@ module guahayona_ce (
     .scan_in       (n_scan_in),
     .scan_out      (n_scan_out)
   );
+
+  // SCAN ENABLE FROM TIME 0
+  // Every net of the netlist starts unknown, and scan_en set at time 0 reaches the scan enable
+  // pins through its tree after the first clock edge at SS (0.85 ns on release 3.0's netlist).
+  // In operation scan_en is static long before the first edge, so its pins are held at the
+  // testbench's time-0 value until the first edge has passed every register.
+  initial begin
+    #0.001;
+    if (!$isunknown(scan_en)) begin
+      static_value = scan_en;
+      hold_static();
+      @(posedge clk);
+      #(ARRIVAL + 0.2);
+      release_static();
+    end
+  end
 
   // OUTPUTS
   // After each testbench edge the output is taken at its required time for that edge's

@@ -50,9 +50,13 @@ $(TIMED)/netlist_rvt.v: $(TIMED_UPSTREAM) scripts/rvt_names.sh
 	@mkdir -p $(@D)
 	scripts/rvt_names.sh netlist $(GATE_NETLIST) $@
 
-$(TIMED)/ports_%/timed_ports.svh: $(TIMED)/$(DESIGN)_%.sdf scripts/timed_ports.tcl constraints/func.sdc
+# The harness's figures, and the scan enable nets that it holds at their time-0 value until
+# the first clock edge has passed.
+$(TIMED)/ports_%/timed_ports.svh: $(TIMED)/$(DESIGN)_%.sdf scripts/timed_ports.tcl constraints/func.sdc \
+  $(TIMED)/netlist_rvt.v scripts/timed_static.py
 	@mkdir -p $(@D)
 	tclsh scripts/timed_ports.tcl constraints/func.sdc $(TIMED)/timer_$*.txt $* $(SIDE_$*) $@
+	python3 scripts/timed_static.py $(TIMED)/netlist_rvt.v $(@D)/timed_static.svh
 
 .SECONDARY: $(foreach corner,$(TIMED_CORNERS),$(TIMED)/$(DESIGN)_$(corner).sdf $(TIMED)/rvt_$(corner).sdf \
   $(TIMED)/ports_$(corner)/timed_ports.svh)
