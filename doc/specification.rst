@@ -1057,7 +1057,8 @@ SS and TT runs are setup runs, FF runs are hold runs.
 A change that a testbench makes between edges (on the falling edge) counts from the rising edge before it and is never applied before the change itself.
 Values set at time 0, before any edge, reach the netlist 1 ps later.
 Every net of the netlist starts unknown, and ``scan_en`` set at time 0 can reach the scan enable pins through its tree after the first clock edge (0.85 ns at SS on release 3.0's netlist, against that edge at about 0.75 ns at 1,000 ps), so a register would take an unknown value at the edge that the testbench counts as the first of reset.
-In operation ``scan_en`` is static long before the first edge, so the harness holds every scan enable pin's net (``scripts/timed_static.py`` lists them from the netlist) at the testbench's time-0 value of ``scan_en`` until the first edge has passed every register (the testbench's first edge plus A plus 200 ps), and then releases it to its own driver.
+In operation ``scan_en`` is static long before the first edge, so the harness holds the nets on the scan enable pins of the reset synchronizer's two registers (``scripts/timed_static.py`` finds them in the netlist) at the testbench's time-0 value of ``scan_en`` until the first edge has passed every register (the testbench's first edge plus A plus 200 ps), and then releases them to their own drivers.
+Every other register is reset or loaded later, and holding all 499 to 551 scan enable nets made the simulator three times slower.
 The output taken at its required time is held for the testbench's next edge.
 From its required time until 10 ps after the next edge's mean arrival, an output must not change; a change inside that window is late (past its budget) or early (before the neighbor's capture edge), and fails the run in every corner.
 The straps' bound (``set_max_delay`` that ignores clock latency) is left to sign-off, since the straps settle during reset in every run.

@@ -5,10 +5,14 @@ import sys
 netlist, output = sys.argv[1], sys.argv[2]
 text = open(netlist).read()
 
-# Nets on the scan enable pins of the scan flops and the clock gates.
-nets = sorted(set(re.findall(r"\.SE\(\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*\)", text)))
-if not nets:
-    sys.exit("timed static: no scan enable pin found in %s" % netlist)
+# Nets on the scan enable pins of the reset synchronizer's registers. Holding every scan enable
+# pin of the block costs the simulator three times its speed, and only the reset synchronizer
+# must take its input at the first edge: every other register is reset or loaded later.
+cells = re.findall(r"\n\s*\w+\s+(\\u_reset\.\S+)\s*\((.*?)\);", text, re.S)
+nets = sorted(set(match.group(1) for name, pins in cells
+                  for match in [re.search(r"\.SE\(\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*\)", pins)] if match))
+if len(nets) < 1 or len(cells) < 2:
+    sys.exit("timed static: found %d reset synchronizer registers and %d scan enable nets in %s" % (len(cells), len(nets), netlist))
 
 lines = ["// Written by scripts/timed_static.py from %s; do not edit." % netlist.split("/")[-1],
          "localparam int STATIC_NETS = %d;" % len(nets),

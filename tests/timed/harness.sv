@@ -26,7 +26,7 @@ module guahayona_ce (
   output logic [15:0]  scan_out
 );
   `include "timed_ports.svh"
-  logic static_value;   // scan_en at time 0, which the scan enable pins hold until the first edge
+  logic static_value;   // scan_en at time 0, held on the synchronizer's scan enable pins
   `include "timed_static.svh"
 
   localparam real HOLD_AFTER = 0.010;   // output hold past the next edge's mean arrival
@@ -121,9 +121,11 @@ module guahayona_ce (
 
   // SCAN ENABLE FROM TIME 0
   // Every net of the netlist starts unknown, and scan_en set at time 0 reaches the scan enable
-  // pins through its tree after the first clock edge at SS (0.85 ns on release 3.0's netlist).
-  // In operation scan_en is static long before the first edge, so its pins are held at the
-  // testbench's time-0 value until the first edge has passed every register.
+  // pins through its tree after the first clock edge at SS (0.85 ns on release 3.0's netlist),
+  // so the reset synchronizer would take an unknown value at the edge that the testbench counts
+  // as the first of reset. In operation scan_en is static long before the first edge, so the
+  // synchronizer's scan enable pins are held at the testbench's time-0 value until the first
+  // edge has passed every register.
   initial begin
     #0.001;
     if (!$isunknown(scan_en)) begin
