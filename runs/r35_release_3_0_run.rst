@@ -214,7 +214,78 @@ In operation ``scan_en`` is static long before the first functional edge, so the
      - 2
      - pass, 794 at the first edge
 
-Two ways out are open, and neither was built in this run: the harness can present the static inputs as settled before the testbench's first edge, or the derivative's flow can give the reset synchronizer's scan enable an early branch of the scan-enable tree.
-Either needs the timed runs of all three netlists again, and a new release run.
+Two ways out were open: the harness could present ``scan_en`` as settled before the testbench's first edge, or the derivative's flow could give the reset synchronizer's scan enable an early branch of the scan-enable tree.
+The first changes no layout, so it was taken after this run.
+
+After the release run
+=====================
+
+The harness now holds the nets on the scan enable pins of the reset synchronizer's two registers at ``scan_en``'s time-0 value until the first edge has passed every register, and then releases them to their drivers (commit ``86dc081``, specification, Release 2.4, Ports under delays).
+Holding every scan enable net of the block (499 on the derivative, 551 on releases 2.2 and 2.3) was tried first (commit ``6c2ab19``) and also cleared the failures, but it made the simulator three times slower (the derivative's scan shift run at SS took 61 s against 19 s), so only the synchronizer's nets are held; every other register is reset or loaded after the first edges.
+The short run that showed the cause read ``QN 0`` on ``rst_early`` from 0.85 ns with the nets held, and the outputs low from 2.4 ns, in time for the testbench's check at its third edge.
+
+The derivative's failed runs and a few others were made again with the changed harness, in the release run's build folder, on the same netlists and delay files:
+
+.. list-table:: Runs made again with the changed harness
+   :header-rows: 1
+
+   * - Netlist
+     - Run
+     - Wall (s)
+     - Verdict
+   * - derivative
+     - ``func_SS_1000_interface``
+     - 
+     - still running when this record was written, no verdict
+   * - derivative
+     - ``func_SS_1000_backpressure``
+     - 760
+     - pass, 0 after the first edge, 794 at it
+   * - derivative
+     - ``func_SS_1000_meet``
+     - 423
+     - pass, 0 after the first edge, 794 at it
+   * - derivative
+     - ``func_SS_1000_reset``
+     - 425
+     - pass, 0 after the first edge, 794 at it
+   * - derivative
+     - ``func_SS_833_interface``
+     - 
+     - still running when this record was written, no verdict
+   * - derivative
+     - ``func_SS_833_backpressure``
+     - 755
+     - pass, 0 after the first edge, 2024 at it
+   * - derivative
+     - ``func_SS_833_meet``
+     - 420
+     - pass, 0 after the first edge, 2024 at it
+   * - derivative
+     - ``func_SS_833_reset``
+     - 449
+     - pass, 0 after the first edge, 2024 at it
+   * - derivative
+     - ``func_SS_833_workload``
+     - 666
+     - pass, 0 after the first edge, 2024 at it
+   * - derivative
+     - ``x_reset_SS``
+     - 4
+     - pass, 0 after the first edge, 794 at it
+   * - derivative
+     - ``scan_shift_SS``
+     - 24
+     - pass, 0 after the first edge, 0 at it
+   * - release 2.2
+     - ``func_SS_833_meet``
+     - 305
+     - pass, 0 after the first edge, 1421 at it
+   * - release 2.3
+     - ``func_SS_833_meet``
+     - 418
+     - pass, 0 after the first edge, 1427 at it
+
+This is no release run: the harness changed after ``d1b83f3``, so release 3.0 is named only after a plain ``make signoff`` from a clean checkout passes with it.
 
 The same start showed one fault of the four-state testbench, fixed before this run at ``d1b83f3``: behind the harness an output is valid only from its required time, 0.1 ns before the next rising edge less the mean arrival's excess over 0.25 ns, and the testbench read it 0.1 ns before the edge, so at the derivative's 250.7 ps mean arrival at SS it read the value of the cycle before. It now reads 50 ps before the edge, and its runs pass on all three netlists.
