@@ -235,8 +235,8 @@ The derivative's failed runs and a few others were made again with the changed h
      - Verdict
    * - derivative
      - ``func_SS_1000_interface``
-     - 
-     - still running when this record was written, no verdict
+     - 1428
+     - pass, 0 after the first edge, 794 at it
    * - derivative
      - ``func_SS_1000_backpressure``
      - 760
@@ -251,8 +251,8 @@ The derivative's failed runs and a few others were made again with the changed h
      - pass, 0 after the first edge, 794 at it
    * - derivative
      - ``func_SS_833_interface``
-     - 
-     - still running when this record was written, no verdict
+     - 1471
+     - pass, 0 after the first edge, 2024 at it
    * - derivative
      - ``func_SS_833_backpressure``
      - 755
