@@ -409,3 +409,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,289
      - ``r35_release_3_0_run.rst``
+   * - 36
+     - 210a230
+     - release 3.0: plain ``make signoff`` from a clean checkout, all six configurations SIGNOFF PASS, every own check passing on three layouts, timed runs 24 of 24, 24 of 24 and 27 of 27 on releases 2.2, 3.0 and 2.3; 2 h 33 min 13 s, exit 0; commit named release 3.0; slack at 833 ps on the derivative
+     - +37.4
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 7,289
+     - ``r36_release_3_0.rst``
