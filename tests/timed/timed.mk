@@ -337,12 +337,12 @@ $(foreach way,whole parts,$(foreach delays,timed zero,$(eval $(call timed_power_
 # The 1,200 MHz grade's layout and typical parasitics from its last sign-off run.
 $(TIMED_POWER)/%/breakdown.rst: $(TIMED_POWER)/%/activity.tcl scripts/power_analysis.tcl scripts/power_breakdown.py
 	CLOCK_PERIOD_PS=833 PLATFORM_DIR=$(PLATFORM_PATH) POWER_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-	  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/parasitics/TT.spef POWER_ACTIVITY=$< \
+	  POWER_PARASITICS=$(SIGNOFF_RUNS)/$(call run_name,$(DESIGN)_1200)/parasitics/TT.spef POWER_ACTIVITY=$< \
 	  POWER_TABLE=$(@D)/$(DESIGN)_1200 $(POWER_ANALYSIS) > $(@D)/power.log 2>&1 || { tail -3 $(@D)/power.log; exit 1; }
 	grep "^power analysis:" $(@D)/power.log
 	python3 scripts/power_breakdown.py --def $(FINAL_RESULTS)/6_final.def --power $(@D)/$(DESIGN)_1200.json \
 	  --clock $(@D)/$(DESIGN)_1200.clock.json --activity $< --macro-mw $(MACRO_MW_$(DESIGN)_1200) \
-	  --signoff-def $(SIGNOFF_RUNS)/$(DESIGN)_1200$(RUN_SUFFIX)/layout/final.def \
+	  --signoff-def $(SIGNOFF_RUNS)/$(call run_name,$(DESIGN)_1200)/layout/final.def \
 	  --title "Power of $(DESIGN)_1200 at TT on the workload, $(subst _, window and ,$*) delays" > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -1 $@
