@@ -419,3 +419,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,289
      - ``r36_release_3_0.rst``
+   * - 37
+     - e23512d
+     - release 3.0: the derivative's power under delays at TT at 833 ps, 35.54 mW of logic at 1,200 MHz against sign-off's zero-delay 32.47 mW (+9.4%, all in the lane array), over the 34.9 mW goal by 0.64 mW; the zero-delay check within 0.12%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,289
+     - ``r37_compact_power_under_delays.rst``
