@@ -1419,3 +1419,140 @@ Build and hand-off
 - ``make signoff`` builds and signs off all three layouts, six configurations in all, and runs every own check and the timed runs of all three netlists within 4 hours on eight cores, with the derivative's layout and sign-off run beside release 2.2's.
 - CI places the derivative too, with its floorplan check and early sign-off, and stays within 20 minutes.
 - ``make VARIANT=compact views gds`` writes the derivative's hand-off set to ``build/guahayona_ce_compact/views/``: GDS, LEF, the Liberty views of each mode at SS, TT and FF, netlist, SPEF, the hand-off SDC of each grade, the three delay files and its pin-order table.
+
+Release 3.1: the derivative with margin
+=======================================
+
+Release 3.1 lays the compact derivative out again with margin on its supply drop, over every position that the chip can give its M8 straps, and on its logic power with glitches counted.
+It also starts the timed runs' clock as a chip does, so that no net inside a netlist is forced.
+The function (release 2.3's patched RTL), the SRAMs, the outline, the signal pins, the modes, the configurations, both grades and the spares are release 3.0's.
+Releases 2.2 and 2.3 are not changed, and release 3.0 rebuilds from its own commit.
+
+Baseline
+--------
+
+.. list-table:: Release 3.0 at its release run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, VSS at the band's top, 1,200 MHz
+     - 2.96% against the 3% limit, for one assumed phase of the chip's straps
+     - run records 34 and 36
+   * - Static drop, 1,000 MHz
+     - 2.47%
+     - run records 34 and 36
+   * - Logic power at 1,200 MHz, zero delay
+     - 32.47 mW against the 32.5 mW budget
+     - run record 34
+   * - Logic power at 1,200 MHz under delays
+     - 35.54 mW against the 34.9 mW goal, +3.06 mW of glitches in the lane array
+     - run record 37
+   * - Timed runs
+     - the reset synchronizer's two scan enable nets forced for the first edge, and up to 1,439 timing checks against the netlist's first edge listed, not judged
+     - run records 27 and 35
+
+A denser band saved up to 0.64 mW but raised the VSS drop to 3.30% (run record 34), so the grid must carry more current before the band can be placed where its power is lowest.
+
+Strap phase
+-----------
+
+The chip's M8 straps run east to west at a 43.2 um pitch, VDD and VSS alternating 21.6 um apart.
+The chip sets their position by where it places the row, so the block must meet its limit at every position.
+We call the phase the height of a VDD strap above the die origin, modulo 43.2 um; the VSS straps then stand at the phase plus 21.6 um.
+
+An M8 strap feeds a rail only where it crosses that rail's M7 straps, and the M7 straps end at the core, not at the die.
+A rail's feed rows are therefore the heights phase + 43.2k (VSS: phase + 21.6 + 43.2k) that lie within the span of its M7 straps as drawn, and its points are each row at the x of each of its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - M7 straps from y to y (um)
+     - Span
+     - Rows of a rail
+   * - Release 2.2
+     - 2.151 to 140.949
+     - 138.798 um
+     - 3, or 4 where the rail's lowest row lies at 2.151 to 11.349 um
+   * - Release 3.0
+     - 2.151 to 129.609
+     - 127.458 um, under 3 x 43.2 um
+     - 3, or only 2 where the rail's lowest row would lie above 0.009 um and below 2.151 um
+
+The derivative's short span is the hazard: in a window of 2.14 um of each rail's phase only the rows near 44 and 87 um feed it, and the north band, which draws most of the logic power, hangs 41 um above the upper row.
+Release 3.0's assumed phase (25.0 um) gives both rails three rows, and a sweep in steps of 3.6 um from 0 misses that window for both rails.
+
+The sweep therefore takes these phases of each layout, in both grades:
+
+- 0 to 39.6 um in steps of 3.6 um;
+- the four phases at which a row lies on an end of the M7 straps: 0.009 and 2.151 um (VDD's top and bottom ends), 21.609 and 23.751 um (VSS's);
+- steps of 0.9 um around each rail's worst phase of the two sets above.
+
+The points of every phase are written by a script from the M7 straps of each rail found in the final DEF and from the strap pitch, and each phase is judged by sign-off's own ir check in a configuration of its own with its own output folder.
+Each rail is analyzed on its own, so a run can carry VDD at one phase and VSS at another.
+Release 2.2 is frozen: a phase at which it exceeds 3% becomes a placement rule in the integration notes and an open item.
+
+The derivative's two sign-off configurations then feed each rail at its own worst phase of the derivative's final layout, so that SIGNOFF PASS judges the worst case of both (design review S2).
+
+Grid
+----
+
+The grid is designed for each rail's worst phase from the current and voltage maps of sign-off's ir check at that phase (run record 38), by finding which straps and cuts carry the band's and the SRAMs' current to the nearest feed row.
+The M7 straps stay the supply pins, and the kit's M7 widths stop at 0.544 um, so more M7 metal means more straps, not wider ones.
+The measures, in the order of their cost in signal tracks, are a finer M7 pitch over the band, wider or paired M5 straps, and more cuts between M5 and M7.
+
+The signal tracks that the grid takes are judged at global route before detailed routing: no more overflow than release 3.0's and setup at SS at 833 ps within its budget, with the congestion map read.
+The grid's new settings are selected by the derivative's settings only, and release 2.2's netlist, placed and final DEF and LEF must rebuild byte for byte.
+The derivative's LEF, pin-order table and integration notes give the new supply pins and the feed points that the drop assumes.
+
+Power
+-----
+
+With the grid carrying the worst phase, the band may be placed at the density that run record 34 found cheapest, and the drop is judged again at every phase after it.
+
+Before any change aimed at the glitches, the 3.06 mW is broken down from the whole window's activity by net class inside the lanes (sign-select outputs, adder sum and carry nets, accumulator inputs, the broadcast symbol and enables), with the spread of input arrival that causes it.
+The fix follows the largest class, at its cause, and the derivative's netlist stays equivalent to release 2.3's patched RTL.
+
+Ideas are judged on the same part of the window at zero delay and under delays.
+The result is the whole window's, by the method of section Release 2.4, Power under delays, whose zero-delay run must give sign-off's figure within 1%.
+The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window (design review S5), and the run record gives all three.
+If three different, well-founded attempts miss the goal under delays, it stays listed with the best figure and its cause.
+
+Clock start of the timed runs
+-----------------------------
+
+The harness starts the netlist's clock as a chip does after power-on.
+It holds the netlist's clock pin low while ``rst_n`` is low until every net driven from ``scan_en`` and ``rst_n`` has settled, a time taken from the delay file's longest path from those ports at SS plus a margin.
+The clock's enable changes only while the testbench's clock is low, so the first edge at the netlist is a whole testbench edge (design review S4).
+No net inside the netlist is forced or deposited.
+
+- Each run counts the edges at the netlist's clock pin with ``rst_n`` low and fails below 16 (section Reset); the testbench's first reset lasts 20 edges (design review S1).
+- The project's own scan shift, capture and four-state runs start after the clock has started.
+- Every timing check counts from the netlist's first edge, and none may be violated in any timed run of the three netlists.
+- A copy of the harness whose clock starts at time 0 is a negative run that must fail for that reason.
+- The timed runs keep their 60-minute share of ``make signoff``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planned
+     - Accepted
+   * - Static drop at each rail's worst phase, both grades (SRAMs at 1.5 and 1.8 mW)
+     - 2.7%
+     - 3.0%
+   * - Logic power at 1,200 MHz, zero delay (sign-off's power check)
+     - 32.0 mW
+     - 32.5 mW
+   * - Logic power at 1,200 MHz under delays
+     - 34.9 mW
+     - 34.9 mW
+
+Release 3.0's other budgets stand: both grades SIGNOFF PASS, setup at SS at 833 ps at least +25 ps in every class, hold met at FF, insertion at most 350 ps and skew within 80 ps at every corner, port registers within 30 ps of the mean arrival, cell area at most 7,350 um2, SLVT at most 28% of cells, every own check passing on the derivative and failing on its bad input, ``make signoff`` within 4 hours on eight cores, and CI within 20 minutes.
+
+A miss of one of the project's own checks stands in ``signoff/pending`` under a key without a colon, with its figure, and in the README.
