@@ -1002,4 +1002,32 @@ eco-taps-proof-fails: $(ECO_FOUND) $(TAPS_RTL)/rtl/guahayona_ce.sv
 	  echo "the tap proof passed the STATUS read select on the ID select's port"; exit 1; fi
 	grep "equivalence: differs at probe_read_id_n" $(ECO_TAPS)/proof_swapped.txt
 
+# SUPPLY DROP AT EVERY STRAP PHASE
+# Sign-off's ir check of each grade with each rail fed where the chip's M8 straps cross its
+# M7 straps, over one strap pitch: coarse steps, the phases that put a row on an end of the
+# straps, and fine steps around each rail's worst (specification, Release 3.1, Strap phase).
+IR_PHASES = $(CHECKS_DIR)/ir_phase
+IR_PHASE_JOBS ?= 4
+IR_SETUP = signoff/$(if $(filter compact,$(VARIANT)),$(DESIGN)_compact,$(DESIGN)).setup.toml
+IR_SWEEP = python3 scripts/ir_sweep.py
+
+.PHONY: ir-phases ir-phases-fails
+
+$(IR_PHASES)/%/table.txt: $(FINAL_RESULTS)/6_final.def scripts/ir_sweep.py scripts/ir_phase.py signoff/%.toml $(IR_SETUP)
+	@mkdir -p $(@D)
+	$(IR_SWEEP) --def $(FINAL_RESULTS)/6_final.def --config signoff/$*.toml --setup $(IR_SETUP) --name $* \
+	  --out $(@D) --jobs $(IR_PHASE_JOBS) > $(@D)/sweep.log 2>&1 || { tail -3 $(@D)/sweep.log; exit 1; }
+	grep "^worst" $@
+
+ir-phases: $(foreach grade,$(GRADES),$(IR_PHASES)/$(call config_name,$(grade))/table.txt)
+
+# The point writer must fail on a layout whose VSS rail has lost its M7 straps.
+ir-phases-fails: $(FINAL_RESULTS)/6_final.def
+	@mkdir -p $(IR_PHASES)
+	awk '/^    - VSS /{vss=1} /^    - VDD /{vss=0} !(vss && / M7 /)' $< > $(IR_PHASES)/no_vss_m7.def
+	@if python3 scripts/ir_phase.py --def $(IR_PHASES)/no_vss_m7.def --config signoff/$(call config_name,$(DESIGN)).toml \
+	  --setup $(IR_SETUP) --vdd-phase 0 --vss-phase 0 --name bad --out $(IR_PHASES)/bad > $(IR_PHASES)/bad.txt 2>&1; then \
+	  echo "the point writer passed a layout without VSS straps on M7"; exit 1; fi
+	grep "no vertical M7 stripe of VSS" $(IR_PHASES)/bad.txt
+
 include tests/timed/timed.mk
