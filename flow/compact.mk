@@ -10,7 +10,16 @@ export CORE_AREA = 2.052 2.160 257.580 129.600
 STARTING_UTILIZATION = 65
 OUTLINE_CELL_AREA = 21232.5
 
+# POWER GRID
+# M7 straps at half the block's pitch, 47 of each rail, so that a feed row 43 um below the
+# band's top keeps each rail within 2.7% at every phase of the chip's straps.
+export PDN_M7_PITCH = 5.4
+
 # PLACEMENT
+# The band at the density that gave the lowest logic power in run record 34, which the
+# finer grid can now carry.
+export PLACE_DENSITY = 0.70
+
 # Spare points are derived from the north band and the control cluster as placed, and the
 # placed-design check holds each group within SPARE_REACH (um) of its point.
 export SPARE_PLAN = band
