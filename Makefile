@@ -1016,7 +1016,7 @@ IR_SWEEP = python3 scripts/ir_sweep.py
 $(IR_PHASES)/%/table.txt: $(FINAL_RESULTS)/6_final.def scripts/ir_sweep.py scripts/ir_phase.py signoff/%.toml $(IR_SETUP)
 	@mkdir -p $(@D)
 	$(IR_SWEEP) --def $(FINAL_RESULTS)/6_final.def --config signoff/$*.toml --setup $(IR_SETUP) --name $* \
-	  --out $(@D) --jobs $(IR_PHASE_JOBS) > $(@D)/sweep.log 2>&1 || { tail -3 $(@D)/sweep.log; exit 1; }
+	  --out $(@D) --jobs $(IR_PHASE_JOBS) $(IR_SWEEP_FLAGS) > $(@D)/sweep.log 2>&1 || { tail -3 $(@D)/sweep.log; exit 1; }
 	grep "^worst" $@
 
 ir-phases: $(foreach grade,$(GRADES),$(IR_PHASES)/$(call config_name,$(grade))/table.txt)

@@ -74,9 +74,13 @@ def main():
     parser.add_argument("--vdd-phase", type=float, required=True, help="height of a VDD strap, um")
     parser.add_argument("--vss-phase", type=float, required=True,
                         help="height of a VDD strap whose VSS neighbor feeds VSS, um")
-    parser.add_argument("--name", required=True)
-    parser.add_argument("--out", required=True, help="folder of the new files, under the project root")
+    parser.add_argument("--name")
+    parser.add_argument("--out", help="folder of the new files, under the project root")
+    parser.add_argument("--in-place", metavar="NOTE",
+                        help="write the points into the setup file itself, under a comment that ends in NOTE")
     args = parser.parse_args()
+    if not args.in_place and not (args.name and args.out):
+        fail("give --name and --out, or --in-place")
 
     straps = m7_straps(args.def_path)
     points = {"VDD": feed_points(straps["VDD"], args.vdd_phase),
@@ -87,10 +91,24 @@ def main():
 
     setup = pathlib.Path(args.setup).read_text()
     for rail in RAILS:
-        setup, count = re.subn(rf"^sources\.{rail} = \[\n.*?^\]\n", f"sources.{rail} = [{toml_points(points[rail])}]\n",
+        setup, count = re.subn(rf"^sources\.{rail} = \[.*?\]\]?\n(?=\S|\Z)", f"sources.{rail} = [{toml_points(points[rail])}]\n",
                                setup, flags=re.M | re.S)
         if count != 1:
             fail(f"{args.setup}: found {count} lists of sources.{rail}")
+
+    if args.in_place:
+        marker = "# FEED POINTS\n"
+        head, found, _ = setup.partition(marker)
+        if not found:
+            fail(f"{args.setup}: no FEED POINTS comment")
+        lines = [f"# Written by scripts/ir_phase.py from the final DEF's M7 straps, each rail at its worst phase",
+                 f"# of the chip's straps: VDD phase {args.vdd_phase:.3f} um, VSS phase {args.vss_phase:.3f} um, {args.in_place}"]
+        body = "".join(f"sources.{rail} = [{toml_points(points[rail])}]\n" for rail in RAILS)
+        pathlib.Path(args.setup).write_text(head + marker + "\n".join(lines) + "\n" + body)
+        for rail, phase in (("VDD", args.vdd_phase), ("VSS", args.vss_phase)):
+            rows = " ".join(f"{y:.3f}" for y in rows_of(points[rail]))
+            print(f"{args.setup} {rail} phase {phase:.3f}: {len(points[rail])} points, rows {rows}")
+        return
 
     config = pathlib.Path(args.config).read_text()
     out = pathlib.Path(args.out)

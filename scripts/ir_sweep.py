@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import pathlib
 import re
@@ -13,6 +14,7 @@ import ir_phase  # noqa: E402
 COARSE_STEP = 3.6
 FINE_STEP = 0.9
 FINE_STEPS = 3          # each side of a rail's worst phase
+PAST = 0.01             # a row just past an end of the straps, which no longer feeds them
 DROP = re.compile(r"^(?P<pct>[\d.]+) % \(at most [\d.]+\), (?P<mv>[\d.]+) mV at (?P<where>\S+) \((?P<x>[\d.]+), (?P<y>[\d.]+)\)$")
 
 
@@ -64,6 +66,8 @@ class Sweep:
                         "--vdd-phase", str(vdd), "--vss-phase", str(vss), "--name", name, "--out", str(configs)],
                        check=True, stdout=subprocess.DEVNULL)
         run_dir = self.out / "runs" / name
+        if self.args.reuse and self.unchanged(run_dir):
+            return self.read(run_dir, name, 0)
         log = self.out / "logs" / f"{name}.log"
         log.parent.mkdir(parents=True, exist_ok=True)
         command = ["signoff", "run", str(configs / f"{name}.toml"), "-j", str(self.args.cores), "--only", "ir",
@@ -73,6 +77,19 @@ class Sweep:
         with open(log, "w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
         return self.read(run_dir, name, status)
+
+    # A run is taken again only when every file that its report lists still has the same hash.
+    @staticmethod
+    def unchanged(run_dir):
+        report = run_dir / "report.json"
+        if not report.is_file():
+            return False
+        inputs = json.loads(report.read_text()).get("inputs") or {}
+        for path, digest in inputs.items():
+            file = pathlib.Path(path)
+            if not file.is_file() or hashlib.sha256(file.read_bytes()).hexdigest() != digest:
+                return False
+        return bool(inputs)
 
     def read(self, run_dir, name, status):
         report = run_dir / "report.json"
@@ -120,6 +137,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cores", type=int, default=2, help="cores of each sign-off run")
     parser.add_argument("-D", dest="define", action="append", default=[])
+    parser.add_argument("--reuse", action="store_true", help="keep the runs whose inputs are unchanged")
     args = parser.parse_args()
 
     sweep = Sweep(args)
@@ -127,6 +145,7 @@ def main():
     coarse = [round(step * COARSE_STEP, 3) for step in range(round(ir_phase.PITCH / COARSE_STEP))]
     first = [(phase, phase) for phase in coarse]
     first += [(ends["VDD"][end], ends["VSS"][end]) for end in ("top", "bottom")]
+    first += [(wrap(ends["VDD"][end] + step), wrap(ends["VSS"][end] + step)) for end, step in (("top", PAST), ("bottom", -PAST))]
     sweep.run(first)
 
     worst = {rail: sweep.worst(rail) for rail in ir_phase.RAILS}
