@@ -5,6 +5,7 @@ import hashlib
 import json
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -76,7 +77,17 @@ class Sweep:
             command += ["-D", define]
         with open(log, "w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-        return self.read(run_dir, name, status)
+        figures = self.read(run_dir, name, status)
+        self.prune(run_dir)
+        return figures
+
+    # Each run copies the layout and simulates the workload, about 400 MB; only the report and
+    # the ir check's own folder, with its current and voltage maps, are kept.
+    @staticmethod
+    def prune(run_dir):
+        for entry in run_dir.iterdir():
+            if entry.is_dir() and entry.name != "ir":
+                shutil.rmtree(entry)
 
     # A run is taken again only when every file that its report lists still has the same hash.
     @staticmethod
