@@ -1494,7 +1494,7 @@ The points of every phase are written by a script from the M7 straps of each rai
 Each rail is analyzed on its own, so a run can carry VDD at one phase and VSS at another.
 Release 2.2 is frozen: a phase at which it exceeds 3% becomes a placement rule in the integration notes and an open item.
 
-The derivative's two sign-off configurations then feed each rail at its own worst phase of the derivative's final layout, so that SIGNOFF PASS judges the worst case of both (design review S2).
+The derivative's two sign-off configurations then feed each rail at its own worst phase of the derivative's final layout, so that SIGNOFF PASS judges the worst case of both (design review, release 3.1, S2).
 
 Grid
 ----
@@ -1502,6 +1502,32 @@ Grid
 The grid is designed for each rail's worst phase from the current and voltage maps of sign-off's ir check at that phase (run record 38), by finding which straps and cuts carry the band's and the SRAMs' current to the nearest feed row.
 The M7 straps stay the supply pins, and the kit's M7 widths stop at 0.544 um, so more M7 metal means more straps, not wider ones.
 The measures, in the order of their cost in signal tracks, are a finer M7 pitch over the band, wider or paired M5 straps, and more cuts between M5 and M7.
+
+At the two-row phases the band's current climbs the M7 straps from the upper feed row, about 43 um below the core's top.
+On release 3.0's layout the M7 segments above that row take 20.2 of the 22.8 mV at the worst point, and M5 and M6 dissipate a third of what M7 does (run record 38), so the M7 straps' resistance is the cause and the cuts and lower layers are not.
+The derivative's M7 pitch is therefore halved, from 10.8 to 5.4 um, over the whole core: 47 straps of each rail at their full height, which also adds a crossing for every chip row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - M7 straps, 0.544 um wide
+     - 24 a rail at 10.8 um, VDD at x = 4.724 + 10.8k um, VSS at x = 4.052 + 10.8k um
+     - 47 a rail at 5.4 um, VDD at x = 4.724 + 5.4k um, VSS at x = 4.052 + 5.4k um
+   * - M7 resource left to signals at global route
+     - 550,638
+     - 476,270 (-13.5%)
+   * - M7 signal demand at global route
+     - 51,752 (9.4%)
+     - 36,836 (7.7%)
+   * - M1, M2, M5 and M6 straps and cuts
+     - release 2.2's
+     - the same
+
+M7 carries little signal wire in this block, so the straps cost no overflow (run record 41).
+A finer pitch over the band only would leave straps that no chip row crosses at the two-row phases, so the whole core takes it.
 
 The signal tracks that the grid takes are judged at global route before detailed routing: no more overflow than release 3.0's and setup at SS at 833 ps within its budget, with the congestion map read.
 The grid's new settings are selected by the derivative's settings only, and release 2.2's netlist, placed and final DEF and LEF must rebuild byte for byte.
@@ -1517,7 +1543,7 @@ The fix follows the largest class, at its cause, and the derivative's netlist st
 
 Ideas are judged on the same part of the window at zero delay and under delays.
 The result is the whole window's, by the method of section Release 2.4, Power under delays, whose zero-delay run must give sign-off's figure within 1%.
-The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window (design review S5), and the run record gives all three.
+The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window (design review, release 3.1, S5), and the run record gives all three.
 If three different, well-founded attempts miss the goal under delays, it stays listed with the best figure and its cause.
 
 Clock start of the timed runs
@@ -1525,10 +1551,10 @@ Clock start of the timed runs
 
 The harness starts the netlist's clock as a chip does after power-on.
 It holds the netlist's clock pin low while ``rst_n`` is low until every net driven from ``scan_en`` and ``rst_n`` has settled, a time taken from the delay file's longest path from those ports at SS plus a margin.
-The clock's enable changes only while the testbench's clock is low, so the first edge at the netlist is a whole testbench edge (design review S4).
+The clock's enable changes only while the testbench's clock is low, so the first edge at the netlist is a whole testbench edge (design review, release 3.1, S4).
 No net inside the netlist is forced or deposited.
 
-- Each run counts the edges at the netlist's clock pin with ``rst_n`` low and fails below 16 (section Reset); the testbench's first reset lasts 20 edges (design review S1).
+- Each run counts the edges at the netlist's clock pin with ``rst_n`` low and fails below 16 (section Reset); the testbench's first reset lasts 20 edges (design review, release 3.1, S1).
 - The project's own scan shift, capture and four-state runs start after the clock has started.
 - Every timing check counts from the netlist's first edge, and none may be violated in any timed run of the three netlists.
 - A copy of the harness whose clock starts at time 0 is a negative run that must fail for that reason.
