@@ -386,3 +386,49 @@ $(TIMED_POWER)/parts/checks_fail.txt: $(TIMED_POWER)/parts_timed/activity.tcl sc
 	rm -f $@.tcl $@.vcd $@.counts
 	cat $@.log1 $@.log2 $@.log3 | grep FAILED | cut -c 1-160 > $@
 	cat $@
+
+# GLITCHES BY NET CLASS
+# What the whole window's delays add, by class of the lanes' nets: each class is priced by the
+# power script on the zero-delay activity with its own nets' pins given their timed activity,
+# beside the arrival of each class's inputs from the timer at TT without derates. Reads the
+# activity of make timed-power and runs no simulation.
+TIMED_GLITCH = $(TIMED_POWER)/glitch
+TIMED_GLITCH_PARASITICS = $(SIGNOFF_RUNS)/$(call run_name,$(DESIGN)_1200)/parasitics/TT.spef
+TIMED_GLITCH_ARGUMENTS = --netlist $(TIMED)/netlist_rvt.v --lef $(PLATFORM_PATH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(PLATFORM_PATH)/lef/$(FAKERAM).lef --period-ns 0.833 --power-command "$(POWER_ANALYSIS)" \
+  --database $(FINAL_RESULTS)/6_final.odb --parasitics $(TIMED_GLITCH_PARASITICS) --platform $(PLATFORM_PATH) \
+  --signoff $(TIMED_POWER_SIGNOFF) --zero $(foreach file,part_1/counts.txt part_1/sim.log activity.tcl,$(TIMED_POWER)/whole_zero/$(file))
+
+.PHONY: timed-glitches
+timed-glitches: $(TIMED_GLITCH)/breakdown.txt $(TIMED_GLITCH)/checks_fail.txt
+
+$(TIMED_GLITCH)/arrivals.txt: $(FINAL_RESULTS)/6_final.odb scripts/glitch_arrivals.tcl
+	@mkdir -p $(@D)
+	CLOCK_PERIOD_PS=833 PLATFORM_DIR=$(PLATFORM_PATH) ARRIVAL_DATABASE=$< ARRIVAL_PARASITICS=$(TIMED_GLITCH_PARASITICS) \
+	  ARRIVAL_TABLE=$@ $(PNR_EXE) -exit scripts/glitch_arrivals.tcl > $(@D)/arrivals.log 2>&1 || { tail -3 $(@D)/arrivals.log; exit 1; }
+	tail -1 $(@D)/arrivals.log
+
+$(TIMED_GLITCH)/breakdown.txt: $(TIMED_GLITCH)/arrivals.txt $(TIMED_POWER)/whole_timed/activity.tcl \
+  $(TIMED_POWER)/whole_zero/activity.tcl $(TIMED_POWER_SIGNOFF) scripts/glitch_breakdown.py scripts/power_analysis.tcl
+	python3 scripts/glitch_breakdown.py $(TIMED_GLITCH_ARGUMENTS) --arrivals $< --output $(@D)/classes \
+	  --timed $(foreach file,part_1/counts.txt part_1/sim.log activity.tcl,$(TIMED_POWER)/whole_timed/$(file)) > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep "^glitch breakdown:" $@
+
+# The breakdown must fail on timed counts cut short by one net and on an arrival table with
+# an unparsed line.
+$(TIMED_GLITCH)/checks_fail.txt: $(TIMED_GLITCH)/breakdown.txt
+	head -n -1 $(TIMED_POWER)/whole_timed/part_1/counts.txt > $(@D)/short_counts.txt
+	@if python3 scripts/glitch_breakdown.py $(TIMED_GLITCH_ARGUMENTS) --arrivals $(@D)/arrivals.txt --output $(@D)/bad \
+	  --timed $(@D)/short_counts.txt $(foreach file,part_1/sim.log activity.tcl,$(TIMED_POWER)/whole_timed/$(file)) \
+	  > $@.log1; then echo "the breakdown passed counts cut short"; exit 1; fi
+	grep -q "cut short" $@.log1
+	sed '5s/ [-0-9.]*$$/ late/' $(@D)/arrivals.txt > $(@D)/bad_arrivals.txt
+	@if python3 scripts/glitch_breakdown.py $(TIMED_GLITCH_ARGUMENTS) --arrivals $(@D)/bad_arrivals.txt --output $(@D)/bad \
+	  --timed $(foreach file,part_1/counts.txt part_1/sim.log activity.tcl,$(TIMED_POWER)/whole_timed/$(file)) \
+	  > $@.log2; then echo "the breakdown passed an unparsed arrival line"; exit 1; fi
+	grep -q "not a pin's arrivals" $@.log2
+	rm -rf $(@D)/short_counts.txt $(@D)/bad_arrivals.txt $(@D)/bad
+	cat $@.log1 $@.log2 | grep FAILED | cut -c 1-160 > $@
+	cat $@
