@@ -429,11 +429,17 @@ def main():
 
     # BIT POSITIONS
     # Toggles of the accumulator inputs (the nets on the sum registers' D pins), by bit,
-    # over the 192 sums.
-    print("Accumulator inputs by bit, toggles a cycle a sum")
+    # over the 192 sums, with the median earliest and latest arrival at the D pin, counted
+    # from the mean clock arrival at the lane registers.
+    clock = [arrivals[name + ".CLK"][0] for name in netlist.cell if lane_register(name) and name + ".CLK" in arrivals]
+    if not clock:
+        print("glitch breakdown FAILED: no clock arrival at the lane registers in %s" % args.arrivals)
+        return 1
+    edge = sum(clock) / len(clock)
+    print("Accumulator inputs by bit, toggles a cycle a sum, and arrival at the D pin (ps)")
     print()
-    print("%-6s %8s %8s %8s" % ("bit", "zero", "timed", "extra"))
-    by_bit = collections.defaultdict(lambda: [0, 0, 0])
+    print("%-6s %8s %8s %8s %9s %9s" % ("bit", "zero", "timed", "extra", "earliest", "latest"))
+    by_bit = collections.defaultdict(lambda: [0, 0, 0, [], []])
     for name in netlist.cell:
         register = lane_register(name)
         if register and register[1] in ("sum_i", "sum_q", "carry_i", "carry_q"):
@@ -442,19 +448,31 @@ def main():
             by_bit[bit][0] += zero_part["nets"][net]["TC"]
             by_bit[bit][1] += timed_part["nets"][net]["TC"]
             by_bit[bit][2] += 1
+            values = arrivals.get(name + ".D", [None] * 4)
+            if None not in values:
+                by_bit[bit][3].append(min(values[2:]) - edge)
+                by_bit[bit][4].append(max(values[:2]) - edge)
     for bit in list(range(20)) + ["carry"]:
-        zero_count, timed_count, count = by_bit[bit]
-        print("%-6s %8.3f %8.3f %8.3f" % (bit, zero_count / cycles / count, timed_count / cycles / count,
-                                          (timed_count - zero_count) / cycles / count))
+        zero_count, timed_count, count, earliest, latest = by_bit[bit]
+        print("%-6s %8.3f %8.3f %8.3f %9.1f %9.1f" % (bit, zero_count / cycles / count, timed_count / cycles / count,
+                                                      (timed_count - zero_count) / cycles / count,
+                                                      percentiles(earliest, (50,))[0], percentiles(latest, (50,))[0]))
     print()
 
     # ARRIVAL SPREAD
     # Each class's driving cells: the latest arrival at each input pin, and the spread
-    # between a cell's earliest and latest input, counted from the mean clock arrival at the
-    # lane registers.
-    clock = [arrivals[name + ".CLK"][0] for name in netlist.cell if lane_register(name) and name + ".CLK" in arrivals]
-    edge = sum(clock) / len(clock)
+    # between a cell's earliest and latest input, counted from the same mean clock arrival.
     print("Arrival at the lanes, ps after the mean clock arrival at the lane registers (%.1f ps after clk)" % edge)
+    print()
+    print(table_row("latest arrival of the nets", ["p5", "p25", "p50", "p75", "p95", "max"]))
+    for name in CLASSES[:9]:
+        settled = []
+        for net, owner in classes.items():
+            driver = netlist.driver.get(net)
+            values = arrivals.get("%s.%s" % driver) if owner == name and driver else None
+            if values and None not in values[:2]:
+                settled.append(max(values[:2]) - edge)
+        print(table_row(name, percentiles(settled)))
     print()
     print(table_row("latest arrival at the inputs", ["p5", "p25", "p50", "p75", "p95", "max"]))
     spreads = {}
