@@ -3,7 +3,7 @@ Run 40: where the derivative's glitch power goes
 =========================================================
 
 Run record 37 found 35.54 mW of logic power at 1,200 MHz on the derivative under delays, against sign-off's zero-delay 32.47 mW, with all of the 3.06 mW in the lane array and 2.75 mW of it combinational.
-Before changing anything for it, we broke the difference down by class of the lanes' nets and timed when each class's inputs arrive.
+Before changing anything for it, we broke the difference down by class of the lanes' nets and timed when each class's inputs arrive (specification, section Release 3.1, Power).
 The activity is run record 37's whole window (the workload at TT at 833 ps over 46.6 us, timed and at zero delay, in the build of that record), and the layout, netlist and delay file are release 3.0's (commit ``210a230``), which equal those of that build byte for byte.
 
 Method
@@ -248,7 +248,7 @@ The accumulator inputs' 1.02 mW is 0.21 mW of switching on the D nets and 0.81 m
 Fix
 ===
 
-We propose taking the mux out from behind the adder, where every ripple glitch passes through it (``r40_lane_operands.patch`` beside this record, a structural rewrite of ``ce_lane.sv``).
+The largest class, the accumulator inputs, is the ripple's glitches passed on through the drain and load mux, so we propose taking the mux out from behind the adder (``r40_lane_operands.patch`` beside this record, a structural rewrite of ``ce_lane.sv``).
 A drain loads the next lane's sum through the adder's own base input, with both sign-selected terms and the pending carry forced to zero, and the first cycle still clears the sum; the adder then drives the registers' D pins directly, and the pending-carry register alone keeps a mux.
 The registers, their next-state functions and the clock gates do not change, so the lane is equivalent to release 2.3's patched RTL, and the drain data and the drain bit come straight from registers, so the mux moves to where nothing glitches.
 
@@ -293,30 +293,42 @@ Judged on the layout, on a part of the window
 ---------------------------------------------
 
 Both forms were then laid out with the derivative's flow and settings, from the patched copy as ``make VARIANT=compact`` makes it, with the lane patch applied to the checkout for the second (three threads; the first rebuilt release 3.0's netlist, final DEF and delay file byte for byte).
-Each netlist ran the workload at TT at 833 ps from time 0 with the recorder of ``make timed-power``, the dump open from 3.0 to 4.0 us (1,200 cycles while the lanes accumulate) and the run ended as it closed, once with the TT delay file behind the harness and once at zero delay.
+Each netlist ran the workload at TT at 833 ps from time 0 with the recorder of ``make timed-power``, the dump open over one part of the window (3.0 to 4.0 us and 7.0 to 8.0 us, 1,200 cycles each while the lanes accumulate) and the run ended as the part closed, once with the TT delay file behind the harness and once at zero delay.
 Each part's counts were priced by ``scripts/power_analysis.tcl`` on its own layout and typical extraction.
-No timing check fired after the netlist's first edge in either timed run (631 and 98 at it, all before 0.61 ns).
+Every delay entry was annotated, the harness reported no error, and no timing check fired after the netlist's first edge in any timed run (631 and 98 at it, all before 0.61 ns).
 
-.. list-table:: Logic power at 1,200 MHz over 3.0 to 4.0 us of the workload (mW)
+.. list-table:: Logic power at 1,200 MHz over two parts of the workload (mW)
    :header-rows: 1
 
    * - 
      - Release 3.0
      - Rewritten lane
      - Change
-   * - zero delay
+   * - zero delay, 3.0 to 4.0 us
      - 33.465
      - 32.540
      - -0.925
-   * - under delays
+   * - under delays, 3.0 to 4.0 us
      - 36.660
      - 35.278
      - -1.382
-   * - added by delays
+   * - added by delays, 3.0 to 4.0 us
      - 3.195
      - 2.738
      - -0.457 (-14%)
-   * - toggles, zero delay and under delays (millions)
+   * - zero delay, 7.0 to 8.0 us
+     - 33.451
+     - 32.518
+     - -0.933
+   * - under delays, 7.0 to 8.0 us
+     - 36.635
+     - 35.234
+     - -1.401
+   * - added by delays, 7.0 to 8.0 us
+     - 3.184
+     - 2.716
+     - -0.468 (-15%)
+   * - toggles over 3.0 to 4.0 us, zero delay and under delays (millions)
      - 17.48 and 22.15
      - 15.38 and 19.18
      - 
@@ -337,7 +349,7 @@ No timing check fired after the netlist's first edge in either timed run (631 an
      - -0.6 ps (one path)
      - 
 
-The breakdown of the two parts (``scripts/glitch_breakdown.py`` on each part's counts, layout and arrivals) shows where the glitches went.
+The breakdown of the first part on each layout (``scripts/glitch_breakdown.py`` on the part's counts, layout and arrivals) shows where the glitches went.
 In the rewritten lane the D pins switch more under delays than before (bit 5 adds 0.72 toggles a cycle against 0.53), because the mux had filtered the narrowest pulses, but the mux cells and the inverters that fed them are gone, and the sign select, now gated by the drain bit, glitches less.
 The first-cycle gate has merged into the base's mux, whose nets carry no glitch.
 
@@ -366,9 +378,54 @@ The first-cycle gate has merged into the base's mux, whose nets carry no glitch.
      - 3.202 (3.195)
      - 2.746 (2.737)
 
-Release 3.0's part adds 3.20 mW against the whole window's 3.10 mW, so the part stands for the window within a few percent.
+Release 3.0's parts add 3.20 and 3.18 mW against the whole window's 3.10 mW, and the two parts give the same change within 0.02 mW, so a part stands for the window within a few percent.
 If the change holds over the whole window, the derivative reads about 32.47 - 0.93 = 31.5 mW at zero delay, under the 32.0 mW planned, and about 35.57 - 1.38 = 34.2 mW under delays on sign-off's scale, 0.7 mW under the 34.9 mW goal.
 Of the 1.38 mW, 0.46 mW is glitches, close to the 0.5 mW that the breakdown gave the mux cells, and 0.93 mW is zero-delay power: synthesis builds the lanes with about 56 fewer cells each, because the drain no longer needs a mux for every bit after the adder.
+
+On the layout of release 3.1's grid
+-----------------------------------
+
+The main line has since moved the derivative to a grid at half the M7 pitch with the band placed at density 0.70 (32.14 mW at zero delay by sign-off).
+We built that layout again with and without the lane patch (one thread, so the layout may differ in detail from the main line's eight-thread build) and ran the same first part.
+
+.. list-table:: Logic power at 1,200 MHz over 3.0 to 4.0 us, the main line's grid and density (mW)
+   :header-rows: 1
+
+   * - 
+     - Main line
+     - Rewritten lane
+     - Change
+   * - zero delay
+     - 33.128
+     - 31.982
+     - -1.146
+   * - under delays
+     - 36.261
+     - 34.381
+     - -1.880
+   * - added by delays
+     - 3.133
+     - 2.399
+     - -0.734 (-23%)
+   * - placed cells, cell area
+     - 46,080, 7,224.5 um2
+     - 40,821, 7,125.4 um2
+     - -5,259, -99.1 um2
+   * - SLVT
+     - 6.9%
+     - 7.4%
+     - 
+   * - router's timer at the closing stage: setup at SS at 833 ps, hold at FF
+     - +35.9 ps, +9.4 ps
+     - +43.4 ps, +8.1 ps
+     - 
+   * - chain ports after the closing stage, worst own-side margin
+     - +25.1 ps
+     - +43.4 ps
+     - 
+
+Both timed runs annotated every delay entry, and no timing check fired after the netlist's first edge (873 and 604 at it).
+On this layout the rewrite saves more. Scaled to the whole window as release 3.0's parts are (3.10 mW over 3.20 mW), the main line's derivative with the rewritten lane would read about 32.14 - 1.15 = 31.0 mW at zero delay and about 31.0 + 2.3 = 33.3 mW under delays.
 
 Equivalence
 -----------
@@ -390,9 +447,9 @@ No layout setting changes.
 Not run or not checked
 ======================
 
-- The rewritten lane's figure over the whole window: the timed run of ``make timed-power`` takes about 2 h 10 min and was not made. The part above is one run of each at zero delay and under delays; other parts of the workload (the capture, the drains between passes) were not run.
+- The rewritten lane's figure over the whole window: the timed run of ``make timed-power`` takes about 2 h 10 min and was not made. The parts above are one run each at zero delay and under delays; the rest of the workload (the capture, the second received channel) was not run.
 - Sign-off of the rewritten layout in either grade, its own checks (scan shift, the four-state run, clock tree, row timing, views, IR drop) and the timed functional runs: none was run. The router's closing stage left one chain-port path 0.6 ps over its own-side budget, which row timing must judge, and SLVT rose from 5.2% to 7.4% of cells.
-- The testbench was not run to its end on the rewritten netlists (the parts stop at 4 us, before any tap leaves the block); the synthesized netlist was proved equal to release 2.3's patched RTL, the routed one was not.
+- The testbench was not run to its end on the rewritten netlists, since the parts stop at 4 and 8 us (the harness reported no error up to there); the synthesized netlist was proved equal to release 2.3's patched RTL, the routed one was not.
 - Balancing the symbol's complement at the sign select (about 0.26 mW at most) was estimated, not tried.
 - The one-lane model has no wires and a balanced ideal clock; it served only to compare the two forms before the layouts were built.
 - The judging scripts (the part runs, the one-lane testbench and its pricing) stand in the build folder and are not part of the project; ``make timed-glitches`` was run by hand with the make rule's arguments on run record 37's folders, which the rule would otherwise have rebuilt.
