@@ -379,7 +379,8 @@ The first-cycle gate has merged into the base's mux, whose nets carry no glitch.
      - 2.746 (2.737)
 
 Release 3.0's parts add 3.20 and 3.18 mW against the whole window's 3.10 mW, and the two parts give the same change within 0.02 mW, so a part stands for the window within a few percent.
-If the change holds over the whole window, the derivative reads about 32.47 - 0.93 = 31.5 mW at zero delay, under the 32.0 mW planned, and about 35.57 - 1.38 = 34.2 mW under delays on sign-off's scale, 0.7 mW under the 34.9 mW goal.
+The whole window at zero delay was run too, by the method of ``make timed-power`` (one run, converted by ``scripts/timed_activity.py``, 100% of the pins matched): 31.53 mW with the rewritten lane against the method's 32.44 mW on release 3.0, 0.90 mW less.
+On sign-off's scale the derivative then reads about 32.47 - 0.90 = 31.6 mW at zero delay, under the 32.0 mW planned, and, if the parts' change under delays holds over the window, about 35.57 - 1.38 = 34.2 mW under delays, 0.7 mW under the 34.9 mW goal.
 Of the 1.38 mW, 0.46 mW is glitches, close to the 0.5 mW that the breakdown gave the mux cells, and 0.93 mW is zero-delay power: synthesis builds the lanes with about 56 fewer cells each, because the drain no longer needs a mux for every bit after the adder.
 
 On the layout of release 3.1's grid
@@ -447,7 +448,7 @@ No layout setting changes.
 Not run or not checked
 ======================
 
-- The rewritten lane's figure over the whole window: the timed run of ``make timed-power`` takes about 2 h 10 min and was not made. The parts above are one run each at zero delay and under delays; the rest of the workload (the capture, the second received channel) was not run.
+- The rewritten lane's figure under delays over the whole window: the timed run of ``make timed-power`` takes about 2 h 10 min and was not made; only its zero-delay run was. The parts above are one run each at zero delay and under delays; the rest of the workload (the capture, the second received channel) was not run.
 - Sign-off of the rewritten layout in either grade, its own checks (scan shift, the four-state run, clock tree, row timing, views, IR drop) and the timed functional runs: none was run. The router's closing stage left one chain-port path 0.6 ps over its own-side budget, which row timing must judge, and SLVT rose from 5.2% to 7.4% of cells.
 - The testbench was not run to its end on the rewritten netlists, since the parts stop at 4 and 8 us (the harness reported no error up to there); the synthesized netlist was proved equal to release 2.3's patched RTL, the routed one was not.
 - Balancing the symbol's complement at the sign select (about 0.26 mW at most) was estimated, not tried.
