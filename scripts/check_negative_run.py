@@ -24,11 +24,14 @@ REASONS = {
     "arrivals": r"\d+ clock arrivals measured",
     "period": r"no period line of the harness",
     "unparsed": r"(\d+) unparsed log lines",
+    "start": r"\d+ clock start lines",
+    "reset": r"(\d+ reset edge counts|\d+ edges with rst_n low)",
 }
 ALLOWED = {
     "setup": {"exit", "pass", "checks", "harness", "unparsed"},
     "hold": {"exit", "pass", "checks", "unparsed"},
-    "harness": {"exit", "pass", "checks", "harness", "arrivals", "period", "unparsed"},
+    "harness": {"exit", "pass", "checks", "harness", "arrivals", "period", "unparsed", "start", "reset"},
+    "start": {"checks"},
 }
 
 
@@ -92,6 +95,9 @@ def main():
     hold = reasons.add_parser("hold", help="a hold violation at the endpoint of the cut path")
     hold.add_argument("--path", required=True, help="hold_path.tsv of flow/timed_negative.tcl")
     reasons.add_parser("harness", help="the testbench fails without the timed harness")
+    start = reasons.add_parser("start", help="the netlist's clock runs from time 0, before scan_en and rst_n settle")
+    start.add_argument("--pins", required=True, help="start_pins.tsv of scripts/timed_start.py")
+    start.add_argument("--figures", required=True, help="the harness's start figures of the passing runs")
     args = parser.parse_args()
 
     log = os.path.join(args.work, "sim.log")
@@ -120,9 +126,7 @@ def main():
             if count > 2 or not bench_failed:
                 problems.append("failed for another reason: %s" % reason[:300])
 
-    # POWER-UP SETTLING
-    # Checks against the first two clock edges see the netlist settle from its unknown start,
-    # not a clocked path, so they are counted apart and judge nothing.
+    # Every violation is judged, from the netlist's first clock edge on.
     period = None
     for line in lines:
         match = re.match(r"test \S+ seed \d+ period ([0-9.]+) ns$", line)
@@ -131,8 +135,7 @@ def main():
     if period is None:
         print("negative run FAILED: no period line in %s" % log)
         return 1
-    settling = [row for row in rows if max(row["t_ref"], row["t_event"]) < 2 * period]
-    judged_rows = [row for row in rows if max(row["t_ref"], row["t_event"]) >= 2 * period]
+    judged_rows = rows
     kinds = collections.Counter(row["kind"] for row in judged_rows)
     by_instance = collections.defaultdict(list)
     for row in judged_rows:
@@ -142,8 +145,7 @@ def main():
 
     print("negative run %s in %s" % (args.reason, args.work))
     print("  judge: %s%s" % (verdict, "".join("; " + reason[:120] for reason in judged)))
-    print("  %d timing-check violations, %d of them against the first two clock edges; after those: %s on %d instances"
-          % (len(rows), len(settling), dict(kinds) or "none", len(by_instance)))
+    print("  %d timing-check violations: %s on %d instances" % (len(rows), dict(kinds) or "none", len(by_instance)))
     print("  testbench: %d error lines%s" % (len(errors), "".join("\n    " + line[:160] for line in errors[:4])))
     if harness_errors:
         print("  %s" % harness_errors[0])
@@ -208,6 +210,42 @@ def main():
         if elsewhere:
             problems.append("%d violations elsewhere, first %s %s at %d fs"
                             % (len(elsewhere), elsewhere[0]["check"], elsewhere[0]["instance"], elsewhere[0]["t"]))
+
+    elif args.reason == "start":
+        # The clock ran from time 0, so every violation must be one that the clock's hold
+        # prevents: at the netlist's first edge, with its data event before the passing runs'
+        # clock start, and at least one at a pin that scan_en or rst_n reaches.
+        try:
+            reached = {}
+            for line in open(args.pins).read().splitlines()[1:]:
+                pin, arrival = line.split("\t")
+                reached[owner(pin)] = max(float(arrival), reached.get(owner(pin), 0.0))
+            figures = dict(re.findall(r"localparam real (\w+) = ([0-9.]+);", open(args.figures).read()))
+            clock_start = float(figures["CLOCK_START"]) * 1e6
+        except (OSError, KeyError, ValueError) as error:
+            print("negative run FAILED: %s" % error)
+            return 1
+        starts = [re.match(r"timed harness: clock held low until ([0-9.]+) ns \(start figure ([0-9.]+) ns.*, first edge at "
+                           r"([0-9.]+) ns, (\d+) edges of clk before it$", line)
+                  for line in lines if line.startswith("timed harness: clock held low")]
+        if len(starts) != 1 or not starts[0] or float(starts[0].group(2)) != 0.0 or starts[0].group(4) != "0":
+            print("negative run FAILED: the clock did not start at time 0: %s" % starts)
+            return 1
+        first_edge = float(starts[0].group(3)) * 1e6
+        early = [row for row in rows if row["t_ref"] < first_edge + period and row["t_event"] < clock_start]
+        late = [row for row in rows if row not in early]
+        at_reached = [row for row in rows if row["instance"] in reached]
+        cells = collections.Counter(row["cell"] for row in rows)
+        print("  clock from time 0, first edge at %.4f ns; the passing runs hold it until %.4f ns" % (first_edge / 1e6, clock_start / 1e6))
+        print("  %d violations against the first edge with their data event before that, %d at cells that scan_en or rst_n "
+              "reaches; by cell %s" % (len(early), len(at_reached), dict(cells.most_common(6))))
+        if not rows:
+            problems.append("no timing-check violation")
+        if late:
+            problems.append("%d violations after the first edge or from a later event, first %s %s at %d fs"
+                            % (len(late), late[0]["check"], late[0]["instance"], late[0]["t"]))
+        if rows and not at_reached:
+            problems.append("no violation at a cell that scan_en or rst_n reaches")
 
     else:
         if any(line.startswith("timed harness:") for line in lines):
