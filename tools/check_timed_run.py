@@ -96,36 +96,41 @@ def main():
     if not any(l.startswith(args.pass_line) for l in lines):
         reasons.append(f"no pass line '{args.pass_line}'")
 
+    # CLOCK START
+    # The harness holds the netlist's clock until scan_en and rst_n have settled, and counts
+    # the edges at the netlist's clock pin with rst_n low in the first reset.
+    starts = [re.match(r"timed harness: clock held low until ([0-9.]+) ns \(start figure ([0-9.]+) ns, "
+                       r"scan_en and rst_n settled at [0-9.]+ ns\), first edge at ([0-9.]+) ns, (\d+) edges of clk before it$", l)
+              for l in lines if l.startswith("timed harness: clock held low")]
+    if len(starts) != 1 or not starts[0]:
+        reasons.append(f"{len(starts)} clock start lines, 1 expected")
+        start = None
+    else:
+        start = starts[0]
+    resets = [re.match(r"timed harness: (?:ERROR )?(\d+) edges at the netlist's clock pin with rst_n low in the first "
+                       r"reset, (\d+) required$", l) for l in lines if "edges at the netlist's clock pin" in l]
+    if len(resets) != 1 or not resets[0]:
+        reasons.append(f"{len(resets)} reset edge counts, 1 expected")
+        reset_edges = None
+    else:
+        reset_edges = int(resets[0].group(1))
+        if reset_edges < int(resets[0].group(2)):
+            reasons.append(f"{reset_edges} edges with rst_n low in the first reset, {resets[0].group(2)} required")
+
     # TIMING CHECKS
-    # Every net starts unknown, and the testbench's values of time 0 take up to 630 ps (SS)
-    # to pass the input buffers, so checks against the netlist's first clock edge see the
-    # netlist settle, not a clocked path. Those rows (reference edge before the testbench's
-    # second rising edge) are counted and listed; every later row fails the run.
-    period = None
-    for line in lines:
-        match = re.match(r"timed harness: corner \S+, \S+ run, period ([0-9.]+) ns", line)
-        if match:
-            period = float(match.group(1))
-    if period is None:
-        reasons.append("no period line of the harness")
-        period = 0.0
-    settle_end = int(round(1.5 * period * 1e6))
+    # Every check counts from the netlist's first clock edge, and every row of the report fails.
     summary = [l for l in lines if l.startswith("[tchk] ")]
-    settling = []
     try:
         rows = [l for l in open(args.checks).read().splitlines() if l.strip()]
         if not rows or not rows[0].startswith("t\tinstance"):
             reasons.append("timing-check report without its header")
             rows = ["header"]
-        late = []
         for row in rows[1:]:
             fields = row.split("\t")
             if len(fields) != 8 or not fields[4].isdigit():
                 reasons.append(f"unparsed timing-check row {row!r}")
-                continue
-            (settling if int(fields[4]) < settle_end else late).append(row)
-        if late:
-            reasons.append(f"{len(late)} timing-check violations, first: {late[0]}")
+        if len(rows) > 1:
+            reasons.append(f"{len(rows) - 1} timing-check violations, first: {rows[1]}")
         match = re.match(r"\[tchk\] timing checks \(report-only, unit 1fs\): (\d+) violation\(s\) on \d+ instance\(s\)$",
                          summary[0]) if len(summary) == 1 else None
         if not match or int(match.group(1)) != len(rows) - 1:
@@ -134,15 +139,15 @@ def main():
         reasons.append(f"no timing-check report: {error}")
 
     # HARNESS
+    # Each probe's clock arrival is compared at every edge from the netlist's first.
     if "timed harness: 0 errors" not in lines:
         reasons.append("harness errors or no harness summary")
-    arrivals = [l for l in lines if re.match(r"timed harness: clock arrival at \S+ [0-9.]+ ns, timer [0-9.]+ ns$", l)]
-    if len(arrivals) != args.probes:
-        reasons.append(f"{len(arrivals)} clock arrivals measured within 5 ps, {args.probes} expected")
-    worst = 0.0
-    for line in arrivals:
-        seen, timer = map(float, re.findall(r"([0-9.]+) ns", line))
-        worst = max(worst, abs(seen - timer) * 1000)
+    arrivals = [re.match(r"timed harness: clock arrival at \S+ first edge ([0-9.]+) ns, (\d+) edges within ([0-9.]+) ps, "
+                         r"timer ([0-9.]+) ns$", l) for l in lines if l.startswith("timed harness: clock arrival at ")]
+    measured = [m for m in arrivals if m and int(m.group(2)) > 0 and float(m.group(3)) <= 5.0]
+    if len(arrivals) != args.probes or len(measured) != args.probes:
+        reasons.append(f"{len(measured)} clock arrivals measured within 5 ps, {args.probes} expected")
+    worst = max((float(m.group(3)) for m in arrivals if m), default=0.0)
 
     # ANNOTATION
     counts = sdf_counts(args.sdf)
@@ -194,11 +199,10 @@ def main():
         return 1
     print(f"timed run: PASS ({FIELDS[args.field].lower()} field; {counts['cells']} cells, "
           f"{counts['iopath']} IOPATH, {counts['interconnect']} INTERCONNECT, {counts['checks']} timing checks "
-          f"annotated as in the file; {counts['empty']} empty fields, all the file's own; "
-          f"clock arrivals within {worst:.1f} ps of the timer; 0 timing-check violations after the first edge, "
-          f"{len(settling)} against it)")
-    for row in settling[:20]:
-        print(f"  first edge: {row}")
+          f"annotated as in the file; {counts['empty']} empty fields, all the file's own; clock held low until "
+          f"{start.group(1)} ns, first edge at {start.group(3)} ns after {start.group(4)} edges of clk; "
+          f"{reset_edges} edges with rst_n low in the first reset; clock arrivals within {worst:.1f} ps of the timer "
+          f"at every edge; {counts['checks']} timing checks judged from the first edge, 0 violated)")
     return 0
 
 
