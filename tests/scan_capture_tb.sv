@@ -115,6 +115,7 @@ module scan_capture_tb;
     string chains_path;
     string dump_path;
     int seed;
+    int start_cycles;
     logic [15:0] seen;
 
     if (!$value$plusargs("chains=%s", chains_path)) begin
@@ -136,6 +137,13 @@ module scan_capture_tb;
       $fatal(1, "scan capture: FAIL, cannot write the dump %s", dump_path);
     end
     $fwrite(dump, "seed %0d patterns %0d chains %0d flops %0d\n", seed, PATTERNS, CHAINS, flop_count);
+
+    // Start. A timed netlist's clock starts in these cycles (+start_cycles), with rst_n low
+    // and the chains shifting zeros; the pattern source is left alone.
+    if (!$value$plusargs("start_cycles=%d", start_cycles)) begin
+      start_cycles = 0;
+    end
+    repeat (start_cycles) @(posedge clk);
 
     // First load
     repeat (longest) step(1'b1, 1'b0, seen);

@@ -114,6 +114,7 @@ module scan_shift_tb;
     int longest;
     int cycles;
     int failed;
+    int start_cycles;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "scan shift: FAIL, no chain order given (+chains=FILE)");
@@ -127,9 +128,16 @@ module scan_shift_tb;
     end
     cycles = longest + EXTRA_CYCLES;
 
+    // Start. A timed netlist's clock starts in these cycles (+start_cycles), with rst_n low
+    // and the chains shifting zeros.
+    scan_en = 1'b1;
+    if (!$value$plusargs("start_cycles=%d", start_cycles)) begin
+      start_cycles = 0;
+    end
+    repeat (start_cycles) @(negedge clk);
+
     // Shift. Inputs change on the falling edge, and outputs are sampled 0.1 ns before the
     // rising edge, so that a delayed netlist's outputs have settled.
-    scan_en = 1'b1;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       @(negedge clk);
       drive_functional_inputs();

@@ -83,17 +83,23 @@ module x_reset_tb;
 
   // RESET AND RUN
   // Inputs change on the falling edge, and outputs are sampled just before the rising edge.
-  // Cycle 0 after reset is the first whose rising edge samples rst_n high.
+  // Cycle 0 after reset is the first whose rising edge samples rst_n high. A timed netlist's
+  // clock starts some edges after time 0, so those runs add unchecked cycles of reset ahead
+  // of the checked ones (+start_cycles).
   initial begin
     int reset_cycles;
+    int start_cycles;
     int cycle;
 
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = RESET_CYCLES;
     end
+    if (!$value$plusargs("start_cycles=%d", start_cycles)) begin
+      start_cycles = 0;
+    end
 
-    for (int step = 0; step < reset_cycles + RUN_CYCLES; step++) begin
-      cycle = step - reset_cycles;
+    for (int step = 0; step < start_cycles + reset_cycles + RUN_CYCLES; step++) begin
+      cycle = step - start_cycles - reset_cycles;
       rst_n = (cycle >= 0);
 
       // A forwarded header and a result word, each taken in one cycle
@@ -109,7 +115,7 @@ module x_reset_tb;
       #0.45;
       if (cycle >= 0) begin
         check_after_reset(cycle);
-      end else if (step >= RESET_LATENCY) begin
+      end else if (step >= start_cycles + RESET_LATENCY) begin
         check_in_reset(step);
       end
       if (cycle == WORD_CYCLE && {cfg_in_ready, res_in_ready} !== 2'b11) begin

@@ -26,8 +26,7 @@ module guahayona_ce (
   output logic [15:0]  scan_out
 );
   `include "timed_ports.svh"
-  logic static_value;   // scan_en at time 0, held on the synchronizer's scan enable pins
-  `include "timed_static.svh"
+  `include "timed_start.svh"
 
   localparam real HOLD_AFTER = 0.010;   // output hold past the next edge's mean arrival
   localparam real ARRIVAL_TOLERANCE = 0.005;
@@ -86,6 +85,54 @@ module guahayona_ce (
   always begin n_scan_en <= #(in_delay(IN_SCAN_EN)) scan_en; @(scan_en); end
   always begin n_scan_in <= #(in_delay(IN_SCAN_IN)) scan_in; @(scan_in); end
 
+  // CLOCK START
+  // Every net of the netlist starts unknown, so its clock pin is held low, as a chip's is after
+  // power-on, until every net that scan_en and rst_n drive has settled from their time-0 values
+  // (CLOCK_START: the SS delay file's longest path from those ports plus a margin), with rst_n
+  // low. The enable changes only while clk is low, so that the netlist's first edge is a whole
+  // edge of clk and never a pulse cut short.
+  localparam int RESET_EDGES_MIN = 16;   // the specification's minimum reset
+
+  logic    clock_enable = CLOCK_START <= 0.0;
+  wire     n_clk = clk & clock_enable;
+  realtime enabled_at = 0;
+  realtime first_rise = -1;
+  realtime first_edge = -1;
+  int      reset_edges = 0;   // edges at the netlist's clock pin with rst_n low, first reset
+  bit      first_reset_over = 1'b0;
+
+  initial begin
+    if (CLOCK_START > 0.0) begin
+      #(CLOCK_START);
+      if (clk !== 1'b0)
+        @(negedge clk);
+      clock_enable = 1'b1;
+      enabled_at = $realtime;
+    end
+  end
+
+  always @(posedge clk)
+    if (first_rise < 0)
+      first_rise = $realtime;
+
+  always @(posedge n_clk) begin
+    if (first_edge < 0) begin
+      first_edge = $realtime;
+      $display("timed harness: clock held low until %0.3f ns (start figure %0.3f ns, scan_en and rst_n settled at %0.3f ns), first edge at %0.3f ns, %0d edges of clk before it",
+               enabled_at, CLOCK_START, START_SETTLE, first_edge, int'((first_edge - first_rise) / period_ns));
+      if (n_rst_n !== 1'b0) begin
+        errors++;
+        $error("timed harness: rst_n %b at the netlist's first edge", n_rst_n);
+      end
+    end
+    if (n_rst_n === 1'b0 && !first_reset_over)
+      reset_edges++;
+  end
+
+  always @(n_rst_n)
+    if (n_rst_n === 1'b1 && first_edge >= 0)
+      first_reset_over = 1'b1;
+
   // NETLIST
   wire         n_cfg_in_ready, n_cfg_out_valid, n_cfg_out_first;
   wire  [31:0] n_cfg_out_data;
@@ -94,7 +141,7 @@ module guahayona_ce (
   wire  [15:0] n_scan_out;
 
   guahayona_ce u_net (
-    .clk           (clk),
+    .clk           (n_clk),
     .rst_n         (n_rst_n),
     .smp_valid     (n_smp_valid),
     .smp_frame     (n_smp_frame),
@@ -119,34 +166,15 @@ module guahayona_ce (
     .scan_out      (n_scan_out)
   );
 
-  // SCAN ENABLE FROM TIME 0
-  // Every net of the netlist starts unknown, and scan_en set at time 0 reaches the scan enable
-  // pins through its tree after the first clock edge at SS (0.85 ns on release 3.0's netlist),
-  // so the reset synchronizer would take an unknown value at the edge that the testbench counts
-  // as the first of reset. In operation scan_en is static long before the first edge, so the
-  // synchronizer's scan enable pins are held at the testbench's time-0 value until the first
-  // edge has passed every register.
-  initial begin
-    #0.001;
-    if (!$isunknown(scan_en)) begin
-      static_value = scan_en;
-      hold_static();
-      @(posedge clk);
-      #(ARRIVAL + 0.2);
-      release_static();
-    end
-  end
-
   // OUTPUTS
   // After each testbench edge the output is taken at its required time for that edge's
   // launch, one period plus the mean arrival less its budget later, and held for the
   // testbench's next edge. From there until 10 ps past the next edge's mean arrival it must
-  // not change.
+  // not change, from the netlist's first edge on.
   logic [15:0] hold_open = '0;   // one flag a port group, set inside its hold window
   logic        after_reset = 1'b0;
-  logic        started = 1'b0;
+  wire         started = first_edge >= 0;
   int          edges_high = 0;
-  int          edges = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
@@ -154,8 +182,6 @@ module guahayona_ce (
     end else
       edges_high = 0;
     after_reset = edges_high > 4;
-    if (edges < 3) edges++;
-    started = edges > 2;
   end
 
   // In functional mode after reset a control output is always compared, and a data bus
@@ -192,23 +218,33 @@ module guahayona_ce (
   `TIMED_OUTPUT(7, scan_out,      OUT_SCAN_OUT,      1'b0)
 
   // CLOCK ARRIVAL
-  // Measured once at one register of each port group, at its first clock edge some cycles
-  // after reset, as the time since the last edge of clk (registers behind a clock gate
-  // see an edge only when their gate opens). A register that sees no edge fails the run.
-  logic [7:0] measured = '0;
+  // At one register of each port group, at every edge from the netlist's first, as the time
+  // since the edge of clk. Each probe register is ungated, so it sees every edge, and one
+  // that sees none fails the run.
+  int      arrival_edges [8];
+  realtime arrival_first [8];
+  realtime arrival_worst [8];   // largest difference from the timer
+  string   probe_names [8] = '{PROBE_0_NAME, PROBE_1_NAME, PROBE_2_NAME, PROBE_3_NAME, PROBE_4_NAME, PROBE_5_NAME,
+                               PROBE_6_NAME, PROBE_7_NAME};
+  real     probe_timers [8] = '{PROBE_0_TIMER, PROBE_1_TIMER, PROBE_2_TIMER, PROBE_3_TIMER, PROBE_4_TIMER, PROBE_5_TIMER,
+                                PROBE_6_TIMER, PROBE_7_TIMER};
 
   `define TIMED_ARRIVAL(INDEX) \
-    initial begin \
+    always @(posedge `TIMED_PROBE_``INDEX) begin \
       realtime seen; \
-      wait (after_reset); \
-      repeat (8) @(posedge clk); \
-      @(posedge `TIMED_PROBE_``INDEX) seen = $realtime - last_rise; \
-      measured[INDEX] = 1'b1; \
-      if (seen - PROBE_``INDEX``_TIMER > ARRIVAL_TOLERANCE || PROBE_``INDEX``_TIMER - seen > ARRIVAL_TOLERANCE) begin \
+      realtime miss; \
+      seen = $realtime - last_rise; \
+      miss = seen > PROBE_``INDEX``_TIMER ? seen - PROBE_``INDEX``_TIMER : PROBE_``INDEX``_TIMER - seen; \
+      if (arrival_edges[INDEX] == 0) \
+        arrival_first[INDEX] = seen; \
+      if (arrival_edges[INDEX] == 0 || miss > arrival_worst[INDEX]) \
+        arrival_worst[INDEX] = miss; \
+      if (miss > ARRIVAL_TOLERANCE && arrival_worst[INDEX] == miss) begin \
         errors++; \
-        $error("timed harness: clock arrival at %s %0.4f ns, timer %0.4f ns", PROBE_``INDEX``_NAME, seen, PROBE_``INDEX``_TIMER); \
-      end else \
-        $display("timed harness: clock arrival at %s %0.4f ns, timer %0.4f ns", PROBE_``INDEX``_NAME, seen, PROBE_``INDEX``_TIMER); \
+        $error("timed harness: clock arrival at %s %0.4f ns at %0.3f ns, timer %0.4f ns", PROBE_``INDEX``_NAME, seen, \
+               $realtime, PROBE_``INDEX``_TIMER); \
+      end \
+      arrival_edges[INDEX]++; \
     end
 
   `TIMED_ARRIVAL(0)
@@ -229,10 +265,20 @@ module guahayona_ce (
 
   final begin
     for (int i = 0; i < 8; i++)
-      if (!measured[i]) begin
+      if (arrival_edges[i] == 0) begin
         errors++;
         $display("timed harness: ERROR clock arrival of probe %0d not measured", i);
       end
+    for (int i = 0; i < 8; i++)
+      $display("timed harness: clock arrival at %s first edge %0.4f ns, %0d edges within %0.1f ps, timer %0.4f ns",
+               probe_names[i], arrival_first[i], arrival_edges[i], arrival_worst[i] * 1000.0, probe_timers[i]);
+    if (reset_edges < RESET_EDGES_MIN) begin
+      errors++;
+      $display("timed harness: ERROR %0d edges at the netlist's clock pin with rst_n low in the first reset, %0d required",
+               reset_edges, RESET_EDGES_MIN);
+    end else
+      $display("timed harness: %0d edges at the netlist's clock pin with rst_n low in the first reset, %0d required",
+               reset_edges, RESET_EDGES_MIN);
     $display("timed harness: %0d rising edges of clk in %0.1f ns", rises, $realtime);
     $display("timed harness: %0d errors", errors);
   end

@@ -50,13 +50,24 @@ $(TIMED)/netlist_rvt.v: $(TIMED_UPSTREAM) scripts/rvt_names.sh
 	@mkdir -p $(@D)
 	scripts/rvt_names.sh netlist $(GATE_NETLIST) $@
 
-# The harness's figures, and the scan enable nets that it holds at their time-0 value until
-# the first clock edge has passed.
+# The harness's figures. The clock's start comes from the SS delay file, the slowest, and
+# serves every corner: the longest path from scan_en and rst_n, plus a margin that covers
+# the largest setup limit and delayed-signal shift of the pins reached (about 225 ps at SS).
+TIMED_START_MARGIN = 250
+
+$(TIMED)/timed_start.svh: $(TIMED)/rvt_SS.sdf scripts/timed_start.py
+	python3 scripts/timed_start.py --sdf $< --margin $(TIMED_START_MARGIN) --output $@.new \
+	  --pins $(TIMED)/start_pins.tsv > $(TIMED)/start.txt || { cat $(TIMED)/start.txt; exit 1; }
+	cat $(TIMED)/start.txt
+	mv $@.new $@
+
+$(TIMED)/start_pins.tsv: $(TIMED)/timed_start.svh ;
+
 $(TIMED)/ports_%/timed_ports.svh: $(TIMED)/$(DESIGN)_%.sdf scripts/timed_ports.tcl constraints/func.sdc \
-  $(TIMED)/netlist_rvt.v scripts/timed_static.py
+  $(TIMED)/timed_start.svh
 	@mkdir -p $(@D)
 	tclsh scripts/timed_ports.tcl constraints/func.sdc $(TIMED)/timer_$*.txt $* $(SIDE_$*) $@
-	python3 scripts/timed_static.py $(TIMED)/netlist_rvt.v $(@D)/timed_static.svh
+	cp $(TIMED)/timed_start.svh $(@D)/timed_start.svh
 
 .SECONDARY: $(foreach corner,$(TIMED_CORNERS),$(TIMED)/$(DESIGN)_$(corner).sdf $(TIMED)/rvt_$(corner).sdf \
   $(TIMED)/ports_$(corner)/timed_ports.svh)
@@ -100,7 +111,10 @@ timed-extra: $(TIMED_EXTRA)
 
 # SCAN AND FOUR-STATE RUNS
 # At SS and FF: the scan shift flush through every chain and the capture patterns at the
-# 100 MHz shift clock, and the run after reset at 1,000 ps.
+# 100 MHz shift clock, and the run after reset at 1,000 ps. Each starts after the netlist's
+# clock has started, with rst_n low for its first 20 edges as in the testbench's first reset:
+# the flush shifts zeros for 20 cycles, the capture run waits 4 cycles ahead of its first
+# load, and the four-state run adds 4 unchecked cycles ahead of its 16 of reset.
 TIMED_SCAN_CORNERS = SS FF
 TIMED_CAPTURE_ZERO = $(TIMED_RUNS)/capture_zero_delay.txt
 
@@ -117,9 +131,9 @@ $(TIMED_RUNS)/$(1)_$(2).txt: $(TIMED_INPUTS) $(TIMED)/rvt_$(2).sdf $(TIMED)/port
 	else cat $$@.new; mv $$@.new $(TIMED_RUNS)/$(1)_$(2).failed; exit 1; fi
 endef
 $(foreach corner,$(TIMED_SCAN_CORNERS),\
-  $(eval $(call timed_own,scan_shift,$(corner),scan_shift_tb,$(TIMED_TB_ROOT)/tests/scan_shift_tb.sv,scan shift: PASS,+chains=$(SCAN_CHAINS) +period_ns=10))\
-  $(eval $(call timed_own,scan_capture,$(corner),scan_capture_tb,$(TIMED_TB_ROOT)/tests/scan_capture_tb.sv,scan capture: DONE,+chains=$(SCAN_CHAINS) +dump=$(TIMED_RUNS)/capture_$(corner).txt +period_ns=10))\
-  $(eval $(call timed_own,x_reset,$(corner),x_reset_tb,$(TIMED_TB_ROOT)/tests/x_reset_tb.sv,x-reset: PASS,+period_ns=1.0)))
+  $(eval $(call timed_own,scan_shift,$(corner),scan_shift_tb,$(TIMED_TB_ROOT)/tests/scan_shift_tb.sv,scan shift: PASS,+chains=$(SCAN_CHAINS) +period_ns=10 +start_cycles=20))\
+  $(eval $(call timed_own,scan_capture,$(corner),scan_capture_tb,$(TIMED_TB_ROOT)/tests/scan_capture_tb.sv,scan capture: DONE,+chains=$(SCAN_CHAINS) +dump=$(TIMED_RUNS)/capture_$(corner).txt +period_ns=10 +start_cycles=4))\
+  $(eval $(call timed_own,x_reset,$(corner),x_reset_tb,$(TIMED_TB_ROOT)/tests/x_reset_tb.sv,x-reset: PASS,+period_ns=1.0 +start_cycles=4)))
 
 # The capture patterns of the zero-delay run of the same netlist, which every timed capture
 # run must match bit for bit.
@@ -143,7 +157,8 @@ TIMED_OWN = $(foreach corner,$(TIMED_SCAN_CORNERS),$(TIMED_RUNS)/scan_shift_$(co
 # Each must fail for its named reason, sized by the timer without derates and uncertainty.
 # At SS the lane loop is -35 ps at 680 ps. At FF the drain path into lane 29's sum bit 15
 # (launched by lane 30, toggled by every pass) is cut by its hold margin plus 10 ps. The
-# third run leaves the harness out at FF. The check confirms each reason.
+# third run leaves the harness out at FF. The fourth runs the netlist's clock from time 0 at
+# SS, before scan_en and rst_n have settled. The check confirms each reason.
 NEGATIVE = $(TIMED)/negative
 NEGATIVE_PERIOD = 680
 NEGATIVE_HOLD_ENDPOINT = u_core.u_lane_array.g_group[2].u_group.g_lane[5].u_lane.sum_q[15]$$_DFF_P_/D
@@ -162,6 +177,13 @@ $(NEGATIVE)/timer_hold/hold_path.tsv: $(if $(TIMED_ALONE),,$(FINAL_SPEF)) flow/t
 $(NEGATIVE)/rvt_FF_cut.sdf: $(TIMED)/rvt_FF.sdf $(NEGATIVE)/timer_hold/hold_path.tsv scripts/cut_hold_path.py
 	python3 scripts/cut_hold_path.py --sdf $< --path $(NEGATIVE)/timer_hold/hold_path.tsv --output $@
 
+# The harness's SS figures with a start figure of 0, so that its clock starts at time 0.
+$(NEGATIVE)/ports_start/timed_ports.svh: $(TIMED)/ports_SS/timed_ports.svh
+	@mkdir -p $(@D)
+	cp $< $@
+	sed 's/^localparam real CLOCK_START = .*/localparam real CLOCK_START = 0.0;/' $(TIMED)/ports_SS/timed_start.svh > $(@D)/timed_start.svh
+	grep -q "^localparam real CLOCK_START = 0.0;" $(@D)/timed_start.svh
+
 # Arguments: run name, delay file, field, harness figures, plusargs, checker arguments,
 # environment of the run.
 define timed_negative
@@ -175,8 +197,9 @@ endef
 $(eval $(call timed_negative,setup_SS,$(TIMED)/rvt_SS.sdf,max,$(TIMED)/ports_SS,+test=queue +period_ns=0.$(NEGATIVE_PERIOD),setup --failing $(NEGATIVE)/timer_setup/failing_setup.txt,))
 $(eval $(call timed_negative,hold_FF,$(NEGATIVE)/rvt_FF_cut.sdf,min,$(TIMED)/ports_FF,+test=queue +period_ns=0.833,hold --path $(NEGATIVE)/timer_hold/hold_path.tsv,))
 $(eval $(call timed_negative,harness_FF,$(TIMED)/rvt_FF.sdf,min,$(TIMED)/ports_FF,+test=queue +period_ns=0.833,harness,TIMED_HARNESS=none))
+$(eval $(call timed_negative,start_SS,$(TIMED)/rvt_SS.sdf,max,$(NEGATIVE)/ports_start,+test=queue +period_ns=0.833,start --pins $(TIMED)/start_pins.tsv --figures $(TIMED)/timed_start.svh,))
 
-TIMED_NEGATIVE = $(NEGATIVE)/setup_SS.txt $(NEGATIVE)/hold_FF.txt $(NEGATIVE)/harness_FF.txt
+TIMED_NEGATIVE = $(NEGATIVE)/setup_SS.txt $(NEGATIVE)/hold_FF.txt $(NEGATIVE)/harness_FF.txt $(NEGATIVE)/start_SS.txt
 
 # BAD INPUTS
 # Each check of the timed runs must fail once: the log check on a passing FF run judged
