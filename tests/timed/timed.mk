@@ -227,6 +227,25 @@ $(TIMED_FAILS): $(TIMED_RUNS)/func_FF_833_reset.txt $(TIMED_RUNS)/capture_compar
 	grep -q "timed ports FAILED: constraints line not understood" $@.log4
 	cat $@.log1 $@.log2 $@.log3 $@.log4 | grep -E "annotation of IOPATH|^negative run|DIFFER|FAILED" | cut -c 1-160 > $@
 
+# The clock start's checks must fail too: the start figures with a margin under the largest
+# setup limit plus delayed-signal shift, and the four-state run at SS without its start
+# cycles, whose 16 edges of reset lose the edges that the held clock swallows.
+TIMED_START_FAILS = $(NEGATIVE)/start_fail.txt
+
+$(TIMED_START_FAILS): $(TIMED)/rvt_SS.sdf scripts/timed_start.py $(TIMED_INPUTS) $(TIMED)/ports_SS/timed_ports.svh \
+  $(TIMED_TB_ROOT)/tests/x_reset_tb.sv
+	@mkdir -p $(NEGATIVE)
+	@if python3 scripts/timed_start.py --sdf $(TIMED)/rvt_SS.sdf --margin 100 --output $@.svh --pins $@.tsv > $@.log1 2>&1; then \
+	  echo "the start figures took a margin under the setup limit and shift"; exit 1; fi
+	grep -q "timed start FAILED: margin 100.0 ps under" $@.log1
+	cd $(TIMED_TB_ROOT) && $(TIMED_SIM) x_reset_tb $(TIMED)/netlist_rvt.v $(TIMED)/rvt_SS.sdf max $(TIMED)/ports_SS \
+	  $(NEGATIVE)/x_reset_short_start $(TIMED_TB_ROOT)/tests/x_reset_tb.sv -- +period_ns=1.0
+	@if $(TIMED_CHECK) --log $(NEGATIVE)/x_reset_short_start/sim.log --sdf $(TIMED)/rvt_SS.sdf --field max --pass "x-reset: PASS" \
+	  --checks $(NEGATIVE)/x_reset_short_start/timing_checks.txt --source $(TIMED_TB_ROOT)/tests/x_reset_tb.sv \
+	  --source tests/timed/harness.sv > $@.log2; then echo "the log check passed a reset of 15 edges at the netlist"; exit 1; fi
+	grep -qE "^  1[0-5] edges with rst_n low in the first reset, 16 required" $@.log2
+	cat $@.log1 $@.log2 | grep -E "FAILED|edges with rst_n low" | cut -c 1-160 > $@
+
 # HAND-OFF DELAY FILES
 views: $(foreach corner,$(TIMED_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sdf)
 
@@ -237,7 +256,7 @@ $(VIEWS)/$(DESIGN)_%.sdf: $(TIMED)/$(DESIGN)_%.sdf
 # ALL RUNS
 # The functional runs first, longest first, then the short ones. The negative runs are made
 # once, on release 2.3's netlist.
-timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NEGATIVE) $(TIMED_FAILS))
+timed: $(TIMED_FUNCTIONAL) $(TIMED_OWN) $(if $(filter eco,$(VARIANT)),$(TIMED_NEGATIVE) $(TIMED_FAILS) $(TIMED_START_FAILS))
 	@python3 scripts/timed_table.py $(TIMED) > $(TIMED)/table.rst
 	@tail -n 3 $(TIMED)/table.rst
 
