@@ -19,17 +19,9 @@ reason = "instance number strapped at the array level, constant while the clock 
 [power]
 mode = "func"
 workload = "test=workload"
-# The chip's M8 straps are taken at a 43.2 um pitch, VDD and VSS alternating 21.6 um apart as
-# over release 2.2, and feed the block where they cross its M7 straps. The VSS strap at 133.0 um
-# falls outside the shorter die and the one at 3.4 um inside it, so each rail has 3 rows of
-# 24 points.
-sources.VDD = [
-  ["M7", 4.724, 25.0], ["M7", 15.524, 25.0], ["M7", 26.324, 25.0], ["M7", 37.124, 25.0], ["M7", 47.924, 25.0], ["M7", 58.724, 25.0], ["M7", 69.524, 25.0], ["M7", 80.324, 25.0], ["M7", 91.124, 25.0], ["M7", 101.924, 25.0], ["M7", 112.724, 25.0], ["M7", 123.524, 25.0], ["M7", 134.324, 25.0], ["M7", 145.124, 25.0], ["M7", 155.924, 25.0], ["M7", 166.724, 25.0], ["M7", 177.524, 25.0], ["M7", 188.324, 25.0], ["M7", 199.124, 25.0], ["M7", 209.924, 25.0], ["M7", 220.724, 25.0], ["M7", 231.524, 25.0], ["M7", 242.324, 25.0], ["M7", 253.124, 25.0],
-  ["M7", 4.724, 68.2], ["M7", 15.524, 68.2], ["M7", 26.324, 68.2], ["M7", 37.124, 68.2], ["M7", 47.924, 68.2], ["M7", 58.724, 68.2], ["M7", 69.524, 68.2], ["M7", 80.324, 68.2], ["M7", 91.124, 68.2], ["M7", 101.924, 68.2], ["M7", 112.724, 68.2], ["M7", 123.524, 68.2], ["M7", 134.324, 68.2], ["M7", 145.124, 68.2], ["M7", 155.924, 68.2], ["M7", 166.724, 68.2], ["M7", 177.524, 68.2], ["M7", 188.324, 68.2], ["M7", 199.124, 68.2], ["M7", 209.924, 68.2], ["M7", 220.724, 68.2], ["M7", 231.524, 68.2], ["M7", 242.324, 68.2], ["M7", 253.124, 68.2],
-  ["M7", 4.724, 111.4], ["M7", 15.524, 111.4], ["M7", 26.324, 111.4], ["M7", 37.124, 111.4], ["M7", 47.924, 111.4], ["M7", 58.724, 111.4], ["M7", 69.524, 111.4], ["M7", 80.324, 111.4], ["M7", 91.124, 111.4], ["M7", 101.924, 111.4], ["M7", 112.724, 111.4], ["M7", 123.524, 111.4], ["M7", 134.324, 111.4], ["M7", 145.124, 111.4], ["M7", 155.924, 111.4], ["M7", 166.724, 111.4], ["M7", 177.524, 111.4], ["M7", 188.324, 111.4], ["M7", 199.124, 111.4], ["M7", 209.924, 111.4], ["M7", 220.724, 111.4], ["M7", 231.524, 111.4], ["M7", 242.324, 111.4], ["M7", 253.124, 111.4],
-]
-sources.VSS = [
-  ["M7", 4.052, 3.4], ["M7", 14.852, 3.4], ["M7", 25.652, 3.4], ["M7", 36.452, 3.4], ["M7", 47.252, 3.4], ["M7", 58.052, 3.4], ["M7", 68.852, 3.4], ["M7", 79.652, 3.4], ["M7", 90.452, 3.4], ["M7", 101.252, 3.4], ["M7", 112.052, 3.4], ["M7", 122.852, 3.4], ["M7", 133.652, 3.4], ["M7", 144.452, 3.4], ["M7", 155.252, 3.4], ["M7", 166.052, 3.4], ["M7", 176.852, 3.4], ["M7", 187.652, 3.4], ["M7", 198.452, 3.4], ["M7", 209.252, 3.4], ["M7", 220.052, 3.4], ["M7", 230.852, 3.4], ["M7", 241.652, 3.4], ["M7", 252.452, 3.4],
-  ["M7", 4.052, 46.6], ["M7", 14.852, 46.6], ["M7", 25.652, 46.6], ["M7", 36.452, 46.6], ["M7", 47.252, 46.6], ["M7", 58.052, 46.6], ["M7", 68.852, 46.6], ["M7", 79.652, 46.6], ["M7", 90.452, 46.6], ["M7", 101.252, 46.6], ["M7", 112.052, 46.6], ["M7", 122.852, 46.6], ["M7", 133.652, 46.6], ["M7", 144.452, 46.6], ["M7", 155.252, 46.6], ["M7", 166.052, 46.6], ["M7", 176.852, 46.6], ["M7", 187.652, 46.6], ["M7", 198.452, 46.6], ["M7", 209.252, 46.6], ["M7", 220.052, 46.6], ["M7", 230.852, 46.6], ["M7", 241.652, 46.6], ["M7", 252.452, 46.6],
-  ["M7", 4.052, 89.8], ["M7", 14.852, 89.8], ["M7", 25.652, 89.8], ["M7", 36.452, 89.8], ["M7", 47.252, 89.8], ["M7", 58.052, 89.8], ["M7", 68.852, 89.8], ["M7", 79.652, 89.8], ["M7", 90.452, 89.8], ["M7", 101.252, 89.8], ["M7", 112.052, 89.8], ["M7", 122.852, 89.8], ["M7", 133.652, 89.8], ["M7", 144.452, 89.8], ["M7", 155.252, 89.8], ["M7", 166.052, 89.8], ["M7", 176.852, 89.8], ["M7", 187.652, 89.8], ["M7", 198.452, 89.8], ["M7", 209.252, 89.8], ["M7", 220.052, 89.8], ["M7", 230.852, 89.8], ["M7", 241.652, 89.8], ["M7", 252.452, 89.8],
-]
+
+# FEED POINTS
+# Written by scripts/ir_phase.py from the final DEF's M7 straps, each rail at its worst phase
+# of the chip's straps: VDD phase 0.019 um, VSS phase 21.619 um, the worst of both grades (run record 41)
+sources.VDD = [["M7", 4.724, 43.219], ["M7", 4.724, 86.419], ["M7", 10.124, 43.219], ["M7", 10.124, 86.419], ["M7", 15.524, 43.219], ["M7", 15.524, 86.419], ["M7", 20.924, 43.219], ["M7", 20.924, 86.419], ["M7", 26.324, 43.219], ["M7", 26.324, 86.419], ["M7", 31.724, 43.219], ["M7", 31.724, 86.419], ["M7", 37.124, 43.219], ["M7", 37.124, 86.419], ["M7", 42.524, 43.219], ["M7", 42.524, 86.419], ["M7", 47.924, 43.219], ["M7", 47.924, 86.419], ["M7", 53.324, 43.219], ["M7", 53.324, 86.419], ["M7", 58.724, 43.219], ["M7", 58.724, 86.419], ["M7", 64.124, 43.219], ["M7", 64.124, 86.419], ["M7", 69.524, 43.219], ["M7", 69.524, 86.419], ["M7", 74.924, 43.219], ["M7", 74.924, 86.419], ["M7", 80.324, 43.219], ["M7", 80.324, 86.419], ["M7", 85.724, 43.219], ["M7", 85.724, 86.419], ["M7", 91.124, 43.219], ["M7", 91.124, 86.419], ["M7", 96.524, 43.219], ["M7", 96.524, 86.419], ["M7", 101.924, 43.219], ["M7", 101.924, 86.419], ["M7", 107.324, 43.219], ["M7", 107.324, 86.419], ["M7", 112.724, 43.219], ["M7", 112.724, 86.419], ["M7", 118.124, 43.219], ["M7", 118.124, 86.419], ["M7", 123.524, 43.219], ["M7", 123.524, 86.419], ["M7", 128.924, 43.219], ["M7", 128.924, 86.419], ["M7", 134.324, 43.219], ["M7", 134.324, 86.419], ["M7", 139.724, 43.219], ["M7", 139.724, 86.419], ["M7", 145.124, 43.219], ["M7", 145.124, 86.419], ["M7", 150.524, 43.219], ["M7", 150.524, 86.419], ["M7", 155.924, 43.219], ["M7", 155.924, 86.419], ["M7", 161.324, 43.219], ["M7", 161.324, 86.419], ["M7", 166.724, 43.219], ["M7", 166.724, 86.419], ["M7", 172.124, 43.219], ["M7", 172.124, 86.419], ["M7", 177.524, 43.219], ["M7", 177.524, 86.419], ["M7", 182.924, 43.219], ["M7", 182.924, 86.419], ["M7", 188.324, 43.219], ["M7", 188.324, 86.419], ["M7", 193.724, 43.219], ["M7", 193.724, 86.419], ["M7", 199.124, 43.219], ["M7", 199.124, 86.419], ["M7", 204.524, 43.219], ["M7", 204.524, 86.419], ["M7", 209.924, 43.219], ["M7", 209.924, 86.419], ["M7", 215.324, 43.219], ["M7", 215.324, 86.419], ["M7", 220.724, 43.219], ["M7", 220.724, 86.419], ["M7", 226.124, 43.219], ["M7", 226.124, 86.419], ["M7", 231.524, 43.219], ["M7", 231.524, 86.419], ["M7", 236.924, 43.219], ["M7", 236.924, 86.419], ["M7", 242.324, 43.219], ["M7", 242.324, 86.419], ["M7", 247.724, 43.219], ["M7", 247.724, 86.419], ["M7", 253.124, 43.219], ["M7", 253.124, 86.419]]
+sources.VSS = [["M7", 4.052, 43.219], ["M7", 4.052, 86.419], ["M7", 9.452, 43.219], ["M7", 9.452, 86.419], ["M7", 14.852, 43.219], ["M7", 14.852, 86.419], ["M7", 20.252, 43.219], ["M7", 20.252, 86.419], ["M7", 25.652, 43.219], ["M7", 25.652, 86.419], ["M7", 31.052, 43.219], ["M7", 31.052, 86.419], ["M7", 36.452, 43.219], ["M7", 36.452, 86.419], ["M7", 41.852, 43.219], ["M7", 41.852, 86.419], ["M7", 47.252, 43.219], ["M7", 47.252, 86.419], ["M7", 52.652, 43.219], ["M7", 52.652, 86.419], ["M7", 58.052, 43.219], ["M7", 58.052, 86.419], ["M7", 63.452, 43.219], ["M7", 63.452, 86.419], ["M7", 68.852, 43.219], ["M7", 68.852, 86.419], ["M7", 74.252, 43.219], ["M7", 74.252, 86.419], ["M7", 79.652, 43.219], ["M7", 79.652, 86.419], ["M7", 85.052, 43.219], ["M7", 85.052, 86.419], ["M7", 90.452, 43.219], ["M7", 90.452, 86.419], ["M7", 95.852, 43.219], ["M7", 95.852, 86.419], ["M7", 101.252, 43.219], ["M7", 101.252, 86.419], ["M7", 106.652, 43.219], ["M7", 106.652, 86.419], ["M7", 112.052, 43.219], ["M7", 112.052, 86.419], ["M7", 117.452, 43.219], ["M7", 117.452, 86.419], ["M7", 122.852, 43.219], ["M7", 122.852, 86.419], ["M7", 128.252, 43.219], ["M7", 128.252, 86.419], ["M7", 133.652, 43.219], ["M7", 133.652, 86.419], ["M7", 139.052, 43.219], ["M7", 139.052, 86.419], ["M7", 144.452, 43.219], ["M7", 144.452, 86.419], ["M7", 149.852, 43.219], ["M7", 149.852, 86.419], ["M7", 155.252, 43.219], ["M7", 155.252, 86.419], ["M7", 160.652, 43.219], ["M7", 160.652, 86.419], ["M7", 166.052, 43.219], ["M7", 166.052, 86.419], ["M7", 171.452, 43.219], ["M7", 171.452, 86.419], ["M7", 176.852, 43.219], ["M7", 176.852, 86.419], ["M7", 182.252, 43.219], ["M7", 182.252, 86.419], ["M7", 187.652, 43.219], ["M7", 187.652, 86.419], ["M7", 193.052, 43.219], ["M7", 193.052, 86.419], ["M7", 198.452, 43.219], ["M7", 198.452, 86.419], ["M7", 203.852, 43.219], ["M7", 203.852, 86.419], ["M7", 209.252, 43.219], ["M7", 209.252, 86.419], ["M7", 214.652, 43.219], ["M7", 214.652, 86.419], ["M7", 220.052, 43.219], ["M7", 220.052, 86.419], ["M7", 225.452, 43.219], ["M7", 225.452, 86.419], ["M7", 230.852, 43.219], ["M7", 230.852, 86.419], ["M7", 236.252, 43.219], ["M7", 236.252, 86.419], ["M7", 241.652, 43.219], ["M7", 241.652, 86.419], ["M7", 247.052, 43.219], ["M7", 247.052, 86.419], ["M7", 252.452, 43.219], ["M7", 252.452, 86.419]]
