@@ -464,3 +464,45 @@ Run record 32 holds the measurement of the band, and run records 33 to 35 the fi
      - high
      - Every new behaviour of a shared script is selected by the derivative's settings only, with release 2.2's result as the default.
      - release 2.2's netlist, final DEF and LEF rebuilt after the change compared with those rebuilt before it, and equal; release 2.3's two configurations passing in the same ``make signoff`` (run records 33 and 35)
+
+Findings for release 3.1, the derivative with margin
+====================================================
+
+S1 to S5 are the plan's review of its section on release 3.1, and are not the S1 and S2 of the second review above.
+That review worked from the requirements and the plan only, through the phases of the chip's straps, the reset and the first clock edge, and the power method.
+It found three feed rows over the die for most phases, worst distances of about 35 um to the band's top and 41 um to either core edge, twelve coarse steps a period, the glitch sum (3.07 mW), the 2.7% and 3.0% budgets and the negative run with the clock from time 0 sound, and did not recompute the timed runs' 60-minute share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - If the testbench held ``rst_n`` low for exactly 16 edges from time 0, holding the netlist's clock for about 1 ns would leave it 14 or 15 edges of reset, and stretching ``rst_n`` in the harness would move every later event by a cycle.
+     - not a fault of the plan
+     - Decision: the locked testbench's first reset lasts 20 edges, 4 before the straps are set and 16 after, so a hold of up to four edges leaves the specification's 16. Each run counts the edges at the netlist's clock pin with ``rst_n`` low and fails below 16.
+     - every timed run counts the edges at the netlist's clock pin with ``rst_n`` low in the first reset: 18 or 19 in the functional and four-state runs, 21 in the scan runs, on all three netlists, and the four-state run without its start cycles fails with 15 (run record 39). The decision missed the locked testbench's check that the readys and valids are low from its own third edge, which the held clock always fails (README, Status)
+   * - S2
+     - Moving both rails' points together keeps them 21.6 um apart, so at VSS's worst phase VDD has a row near the band and at a rail's worst for the south edge the SRAMs' south end is 41 um from a row. Sign-off fed at one phase leaves the other rail, or the other end, unjudged.
+     - medium
+     - Each rail's drop is analyzed on its own, each has its own worst phase from the sweep, and the sign-off configurations feed each rail at its own worst phase.
+     - the phase table of both rails in both grades on release 3.0's and release 2.2's layouts (run record 38) and on the derivative's new layout, whose worst phases (VDD 0.019 um, VSS 21.619 um) feed its two sign-off configurations, both SIGNOFF PASS (run record 41)
+   * - S3
+     - The M7 straps end at the core (2.151 to 129.609 um), so a rail whose rows fall at 1.0, 44.2, 87.4 and 130.6 um is fed by two rows only, and a 3.6 um step through release 2.2's phase steps over the 2.14 um window in which this happens.
+     - medium
+     - Feed rows are counted over the straps as drawn, and the sweep adds the phases at which a row lies on either end of the M7 straps, and those 0.01 um past each end.
+     - the phases on each end of the M7 straps and 0.01 um past them in every sweep; the two-row window is each rail's worst on both derivative layouts, and run record 41 gives the points of one such phase
+   * - S4
+     - At 1,200 MHz the testbench's clock is high from 0.833 to 1.250 ns, and a hold that ends at 1.20 ns gives the netlist a 50 ps pulse, which parts of the tree pass and others filter, and which fails the pulse-width checks and the arrival comparison.
+     - medium
+     - The enable of the netlist's clock changes only while the testbench's clock is low, so the first edge is a whole testbench edge.
+     - the harness's enable register, which changes only while ``clk`` is low; every timed run judged from the netlist's first edge with no exemption, no timing check violated in 72 runs, and the clock arrival within 0.1 ps of the timer's at every edge (run record 39)
+   * - S5
+     - The method is held within 1% (0.32 mW) of sign-off's zero-delay 32.47 mW, so a method that reads 32.15 mW passes, and its 34.89 mW under delays meets the goal while sign-off's scale gives 32.47 + (34.89 - 32.15) = 35.21 mW.
+     - low
+     - The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window.
+     - the power record of the derivative's new layout, which gives the method's zero-delay and delayed figures, sign-off's figure and the sum (run record 41)
