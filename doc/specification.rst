@@ -1546,6 +1546,11 @@ The result is the whole window's, by the method of section Release 2.4, Power un
 The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window (design review, release 3.1, S5), and the run record gives all three.
 If three different, well-founded attempts miss the goal under delays, it stays listed with the best figure and its cause.
 
+The breakdown (run record 40) puts 89% of the glitch power in the ripple of the lower ten bits of each lane's adder and in the drain and load multiplexer behind it, which passes the ripple on to the sum registers.
+The lane's inputs arrive within about 40 ps of each other, so balancing the broadcast symbol can recover at most about 0.5 mW, and a wider carry network costs more at zero delay than it saves.
+The fix is therefore the lane's own structure: a drain loads the sum through the adder's base input, with both terms and the pending carry forced to zero, so that the adder drives the registers directly and the multiplexer goes.
+The rewritten lane is equivalent to release 2.3's patched RTL, and the derivative builds it from a patch of its own copy of that RTL, with the patched RTL itself as sign-off's design, so that sign-off's equivalence check judges the derivative's netlist against the unchanged function.
+
 Clock start of the timed runs
 -----------------------------
 
