@@ -342,6 +342,61 @@ The clock arrivals, insertion and skew, the row's chain timing and skew allowanc
 The VSS drop is highest at the top of the band, 34 um above the VSS feed row at 89.8 um, while VDD has a feed row at 111.4 um in the band.
 The chip's M8 straps at another phase give another figure, so a chip that places them otherwise must judge the derivative's drop again with its own feed points.
 
+Release 3.1
+===========
+
+Release 3.1 is the derivative laid out again with margin on its supply drop (specification, Release 3.1), on the main line and not yet released.
+Its outline, signal pins, pin-order table, modes, configurations and function are release 3.0's, so a row of four is built as in section Release 3.0.
+Only the supply pins and the drop that the chip may assume change.
+
+- The supply pins are 47 M7 straps of each rail at a 5.4 um pitch, VDD at x = 4.724 + 5.4k um and VSS at x = 4.052 + 5.4k um (k = 0 to 46), 0.544 um wide, each from y 2.151 to 129.609 um.
+- The chip's M8 straps may stand at any height, at a 43.2 um pitch with VDD and VSS alternating 21.6 um apart, and must cross the M7 straps with vias.
+  Each rail is judged at its worst position, a row 0.01 um past the straps' top end, which leaves that rail only two feed rows (43.219 and 86.419 um), 94 points.
+- The block's share of the drop budget is still 3%, and the chip's own drop above M7 comes on top of it.
+
+.. list-table:: The derivative's drop at its worst phase, from its sign-off runs (run record 41)
+   :header-rows: 1
+
+   * - Grade
+     - VDD
+     - VSS
+   * - 1,000 MHz
+     - 2.10%
+     - 2.09%
+   * - 1,200 MHz
+     - 2.52%
+     - 2.51%
+
+The derivative's other figures move with its layout (run record 41, against release 3.0's in section Release 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+   * - Mean clock arrival at the registers, SS / TT / FF
+     - 242.2 / 190.0 / 163.4 ps
+   * - Insertion, latest flop or SRAM, SS / TT / FF
+     - 275 / 215 / 188 ps
+   * - Skew inside the block, SRAMs included, SS / TT / FF
+     - 43 / 35 / 32 ps
+   * - Row of four at 833 ps: setup slack at SS and hold slack at FF at each boundary
+     - 275.5 ps (``cfg_out_valid`` to ``cfg_in_valid``) and 92.3 ps (``res_out_data``)
+   * - Skew that the row tolerates between neighbors, either grade
+     - 92.3 ps
+   * - Power at TT on the workload, 1,000 / 1,200 MHz
+     - 70.0 / 83.7 mW, of it SRAMs 43.2 / 51.6 mW (estimate)
+   * - Logic power, 1,000 / 1,200 MHz
+     - 26.8 / 32.1 mW
+   * - Scan chains
+     - 16, of 602 or 603 flops (9,644 in all)
+
+Release 2.2's layout, unchanged, reaches 2.92% on VDD and 2.87% on VSS at 1,200 MHz at its own worst phase, a row 0.01 um past the top end of its M7 straps, which leaves three feed rows (run record 38); it needs no placement rule.
+
+Release 3.0's own sign-off fed its rails at one phase, VDD rows at 25.0, 68.2 and 111.4 um.
+Over all phases its drop at 1,200 MHz exceeds 3% wherever a rail has only two feed rows and for about 1.2 um beyond, up to 3.37% (run record 38).
+A chip that takes release 3.0 must therefore keep the VDD M8 straps' height, modulo 43.2 um from the derivative's origin, outside 0.01 to 3.0 um and outside 21.61 to 24.6 um; release 3.1's grid needs no such rule.
+
 Release 2.4
 ===========
 

@@ -14,7 +14,7 @@ Edges
 - Chain pins alternate between M4 and M6 along both edges.
 - The south edge carries ``clk`` and ``rst_n`` at the west end and the sample bus (``smp_*``) on M5, with each capture pair's channels under that pair.
 - The north edge carries ``strap_id`` and the scan ports (``scan_*``) on M5.
-- The block's supply pins are its M7 straps. M8 and M9 hold no shape of the block and are left to the chip's power grid.
+- The block's supply pins are its M7 straps, 47 of each rail at a 5.4 um pitch from release 3.1 on (VDD at x = 4.724 + 5.4k um, VSS at x = 4.052 + 5.4k um, k = 0 to 46), each from y 2.151 to 129.609 um. M8 and M9 hold no shape of the block and are left to the chip's power grid, whose M8 straps at a 43.2 um pitch may stand at any height (integration notes, Release 3.1).
 
 Every west pin has an east twin with the same name after ``in`` is changed to ``out`` (``cfg_in_data[5]`` and ``cfg_out_data[5]``, ``res_in_ready`` and ``res_out_ready``).
 A pin and its twin are on the same layer at the same offset from the south edge, so the east pins of one instance meet the west pins of its east neighbor.
