@@ -429,3 +429,43 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 
      - 7,289
      - ``r37_compact_power_under_delays.rst``
+   * - 38
+     - 7561332
+     - release 3.1: sign-off's ir check at every phase of the chip's M8 straps, each rail on its own, in both grades, on release 3.0's and release 2.2's layouts; release 3.0 worst where a rail has two feed rows (VDD 3.40%, VSS 3.43% at 1,200 MHz, over 3%), release 2.2 at most 2.92%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r38_strap_phase_before.rst``
+   * - 39
+     - 531de3b
+     - release 3.1: timed harness holds the netlist's clock until scan_en and rst_n settle (1.47 ns from the SS delay file, 250 ps margin), no net forced; 72 timed runs on releases 2.2, 2.3 and 3.0 plus 4 negative runs: every timing check judged from the first edge, 0 violated, clock arrival within 0.1 ps at every edge, 18 or 19 edges of first reset; 18 scan, capture and four-state runs pass, all 54 functional runs fail the locked testbench's in-reset check in cycles 3 and 4; the negative run with the clock from time 0 fails for its reason
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r39_timed_clock_start.rst``
+   * - 40
+     - 67bb56b
+     - release 3.1: the derivative's 3.10 mW of glitches by net class, 89% in the lower ten bits' ripple and the drain mux behind it; a lane rewrite proved equal to release 2.3's patched RTL takes 1.15 mW off at zero delay and 1.88 mW under delays over 1 us of the workload on the main line's layout, not built into the main line
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r40_compact_glitch_breakdown.rst``
+   * - 41
+     - 66a5007
+     - release 3.1: the derivative with 47 M7 straps a rail and its band at density 0.70, both grades SIGNOFF PASS with each rail fed at its worst phase (drop 2.52% / 2.51% at 1,200 MHz), own checks passing; logic power 32.14 mW at zero delay; slack at 833 ps
+     - +38.3
+     - 0
+     - +9.5
+     - 6
+     - 0
+     - 7,224
+     - ``r41_compact_grid.rst``
