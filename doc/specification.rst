@@ -1565,6 +1565,9 @@ No net inside the netlist is forced or deposited.
 - A copy of the harness whose clock starts at time 0 is a negative run that must fail for that reason.
 - The timed runs keep their 60-minute share of ``make signoff``.
 
+This replaces section Release 2.4's hold of the reset synchronizer's scan enable and its listing of the checks against the netlist's first edge.
+The locked testbench checks that the ready and valid outputs are low from its own third edge in reset, which a netlist whose first edge is held back cannot meet (run record 39), so the functional timed runs fail that check until the testbench's owner settles it, and the miss is listed.
+
 Budgets
 -------
 

@@ -92,7 +92,7 @@ The router finished with no violation and the closing stage found nothing to rep
      - 26.8 / 32.14 mW
 
 The denser band shortened the wire by 7.5% and the tree, and the logic power fell by 0.33 mW, less than the 0.64 mW of run record 34's attempt 5 on the old grid; the 32.14 mW meets the 32.5 mW budget and misses the 32.0 mW planned.
-Every own check passed on this layout and failed on its bad input, in a checkout of ``67bb56b`` with the feed points below: the floorplan and placed-design checks, scan shift through all 16 chains, the four-state run, the clock tree at every corner, the views and hand-off constraints, row timing of two and four derivatives (skew allowance 92.3 ps), lane groups, pin order (435 pins, the table unchanged) and the reset-state testbench.
+Every own check passed on this layout and failed on its bad input, in a checkout of ``ba16662``: the floorplan and placed-design checks, scan shift through all 16 chains, the four-state run, the clock tree at every corner, the views and hand-off constraints, row timing of two and four derivatives (skew allowance 92.3 ps), lane groups, pin order (435 pins, the table unchanged) and the reset-state testbench.
 
 
 Drop at every phase
