@@ -394,7 +394,7 @@ The derivative's other figures move with its layout (run record 41, against rele
 Release 2.2's layout, unchanged, reaches 2.92% on VDD and 2.87% on VSS at 1,200 MHz at its own worst phase, a row 0.01 um past the top end of its M7 straps, which leaves three feed rows (run record 38); it needs no placement rule.
 
 Release 3.0's own sign-off fed its rails at one phase, VDD rows at 25.0, 68.2 and 111.4 um.
-Over all phases its drop at 1,200 MHz exceeds 3% wherever a rail has only two feed rows and for about 1.2 um beyond, up to 3.37% (run record 38).
+Over all phases its drop at 1,200 MHz exceeds 3% wherever a rail has only two feed rows and for about 0.5 um beyond, up to 3.43% (run record 38).
 A chip that takes release 3.0 must therefore keep the VDD M8 straps' height, modulo 43.2 um from the derivative's origin, outside 0.01 to 3.0 um and outside 21.61 to 24.6 um; release 3.1's grid needs no such rule.
 
 Release 2.4
