@@ -48,15 +48,15 @@ RUN_SUFFIX =
 config_name = $(1)
 run_name = $(1)
 else ifeq ($(VARIANT),compact)
-NETLIST = $(ECO_NETLIST)
+NETLIST = $(BUILD)/synth/$(DESIGN).v
 FINAL_RESULTS = $(RESULTS)
 FINAL_LOGS = $(LOGS)
 CHECKS_DIR = $(BUILD)
 TB_ROOT = $(BASE_BUILD_DIR)/eco/src
 config_name = $(patsubst $(DESIGN)%,$(DESIGN)_compact%,$(1))
 run_name = $(call config_name,$(1))
-VARIANT_SOURCES = eco-src eco-synth
-VARIANT_CHECKS = check-floorplan-fails check-placed-fails compact-checks-fail
+VARIANT_SOURCES = eco-src synth
+VARIANT_CHECKS = check-floorplan-fails check-placed-fails compact-checks-fail equiv
 else
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
@@ -110,18 +110,33 @@ all: place
 include eco/eco.mk
 
 # SYNTHESIS
-# The derivative takes the patched copy's netlist (eco/eco.mk).
-ifneq ($(VARIANT),compact)
-$(BUILD)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+# The derivative is synthesized from the patched copy (eco/eco.mk) with its lanes' operands
+# rewritten (eco/compact_lanes.patch, specification, Release 3.1, Power), in its own build
+# folder, so that releases 2.2 and 2.3 keep their netlists. The rewrite changes no register
+# and no function: the flow's equivalence check proves the derivative's placed netlist
+# against release 2.3's patched RTL (FLOW_RTL).
+ifeq ($(VARIANT),compact)
+COMPACT_LANE = $(BUILD)/src/rtl/ce_lane.sv
+SYNTH_RTL = $(patsubst $(ECO_SRC)/rtl/ce_lane.sv,$(COMPACT_LANE),$(ECO_RTL))
+SYNTH_SOURCES = eco-src
+else
+SYNTH_RTL = $(RTL_FILES)
+SYNTH_SOURCES = FORCE
+endif
+
+$(BUILD)/synth.hash: $(SYNTH_SOURCES)
+ifeq ($(VARIANT),compact)
+	@mkdir -p $(dir $(COMPACT_LANE))
+	patch -s -o $(COMPACT_LANE).new $(ECO_SRC)/rtl/ce_lane.sv < eco/compact_lanes.patch
+	@if cmp -s $(COMPACT_LANE).new $(COMPACT_LANE); then rm $(COMPACT_LANE).new; else mv $(COMPACT_LANE).new $(COMPACT_LANE); fi
+endif
+	$(call hash_inputs,$(SYNTH_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 
 # A rebuilt netlist that reads the same keeps its content, so later stages see no change.
 $(NETLIST): $(BUILD)/synth.hash
 	@mkdir -p $(@D)
-	$(call run_synthesis,$@.new,$(@D),$(PROJECT_DIR)/constraints/func.sdc,$(RTL_FILES))
+	$(call run_synthesis,$@.new,$(@D),$(PROJECT_DIR)/constraints/func.sdc,$(SYNTH_RTL))
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-
-endif
 
 synth: $(NETLIST)
 

@@ -248,7 +248,7 @@ The accumulator inputs' 1.02 mW is 0.21 mW of switching on the D nets and 0.81 m
 Fix
 ===
 
-The largest class, the accumulator inputs, is the ripple's glitches passed on through the drain and load mux, so we propose taking the mux out from behind the adder (``r40_lane_operands.patch`` beside this record, a structural rewrite of ``ce_lane.sv``).
+The largest class, the accumulator inputs, is the ripple's glitches passed on through the drain and load mux, so we propose taking the mux out from behind the adder (``eco/compact_lanes.patch``, a structural rewrite of ``ce_lane.sv``).
 A drain loads the next lane's sum through the adder's own base input, with both sign-selected terms and the pending carry forced to zero, and the first cycle still clears the sum; the adder then drives the registers' D pins directly, and the pending-carry register alone keeps a mux.
 The registers, their next-state functions and the clock gates do not change, so the lane is equivalent to release 2.3's patched RTL, and the drain data and the drain bit come straight from registers, so the mux moves to where nothing glitches.
 

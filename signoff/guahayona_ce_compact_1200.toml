@@ -10,7 +10,7 @@ build = "build/guahayona_ce_compact"
 base = "build/guahayona_ce"
 
 [files]
-synth = "$base/eco/synth/guahayona_ce.v"
+synth = "$build/synth/guahayona_ce.v"
 def = "$build/results/asap7/guahayona_ce/base/6_final.def"
 gds = "$build/results/asap7/guahayona_ce/base/6_final.gds"
 
