@@ -25,6 +25,7 @@ models=$FLOW_HOME/platforms/asap7/verilog/stdcell
   realpath "$netlist"
   echo "-work harness"
   echo "+incdir+$(realpath "$ports")"
+  echo "+define+TIMED_BENCH_CLOCK=$top.clk"
   echo "$project/tests/timed/harness.sv"
   echo "-work work"
   printf '%s\n' "${testbench[@]}"
