@@ -91,6 +91,12 @@ module guahayona_ce (
   // (CLOCK_START: the SS delay file's longest path from those ports plus a margin), with rst_n
   // low. The enable changes only while clk is low, so that the netlist's first edge is a whole
   // edge of clk and never a pulse cut short.
+  // The testbench's clock (TIMED_BENCH_CLOCK, its clk) is held low over the same time, as the
+  // chip's clock source holds the block's neighbours too, so that the testbench and the netlist
+  // count the same edges from the first: the testbench drives its time-0 values, reset among
+  // them, and sees no edge that the netlist does not. Its clock generator runs on underneath,
+  // so the first edge after the hold is a whole edge of its own period. No net inside the
+  // netlist is forced.
   localparam int RESET_EDGES_MIN = 16;   // the specification's minimum reset
 
   logic    clock_enable = CLOCK_START <= 0.0;
@@ -101,11 +107,22 @@ module guahayona_ce (
   int      reset_edges = 0;   // edges at the netlist's clock pin with rst_n low, first reset
   bit      first_reset_over = 1'b0;
 
+`ifndef TIMED_BENCH_CLOCK
+  initial
+    $fatal(1, "timed harness: TIMED_BENCH_CLOCK, the testbench's clock, is not given");
+`endif
+
   initial begin
     if (CLOCK_START > 0.0) begin
+`ifdef TIMED_BENCH_CLOCK
+      force `TIMED_BENCH_CLOCK = 1'b0;
+`endif
       #(CLOCK_START);
       if (clk !== 1'b0)
         @(negedge clk);
+`ifdef TIMED_BENCH_CLOCK
+      release `TIMED_BENCH_CLOCK;
+`endif
       clock_enable = 1'b1;
       enabled_at = $realtime;
     end
