@@ -68,33 +68,33 @@ guahayona_ce_1200-eco,wire_length_um,314417
 guahayona_ce_compact,bench_cfg_pass_cycles,3
 guahayona_ce_compact,bench_res_pass_cycles,3
 guahayona_ce_compact,bench_rx_channel_cycles,26880
-guahayona_ce_compact,cell_area_um2,7224.48
+guahayona_ce_compact,cell_area_um2,7125.44
 guahayona_ce_compact,core_area_um2,32564.5
 guahayona_ce_compact,die_area_um2,34215.3
 guahayona_ce_compact,excepted_endpoints,1568
 guahayona_ce_compact,exceptions,5
-guahayona_ce_compact,hold_slack_ns,0.00946
+guahayona_ce_compact,hold_slack_ns,0.008148
 guahayona_ce_compact,max_delays_ns,1
 guahayona_ce_compact,period_ns,1
-guahayona_ce_compact,power_mw,70.0378
-guahayona_ce_compact,setup_slack_ns,0.178284
-guahayona_ce_compact,synth_cells,39680
+guahayona_ce_compact,power_mw,69.1111
+guahayona_ce_compact,setup_slack_ns,0.185226
+guahayona_ce_compact,synth_cells,34269
 guahayona_ce_compact,timed_endpoints,51806
-guahayona_ce_compact,wire_length_um,293861
+guahayona_ce_compact,wire_length_um,283298
 guahayona_ce_compact_1200,bench_cfg_pass_cycles,3
 guahayona_ce_compact_1200,bench_res_pass_cycles,3
 guahayona_ce_compact_1200,bench_rx_channel_cycles,26880
-guahayona_ce_compact_1200,cell_area_um2,7224.48
+guahayona_ce_compact_1200,cell_area_um2,7125.44
 guahayona_ce_compact_1200,core_area_um2,32564.5
 guahayona_ce_compact_1200,die_area_um2,34215.3
 guahayona_ce_compact_1200,excepted_endpoints,1568
 guahayona_ce_compact_1200,exceptions,5
-guahayona_ce_compact_1200,hold_slack_ns,0.00946
-guahayona_ce_compact_1200,logic_power_mw,32.1384
+guahayona_ce_compact_1200,hold_slack_ns,0.008148
+guahayona_ce_compact_1200,logic_power_mw,31.0273
 guahayona_ce_compact_1200,max_delays_ns,1
 guahayona_ce_compact_1200,period_ns,0.833
-guahayona_ce_compact_1200,power_mw,83.7266
-guahayona_ce_compact_1200,setup_slack_ns,0.038299
-guahayona_ce_compact_1200,synth_cells,39680
+guahayona_ce_compact_1200,power_mw,82.6156
+guahayona_ce_compact_1200,setup_slack_ns,0.043357
+guahayona_ce_compact_1200,synth_cells,34269
 guahayona_ce_compact_1200,timed_endpoints,51806
-guahayona_ce_compact_1200,wire_length_um,293861
+guahayona_ce_compact_1200,wire_length_um,283298
