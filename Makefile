@@ -56,7 +56,7 @@ TB_ROOT = $(BASE_BUILD_DIR)/eco/src
 config_name = $(patsubst $(DESIGN)%,$(DESIGN)_compact%,$(1))
 run_name = $(call config_name,$(1))
 VARIANT_SOURCES = eco-src synth
-VARIANT_CHECKS = check-floorplan-fails check-placed-fails compact-checks-fail equiv
+VARIANT_CHECKS = check-floorplan-fails check-placed-fails compact-checks-fail equiv ir-phases-signoff
 else
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 FINAL_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
@@ -1035,6 +1035,36 @@ $(IR_PHASES)/%/table.txt: $(FINAL_RESULTS)/6_final.def scripts/ir_sweep.py scrip
 	grep "^worst" $@
 
 ir-phases: $(foreach grade,$(GRADES),$(IR_PHASES)/$(call config_name,$(grade))/table.txt)
+
+# The sweeps are judged: every rail of every grade within the accepted 3.0% at its worst
+# phase, and the setup's feed points those of each rail's worst phase over both grades, so
+# that sign-off's own runs judge that phase. make signoff runs both grades' sweeps side by
+# side, three phases at a time each.
+IR_PHASE_LIMIT = 3.0
+IR_JUDGE = python3 scripts/ir_phase_judge.py $(foreach grade,$(GRADES),--sweep $(IR_PHASES)/$(call config_name,$(grade))/worst.json) \
+  --def $(FINAL_RESULTS)/6_final.def
+
+.PHONY: ir-phases-judge ir-phases-judge-fails ir-phases-signoff
+ir-phases-judge: ir-phases
+	$(IR_JUDGE) --setup $(IR_SETUP) --limit $(IR_PHASE_LIMIT) > $(IR_PHASES)/judge.txt 2>&1 || { cat $(IR_PHASES)/judge.txt; exit 1; }
+	cat $(IR_PHASES)/judge.txt
+
+# The judge must fail on a limit under the sweep's worst drop, and on a setup that feeds the
+# rails at release 3.0's phase of 25.0 um.
+ir-phases-judge-fails: ir-phases
+	@if $(IR_JUDGE) --setup $(IR_SETUP) --limit 2.0 > $(IR_PHASES)/judge_limit.txt 2>&1; then \
+	  echo "the phase judge passed a drop over 2.0%"; exit 1; fi
+	grep "^ir phase judge FAILED: .*% at phase" $(IR_PHASES)/judge_limit.txt | cut -c 1-160
+	cp $(IR_SETUP) $(IR_PHASES)/setup_phase_25.toml
+	python3 scripts/ir_phase.py --def $(FINAL_RESULTS)/6_final.def --config unused --setup $(IR_PHASES)/setup_phase_25.toml \
+	  --vdd-phase 25.0 --vss-phase 25.0 --in-place "a bad input" > /dev/null
+	@if $(IR_JUDGE) --setup $(IR_PHASES)/setup_phase_25.toml --limit $(IR_PHASE_LIMIT) > $(IR_PHASES)/judge_setup.txt 2>&1; then \
+	  echo "the phase judge passed a setup fed at another phase"; exit 1; fi
+	grep "^ir phase judge FAILED: .* does not feed" $(IR_PHASES)/judge_setup.txt | cut -c 1-160
+
+ir-phases-signoff:
+	$(MAKE) --no-print-directory -j 2 IR_PHASE_JOBS=3 ir-phases
+	$(MAKE) --no-print-directory ir-phases-judge ir-phases-judge-fails ir-phases-fails
 
 # The point writer must fail on a layout whose VSS rail has lost its M7 straps.
 ir-phases-fails: $(FINAL_RESULTS)/6_final.def
