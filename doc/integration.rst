@@ -345,29 +345,29 @@ The chip's M8 straps at another phase give another figure, so a chip that places
 Release 3.1
 ===========
 
-Release 3.1 is the derivative laid out again with margin on its supply drop (specification, Release 3.1), on the main line and not yet released.
+Release 3.1 is the derivative laid out again with margin on its supply drop and its logic power (specification, Release 3.1).
 Its outline, signal pins, pin-order table, modes, configurations and function are release 3.0's, so a row of four is built as in section Release 3.0.
-Only the supply pins and the drop that the chip may assume change.
+The supply pins, the drop that the chip may assume and the netlist change: the lanes' adders are built with their operands rewritten, which gives the same function with about 5,000 fewer cells (run record 42).
 
 - The supply pins are 47 M7 straps of each rail at a 5.4 um pitch, VDD at x = 4.724 + 5.4k um and VSS at x = 4.052 + 5.4k um (k = 0 to 46), 0.544 um wide, each from y 2.151 to 129.609 um.
 - The chip's M8 straps may stand at any height, at a 43.2 um pitch with VDD and VSS alternating 21.6 um apart, and must cross the M7 straps with vias.
   Each rail is judged at its worst position, a row 0.01 um past the straps' top end, which leaves that rail only two feed rows (43.219 and 86.419 um), 94 points.
 - The block's share of the drop budget is still 3%, and the chip's own drop above M7 comes on top of it.
 
-.. list-table:: The derivative's drop at its worst phase, from its sign-off runs (run record 41)
+.. list-table:: The derivative's drop at its worst phase, from its sign-off runs (run records 42 and 43)
    :header-rows: 1
 
    * - Grade
      - VDD
      - VSS
    * - 1,000 MHz
-     - 2.10%
-     - 2.09%
+     - 1.91%
+     - 1.92%
    * - 1,200 MHz
-     - 2.52%
-     - 2.51%
+     - 2.29%
+     - 2.30%
 
-The derivative's other figures move with its layout (run record 41, against release 3.0's in section Release 3.0):
+The derivative's other figures move with its layout (run records 42 and 43, against release 3.0's in section Release 3.0):
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +375,19 @@ The derivative's other figures move with its layout (run record 41, against rele
    * - Figure
      - Release 3.1
    * - Mean clock arrival at the registers, SS / TT / FF
-     - 242.2 / 190.0 / 163.4 ps
+     - 231.7 / 181.2 / 155.1 ps
    * - Insertion, latest flop or SRAM, SS / TT / FF
-     - 275 / 215 / 188 ps
+     - 263 / 203 / 175 ps
    * - Skew inside the block, SRAMs included, SS / TT / FF
-     - 43 / 35 / 32 ps
+     - 36 / 27 / 25 ps
    * - Row of four at 833 ps: setup slack at SS and hold slack at FF at each boundary
-     - 275.5 ps (``cfg_out_valid`` to ``cfg_in_valid``) and 92.3 ps (``res_out_data``)
+     - 306.6 ps (``res_in_ready`` to ``res_out_ready``) and 83.9 ps (``res_out_data``)
    * - Skew that the row tolerates between neighbors, either grade
-     - 92.3 ps
+     - 83.9 ps
    * - Power at TT on the workload, 1,000 / 1,200 MHz
-     - 70.0 / 83.7 mW, of it SRAMs 43.2 / 51.6 mW (estimate)
+     - 69.1 / 82.6 mW, of it SRAMs 43.2 / 51.6 mW (estimate)
    * - Logic power, 1,000 / 1,200 MHz
-     - 26.8 / 32.1 mW
+     - 25.9 / 31.0 mW
    * - Scan chains
      - 16, of 602 or 603 flops (9,644 in all)
 

@@ -469,3 +469,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,224
      - ``r41_compact_grid.rst``
+   * - 42
+     - bcebc71
+     - release 3.1: the derivative synthesized with its lanes' operands rewritten (34,279 cells against 39,690), placed netlist proved equal to release 2.3's patched RTL; both grades SIGNOFF PASS with each rail fed at its worst phase, drop 1.91% / 1.92% (1,000 MHz) and 2.29% / 2.30% (1,200 MHz) at every phase's worst, own checks passing; logic power 31.03 mW at zero delay and 33.34 mW under delays on sign-off's scale; slack at 833 ps
+     - +43.4
+     - 0
+     - +8.1
+     - 6
+     - 0
+     - 7,125
+     - ``r42_compact_lanes.rst``
