@@ -229,7 +229,9 @@ $(TIMED_FAILS): $(TIMED_RUNS)/func_FF_833_reset.txt $(TIMED_RUNS)/capture_compar
 
 # The clock start's checks must fail too: the start figures with a margin under the largest
 # setup limit plus delayed-signal shift, and the four-state run at SS with a reset of 15
-# cycles and no start cycles, which the netlist must see as 15 edges of reset.
+# cycles and no start cycles, which the netlist must see as 15 edges of reset. That run lies
+# under start_fail/, since the timed table counts every run folder of negative/ as a negative
+# run, which must have a verdict of its own.
 TIMED_START_FAILS = $(NEGATIVE)/start_fail.txt
 
 $(TIMED_START_FAILS): $(TIMED)/rvt_SS.sdf scripts/timed_start.py $(TIMED_INPUTS) $(TIMED)/ports_SS/timed_ports.svh \
@@ -239,9 +241,9 @@ $(TIMED_START_FAILS): $(TIMED)/rvt_SS.sdf scripts/timed_start.py $(TIMED_INPUTS)
 	  echo "the start figures took a margin under the setup limit and shift"; exit 1; fi
 	grep -q "timed start FAILED: margin 100.0 ps under" $@.log1
 	cd $(TIMED_TB_ROOT) && $(TIMED_SIM) x_reset_tb $(TIMED)/netlist_rvt.v $(TIMED)/rvt_SS.sdf max $(TIMED)/ports_SS \
-	  $(NEGATIVE)/x_reset_short_start $(TIMED_TB_ROOT)/tests/x_reset_tb.sv -- +period_ns=1.0 +reset_cycles=15
-	@if $(TIMED_CHECK) --log $(NEGATIVE)/x_reset_short_start/sim.log --sdf $(TIMED)/rvt_SS.sdf --field max --pass "x-reset: PASS" \
-	  --checks $(NEGATIVE)/x_reset_short_start/timing_checks.txt --source $(TIMED_TB_ROOT)/tests/x_reset_tb.sv \
+	  $(NEGATIVE)/start_fail/x_reset_short $(TIMED_TB_ROOT)/tests/x_reset_tb.sv -- +period_ns=1.0 +reset_cycles=15
+	@if $(TIMED_CHECK) --log $(NEGATIVE)/start_fail/x_reset_short/sim.log --sdf $(TIMED)/rvt_SS.sdf --field max --pass "x-reset: PASS" \
+	  --checks $(NEGATIVE)/start_fail/x_reset_short/timing_checks.txt --source $(TIMED_TB_ROOT)/tests/x_reset_tb.sv \
 	  --source tests/timed/harness.sv > $@.log2; then echo "the log check passed a reset of 15 edges at the netlist"; exit 1; fi
 	grep -qE "^  1[0-5] edges with rst_n low in the first reset, 16 required" $@.log2
 	cat $@.log1 $@.log2 | grep -E "FAILED|edges with rst_n low" | cut -c 1-160 > $@
