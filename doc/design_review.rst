@@ -485,7 +485,7 @@ It found three feed rows over the die for most phases, worst distances of about 
      - If the testbench held ``rst_n`` low for exactly 16 edges from time 0, holding the netlist's clock for about 1 ns would leave it 14 or 15 edges of reset, and stretching ``rst_n`` in the harness would move every later event by a cycle.
      - not a fault of the plan
      - Decision: the locked testbench's first reset lasts 20 edges, 4 before the straps are set and 16 after, so a hold of up to four edges leaves the specification's 16. Each run counts the edges at the netlist's clock pin with ``rst_n`` low and fails below 16.
-     - every timed run counts the edges at the netlist's clock pin with ``rst_n`` low in the first reset: 18 or 19 in the functional and four-state runs, 21 in the scan runs, on all three netlists, and the four-state run without its start cycles fails with 15 (run record 39). The decision missed the locked testbench's check that the readys and valids are low from its own third edge, which the held clock always fails (README, Status)
+     - every timed run counts the edges at the netlist's clock pin with ``rst_n`` low in the first reset: 18 or 19 in the functional and four-state runs, 21 in the scan runs, on all three netlists, and the four-state run without its start cycles fails with 15 (run record 39). The decision missed the locked testbench's check that the readys and valids are low from its own third edge, which a netlist clock held behind the testbench's always fails; the harness now holds the testbench's clock with the netlist's, so both count the same edges, 20 of first reset in every functional run, and every timed run of the three netlists passes (run record 43)
    * - S2
      - Moving both rails' points together keeps them 21.6 um apart, so at VSS's worst phase VDD has a row near the band and at a rail's worst for the south edge the SRAMs' south end is 41 um from a row. Sign-off fed at one phase leaves the other rail, or the other end, unjudged.
      - medium
