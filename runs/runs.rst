@@ -479,3 +479,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,125
      - ``r42_compact_lanes.rst``
+   * - 43
+     - 238820a
+     - release 3.1: the timed harness holds the testbench's clock with the netlist's; plain ``make signoff`` from a clean checkout, all six configurations SIGNOFF PASS, the derivative's phase sweep judged in it, every own check passing on three layouts, timed runs 24 of 24 on each of the three netlists with 20 edges of first reset and none violated, 4 negative runs as required; 2 h 38 min 45 s, exit 2 on the timed table's count of the clock start's bad-input run (fixed in ``0e4043e``), so not named; slack at 833 ps on the derivative
+     - +43.4
+     - 0
+     - +8.1
+     - 6
+     - 0
+     - 7,125
+     - ``r43_release_3_1_run.rst``
