@@ -14,7 +14,7 @@ Change
 - Both compact sign-off configurations read the derivative's own netlist as ``[files] synth``; their ``design`` stays release 2.3's patched copy, so sign-off's bench runs the unchanged function's testbench on the new netlists.
 - The flow's equivalence check (``make VARIANT=compact equiv``), which proves the placed netlist with its scan stitched equal to the patched RTL, is now one of the derivative's checks in ``make signoff``.
 
-Synthesis wrote 34,279 cells (sign-off counts 34,269 without ties) against 39,690 for release 2.3's netlist, with its own estimate of the 833 ps clock met by 2 ps.
+Synthesis wrote 34,279 cells (sign-off's size check counts 34,269) against 39,690 for release 2.3's netlist, with its own estimate of the 833 ps clock met by 2 ps.
 
 The layout was built in the main build at ``bcebc71`` on eight threads, the whole flow from the floorplan to the GDS in 1 min 55 s, and judged by sign-off in both grades with the record renewed, by every own check of the derivative and by the phase sweep (``make VARIANT=compact ir-phases``, scripts of ``238820a``).
 
