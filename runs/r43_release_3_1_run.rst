@@ -61,7 +61,7 @@ The machine carried one more simulation for the whole run, the derivative's powe
 
 Commit ``0e4043e`` moves that run into ``negative/start_fail/``, which the table does not read.
 In the same build, checked out at ``0e4043e`` and with the old run's files moved aside, ``make VARIANT=eco TIMED_ALONE=1 timed`` made only the clock start's bad inputs again and ended with ``28 runs, 0 failed or without a verdict`` and exit status 0.
-So no commit was named release 3.1 from this run: its bar is a plain ``make signoff`` from a clean checkout that ends with exit status 0. A second release run, of ``0e4043e`` in a new clone with an empty build folder, was started at 23:06 and had not ended when these records were written.
+So no commit was named release 3.1 from this run: its bar is a plain ``make signoff`` from a clean checkout that ends with exit status 0. A second release run, of ``0e4043e`` in a new clone with an empty build folder, was started at 23:06 and stopped in its first parts when the machine's disk filled up with earlier work's build folders; a third, started at 23:36 after those were removed, had not ended when these records were written.
 
 Time
 ====
@@ -116,4 +116,4 @@ Byte for byte
 Not run or not checked
 ======================
 
-- The second release run, of ``0e4043e``, had not ended when this record was written, so release 3.1 is not named.
+- No release run of ``0e4043e`` ended before this record was written (one stopped on a full disk, the next was still running), so release 3.1 is not named.
