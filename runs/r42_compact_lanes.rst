@@ -101,6 +101,11 @@ Both runs fed each rail at its worst phase of run record 41 (VDD 0.019 um, VSS 2
      - 32.0 mW planned, 32.5 accepted, at 1,200 MHz
 
 The sum registers of the lanes now take the adder's output directly, and the worst setup class is the lane accumulate path at +43.4 ps, from a lane's command register through its adder; the sample input paths, worst in run record 41, gained 27 ps as the lanes shrank around them.
+.. image:: ../doc/floorplan_compact.png
+   :width: 600
+
+The derivative's routed layout with its lanes rewritten, every cell colored by its unit (``make VARIANT=compact readme-picture`` on this layout, which the release run of run record 43 rebuilt byte for byte): the lane groups in the north band at density 0.70, as in run record 41, over the unchanged SRAM row.
+
 Every own check of the derivative passed on this layout and failed on its bad input: floorplan and placed design, clock tree at three corners, scan shift through all 16 chains, the four-state run, views at three corners in both modes, hand-off constraints, row timing, lane groups, pin order, reset state, the derivative's placement faults, and the flow's equivalence check (``equivalence: PASS``).
 
 The drop at every phase
