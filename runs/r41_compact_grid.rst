@@ -345,3 +345,5 @@ The denser band took 0.33 mW off at zero delay, but the glitches stay at about 3
 Run record 40's lane rewrite, which took 1.88 mW off under delays over 3.0 to 4.0 us of the workload on this layout, is the fix that follows the cause; it needs the derivative's own synthesis and was not built here, so the miss stays listed in ``signoff/pending``.
 
 .. image:: ../doc/floorplan_compact.png
+
+The picture above is the file in ``doc/``, which run record 42 replaced with the layout of the rewritten lanes; this record's layout is that file as of commit ``224f4a7``.

@@ -101,6 +101,7 @@ Both runs fed each rail at its worst phase of run record 41 (VDD 0.019 um, VSS 2
      - 32.0 mW planned, 32.5 accepted, at 1,200 MHz
 
 The sum registers of the lanes now take the adder's output directly, and the worst setup class is the lane accumulate path at +43.4 ps, from a lane's command register through its adder; the sample input paths, worst in run record 41, gained 27 ps as the lanes shrank around them.
+
 .. image:: ../doc/floorplan_compact.png
    :width: 600
 
