@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 41: the derivative's grid for every phase of the straps
-==========================================================
+===========================================================
 
 Run record 38 found release 3.0's drop over 3% at 1,200 MHz wherever a rail has only two feed rows, up to 3.40% on VDD and 3.43% on VSS, and showed that the M7 straps above the upper row take nearly all of it.
 This record is the derivative's grid redesigned for those phases, with the band placed at the density that run record 34 found cheapest, judged at global route and then on the routed layout by the same sweep and by sign-off fed at each rail's worst phase.
