@@ -345,7 +345,7 @@ The chip's M8 straps at another phase give another figure, so a chip that places
 Release 3.1
 ===========
 
-Release 3.1 is the derivative laid out again with margin on its supply drop and its logic power (specification, Release 3.1), complete on the main line and not yet named a release (README, Status).
+Release 3.1 is the derivative laid out again with margin on its supply drop and its logic power (specification, Release 3.1), released at commit ``072cd5c`` (README, Status).
 Its outline, signal pins, pin-order table, modes, configurations and function are release 3.0's, so a row of four is built as in section Release 3.0.
 The supply pins, the drop that the chip may assume and the netlist change: the lanes' adders are built with their operands rewritten, which gives the same function with about 5,000 fewer cells (run record 42).
 

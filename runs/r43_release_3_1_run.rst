@@ -117,3 +117,4 @@ Not run or not checked
 ======================
 
 - No release run of ``0e4043e`` ended before this record was written (one stopped on a full disk, the next was still running), so release 3.1 is not named.
+- Run record 44 is the release run of ``072cd5c``, which holds ``0e4043e`` and names release 3.1.

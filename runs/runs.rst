@@ -489,3 +489,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,125
      - ``r43_release_3_1_run.rst``
+   * - 44
+     - 072cd5c
+     - release 3.1 named: plain ``make signoff`` from a clean checkout, all six configurations SIGNOFF PASS with the lock check, the derivative's phase sweep judged in it (2.30% worst), every own check passing on three layouts, timed runs 24 of 24 on each of the three netlists with 20 edges of first reset and none violated, 4 negative runs as required, exit 0 in 2 h 58 min 9 s; releases 2.2 and 2.3 equal a build of release 3.0's commit byte for byte; slack at 833 ps on the derivative
+     - +43.4
+     - 0
+     - +8.1
+     - 6
+     - 0
+     - 7,125
+     - ``r44_release_3_1.rst``
