@@ -390,9 +390,9 @@ signoff-eco:
 	$(call part_time,release 2.3 change and checks,ends)
 
 signoff-release-3:
-	$(call part_time,release 3.0 layout and checks,starts)
+	$(call part_time,derivative layout and checks,starts)
 	$(MAKE) --no-print-directory -j 1 VARIANT=compact signoff-variant
-	$(call part_time,release 3.0 layout and checks,ends)
+	$(call part_time,derivative layout and checks,ends)
 	$(MAKE) --no-print-directory -k timed-shared-compact
 
 RECORD_LOCK = $(if $(findstring --record,$(SIGNOFF_FLAGS)),flock $(abspath build)/record.lock )
