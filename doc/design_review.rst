@@ -490,7 +490,7 @@ It found three feed rows over the die for most phases, worst distances of about 
      - Moving both rails' points together keeps them 21.6 um apart, so at VSS's worst phase VDD has a row near the band and at a rail's worst for the south edge the SRAMs' south end is 41 um from a row. Sign-off fed at one phase leaves the other rail, or the other end, unjudged.
      - medium
      - Each rail's drop is analyzed on its own, each has its own worst phase from the sweep, and the sign-off configurations feed each rail at its own worst phase.
-     - the phase table of both rails in both grades on release 3.0's and release 2.2's layouts (run record 38) and on the derivative's new layout, whose worst phases (VDD 0.019 um, VSS 21.619 um) feed its two sign-off configurations, both SIGNOFF PASS (run record 41)
+     - the phase table of both rails in both grades on release 3.0's and release 2.2's layouts (run record 38) and on the derivative's new layout, whose worst phases (VDD 0.019 um, VSS 21.619 um) feed its two sign-off configurations, both SIGNOFF PASS (run record 41), and on the layout released as 3.1, with the same worst phases, in release 3.1's release run (run records 42 and 44)
    * - S3
      - The M7 straps end at the core (2.151 to 129.609 um), so a rail whose rows fall at 1.0, 44.2, 87.4 and 130.6 um is fed by two rows only, and a 3.6 um step through release 2.2's phase steps over the 2.14 um window in which this happens.
      - medium
@@ -505,4 +505,4 @@ It found three feed rows over the die for most phases, worst distances of about 
      - The method is held within 1% (0.32 mW) of sign-off's zero-delay 32.47 mW, so a method that reads 32.15 mW passes, and its 34.89 mW under delays meets the goal while sign-off's scale gives 32.47 + (34.89 - 32.15) = 35.21 mW.
      - low
      - The figure judged against the goal is sign-off's zero-delay figure plus what the method adds between its zero-delay and delayed runs of the same window.
-     - the power record of the derivative's new layout, which gives the method's zero-delay and delayed figures, sign-off's figure and the sum (run record 41)
+     - the power record of the derivative's new layout, which gives the method's zero-delay and delayed figures, sign-off's figure and the sum (run record 41, 35.18 mW), and that of the layout released as 3.1 (run record 42: 31.03 + 2.30 = 33.34 mW)
