@@ -406,7 +406,8 @@ sim:
 	$(SIM_SCRIPT) $(BUILD)/sim
 
 # The test command of the README.
-ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early eco-signoff-ci eco-sim
+ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early eco-signoff-ci eco-sim \
+  port-edges port-edges-fails
 	$(MAKE) --no-print-directory VARIANT=base reset-state reset-state-fails
 	$(MAKE) --no-print-directory VARIANT=compact flow-ci check-floorplan-fails check-placed-fails compact-checks-fail \
 	  equiv early
@@ -444,6 +445,38 @@ reset-state-fails:
 	  echo "the reset state check passed a symbol offered with the buffer empty"; exit 1; fi
 	grep -m 1 "sequencer idle: sample_valid 0 symbol_valid 1, expected 0 and 0" $(RESET_STATE)/symbol_always_valid.txt
 	grep "BENCH FAIL" $(RESET_STATE)/symbol_always_valid/run/sim.log
+
+# PORT EDGES
+# The edges at which port events meet the registers and the taps leave res_out (specification,
+# Release 2.3, Cycles at the ports), and the interface note's outcomes at the edges of a
+# register write, a frame start, a reset and the result chain's arbitration, on the RTL of
+# releases 2.2 and 2.3 and on release 2.3's with the derivative's lanes.
+PORT_EDGES = $(BUILD)/port_edges
+PORT_EDGES_TB = tests/port_edges_tb.sv
+
+.PHONY: port-edges port-edges-fails
+
+port-edges: eco-src
+	$(RTL_SIM) $(PORT_EDGES_TB) . $(PORT_EDGES)/release_2_2
+	$(RTL_SIM) $(PORT_EDGES_TB) $(ECO_SRC) $(PORT_EDGES)/release_2_3
+	@rm -rf $(PORT_EDGES)/compact_src
+	@mkdir -p $(PORT_EDGES)/compact_src
+	cp -r $(ECO_SRC)/rtl $(PORT_EDGES)/compact_src/
+	patch -s -o $(PORT_EDGES)/compact_src/rtl/ce_lane.sv $(ECO_SRC)/rtl/ce_lane.sv < eco/compact_lanes.patch
+	$(RTL_SIM) $(PORT_EDGES_TB) $(PORT_EDGES)/compact_src $(PORT_EDGES)/compact
+
+# The testbench must fail on RTL whose arbiter leaves reset with its count saturated, and on
+# RTL whose MODE keeps a channel number over 11.
+port-edges-fails:
+	@for bad in arbiter_count_saturated mode_unclamped; do \
+	  rm -rf $(PORT_EDGES)/$$bad && mkdir -p $(PORT_EDGES)/$$bad/src && \
+	  cp -r rtl $(PORT_EDGES)/$$bad/src/ && \
+	  patch -s -p1 -d $(PORT_EDGES)/$$bad/src < tests/cases/$$bad.patch || exit 1; \
+	  if $(RTL_SIM) $(PORT_EDGES_TB) $(PORT_EDGES)/$$bad/src $(PORT_EDGES)/$$bad/run > $(PORT_EDGES)/$$bad.txt; then \
+	    echo "the port edge testbench passed $$bad"; exit 1; fi; \
+	done
+	grep -m 1 "upstream words ahead of reply 1: 2, expected 15" $(PORT_EDGES)/arbiter_count_saturated/run/sim.log
+	grep -m 1 "MODE 0xcc read back: 204, expected 187" $(PORT_EDGES)/mode_unclamped/run/sim.log
 
 # Insertion, skew and port registers on the final layout, one corner a session, with the
 # sample input registers' insertion and the tree's threshold. At FF the sample input
