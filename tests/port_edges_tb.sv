@@ -25,6 +25,7 @@ module port_edges_tb;
 
   // EDGES UNDER TEST
   // Counted from the port event as in the specification's table of cycles at the ports.
+  localparam int WRITE_EDGE = 1;               // register write, from its payload word
   localparam int READ_EDGE = 1;                // register read, from its header
   localparam int ENABLE_EDGE = 0;              // frame start sees CONTROL.enable
   localparam int BUSY_EDGE = 1;                // accepted frame start sets capture_busy and BURST
@@ -515,6 +516,10 @@ module port_edges_tb;
     ask_register(REG_OVERRUN_COUNT);
     ask_register(REG_STATUS);
     wait_cfg_sent();
+
+    // the write itself, its payload taken at W
+    expect_value({name, ": CONTROL before the write's edge"}, control_after[frame + payload_offset + WRITE_EDGE - 1], from);
+    expect_value({name, ": CONTROL after the write's edge"}, control_after[frame + payload_offset + WRITE_EDGE], !from);
     if (!from) begin
       // accepted when the write counts
       expect_value({name, ": BURST"}, reply_data(REG_BURST, 0, '1), (payload_offset + 1 <= ENABLE_EDGE) ? 1 : 0);
@@ -527,8 +532,9 @@ module port_edges_tb;
       expect_value({name, ": overrun_seen"}, reply_data(REG_STATUS, 0, 32'h400) >> 10,
                    (payload_offset + 1 <= ENABLE_EDGE) ? 0 : 1);
     end
-    $display("MEASURE %s: BURST %0d, OVERRUN_COUNT %0d", name, reply_data(REG_BURST, 0, '1),
-             reply_data(REG_OVERRUN_COUNT, 0, '1));
+    $display("MEASURE %s: CONTROL after W %0d, after W + 1 %0d; BURST %0d, OVERRUN_COUNT %0d", name,
+             control_after[frame + payload_offset], control_after[frame + payload_offset + 1],
+             reply_data(REG_BURST, 0, '1), reply_data(REG_OVERRUN_COUNT, 0, '1));
   endtask
 
   // Overrun: counted and flagged at X + 2
