@@ -127,6 +127,8 @@ Release 1.0 showed the flag of the last word sent, which is unknown until the fi
 Reset clears the registers to the values in the register table, the counters, the burst number, every valid bit in the chains and pipelines, the packet parser, the capture and the sequencer.
 Words held in the chains are lost.
 The SRAMs keep their contents, so the training sequences survive a reset.
+A training group whose last payload word is taken at ``cfg_in`` at or before the first edge that samples ``rst_n`` low is acted on as usual, when nothing stops the chain ahead of it.
+A group whose last payload word is taken at the next edge is lost.
 Taps of an estimate that had not left are lost.
 
 After reset no packet is open, so configuration words are discarded, without being forwarded, until a header arrives (see Configuration packets).
@@ -146,10 +148,10 @@ Cycles with ``smp_valid`` low are gaps and are skipped, of any length.
    * - Case
      - Outcome
    * - frame start with ``CONTROL.enable`` clear
-     - ignored, not counted
-   * - frame start during capture
+     - the flag is ignored and nothing is counted; inside a capture the sample is taken as the next sample of the burst
+   * - with ``CONTROL.enable`` set, frame start during capture
      - the sample is taken as the next sample of the current burst; ``OVERRUN_COUNT`` rises by one and ``STATUS.overrun_seen`` is set
-   * - frame start after capture, while the estimate still reads the capture memories
+   * - with ``CONTROL.enable`` set, frame start after capture, while the estimate still reads the capture memories
      - ignored, with the sample; ``OVERRUN_COUNT`` rises and ``STATUS.overrun_seen`` is set
    * - samples with ``smp_valid`` and no burst open
      - ignored
@@ -157,8 +159,8 @@ Cycles with ``smp_valid`` low are gaps and are skipped, of any length.
      - ignored, not counted
 
 ``STATUS.capture_busy`` rises with an accepted frame start and falls once the sequencer has issued the last accumulate command of that burst's estimate.
-A frame start in the next cycle is accepted.
-Capture of the next burst can therefore overlap the final drain of the previous estimate.
+The edges at which a frame start sees ``CONTROL.enable`` and ``STATUS.capture_busy``, at which ``capture_busy`` rises and falls and at which an overrun is counted are given in the specification (Release 2.3, Cycles at the ports).
+Capture of the next burst can overlap the final drain of the previous estimate.
 
 Each accepted frame start takes the current burst number (``BURST``, reset to 0) and then increments it, wrapping at 16.
 The taps of that burst carry this number.
@@ -170,7 +172,7 @@ An estimate starts when a capture is complete and the previous estimate's last t
 Tap memory holds the taps of at most two estimates, so with small ``MODE`` settings and a held result chain an estimate also waits until the result chain has taken the oldest estimate's last tap.
 The result chain takes a local word into its center register, so when such an estimate starts up to three of the oldest estimate's taps can still wait in the center register and the out-stage, short of ``res_out``.
 At that moment ``SHIFT`` and ``MODE`` are copied to shadow registers, which the estimate uses throughout.
-A write to ``SHIFT`` or ``MODE`` in the same cycle as the copy takes effect at the next estimate.
+The edge of the copy, from which on a write counts only for the next estimate, and the edge at which each tap leaves ``res_out`` are given in the specification (Release 2.3, Cycles at the ports).
 The wait for the previous estimate's last tap matters when the result chain is held, because the final drain then stalls and must still use the old shift.
 
 For each received channel r from 0 to ``MODE.rx_last``, each transmit channel t from 0 to ``MODE.tx_last`` and each lag k from 0 to 191 the estimate computes
@@ -237,7 +239,7 @@ A packet is a header word (``cfg_in_first`` high) followed by ``count`` payload 
      - Action
    * - 1
      - register write
-     - payload word i is written to register address + i
+     - payload word i is written to register (address + i) mod 2^16
    * - 2
      - register read
      - one read reply of the register at address; payload words, if any, are taken and ignored
@@ -309,7 +311,7 @@ Unused bits read as 0, writes to read-only registers and unknown addresses are i
    * - 0x0003
      - ``MODE``
      - read, write
-     - 3:0 ``rx_last``, last received channel; 7:4 ``tx_last``, last transmit channel; a value over 11 is taken as 11
+     - 3:0 ``rx_last``, last received channel; 7:4 ``tx_last``, last transmit channel; a value over 11 is stored, and reads back, as 11
      - 0xBB
    * - 0x0004
      - ``STATUS``
@@ -393,6 +395,7 @@ Result chain
 Words from ``res_in`` are forwarded unchanged and in order.
 Local words (read replies and taps) join them at the center of the block, one word a cycle.
 When both an upstream and a local word wait, the choice is weighted round-robin: after each local word up to ``strap_id`` upstream words go first, then a local word.
+After reset the count starts as if a local word had just left.
 With ``strap_id`` 0 a waiting local word always goes first.
 A side with nothing waiting never holds up the other.
 Among local words, a read reply goes before a tap word.

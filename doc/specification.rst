@@ -928,9 +928,12 @@ No stage is added, so a tap reaches tap memory in the same cycle as before.
 Cycles at the ports
 -------------------
 
-The set of a tap and the effect of a register write are counted in rising edges of ``clk`` from port events.
-F is the edge that samples ``smp_valid`` and ``smp_frame`` high for sample 0 of a burst.
-The counts hold when the burst's samples are taken in consecutive cycles and the result chain is free, so that the sequencer never stalls.
+Port events and their effects are counted in rising edges of ``clk``.
+F is the edge that samples ``smp_valid`` and ``smp_frame`` high for sample 0 of a burst, X is the edge of any frame start, and W is an edge at which a word is taken at ``cfg_in``.
+P = 2 (rx_last + 1)(tx_last + 1) is the number of passes of an estimate, with ``rx_last`` and ``tx_last`` as ``MODE`` holds them.
+The rows hold for every release, and the saturation row from release 2.3 on.
+The counts from W hold when nothing stops the configuration chain ahead of the word.
+The counts from F hold when the burst's samples are taken in consecutive cycles and the result chain is free, so that the sequencer never stalls.
 An earlier estimate's final drain then ends long before the capture completes, and the estimate starts without waiting.
 
 .. list-table::
@@ -938,10 +941,24 @@ An earlier estimate's final drain then ends long before the capture completes, a
 
    * - Event
      - Edge
-   * - Tap j of the estimate (counted from 0 in the order the taps leave) is written and sets ``saturation_seen`` if it clamps
-     - F + 2,155 + 1,120 x floor(j / 96) + (j mod 96)
    * - A register write whose payload word is taken at ``cfg_in`` at edge W takes effect
      - W + 1
+   * - A register read whose header is taken at ``cfg_in`` at edge W returns the registers as they stand after edge
+     - W + 1
+   * - A frame start taken at edge X sees ``CONTROL.enable`` and ``STATUS.capture_busy`` as they stand after edge (so a ``CONTROL`` write whose payload word is taken at X - 1 counts for it)
+     - X
+   * - An accepted frame start sets ``capture_busy`` and advances ``BURST``
+     - F + 1
+   * - A frame start at X that counts an overrun raises ``OVERRUN_COUNT`` and sets ``overrun_seen``
+     - X + 2
+   * - ``SHIFT`` and ``MODE`` are copied for the burst's estimate, two edges after its last sample, and a write taking effect at this edge counts for the next estimate
+     - F + 1,025
+   * - ``capture_busy`` falls, and a frame start taken at this edge is accepted
+     - F + 2,148 + 1,120 (P - 1)
+   * - Tap j of the estimate (counted from 0 in the order the taps leave) is written and sets ``saturation_seen`` if it clamps
+     - F + 2,155 + 1,120 x floor(j / 96) + (j mod 96)
+   * - Tap j leaves on ``res_out`` while ``res_out_ready`` is high and no other word waits on the result chain
+     - F + 2,164 + 1,120 x floor(j / 96) + (j mod 96)
 
 The first tap leaves the scaler 2,155 cycles after F: 1,023 cycles for the rest of the burst, 1,120 for the first pass, which drains nothing, and 12 for capture completion, the estimate start, the command distribution, lane 0 and the scaler.
 The taps of pass p drain one a cycle in the priming cycles of pass p + 1, and those of the last pass in the final drain, which follows it in the same way.
@@ -950,10 +967,9 @@ A clearing write therefore meets the set of a clamping tap at edge S when its pa
 Taken at S - 2 or earlier, the write clears the bit and the tap sets it again.
 Taken at S or later, it clears the bit after the set.
 
-We measured both counts in the simulator on the patched RTL.
-A probe beside the testbench printed the edge at which the scaler wrote each tap against F, and the edge at which the register file acted on each ``STATUS`` write against the edge at which its payload word was taken.
-Every tap of the ``workload`` run (``MODE`` 0xB1, 4,608 taps) and of the ``meet`` run (``MODE`` 0x00, 0x10 and 0x11, 3,648 taps) matched the first row, and every write the second.
-The testbench repeats both from the ports (below).
+The port-edge testbench (``make port-edges``, part of the CI command) judges every row but the saturation row on the RTL of releases 2.2 and 2.3 and on release 2.3's RTL with the derivative's lanes (run record 45).
+It sees the registers through reads at the ports, except in the first two rows, which it judges against the register file.
+The testbench's ``meet`` run judges the saturation row together with the first from the ports (below).
 
 Tests
 -----

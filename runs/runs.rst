@@ -499,3 +499,13 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - 0
      - 7,125
      - ``r44_release_3_1.rst``
+   * - 45
+     - 8d5222e
+     - port-edge testbench on the RTL of releases 2.2, 2.3 and 3.1 (and of 1.0, 1.1, 2.0 and 2.1 from their commits): register write and read at W + 1, frame start sees enable at X, capture_busy and BURST at F + 1, overrun at X + 2, SHIFT and MODE copied at F + 1,025, capture_busy falls at F + 2,148 + 1,120 (P - 1) for P = 2 to 288, all 29,760 taps leave res_out at F + 2,164 + ...; MODE read-back, write past 0xFFFF, frame starts with enable clear, training write before reset and arbitration after reset as the interface note now states; 59,631 checks, 0 errors each; fails on its two bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r45_port_edges.rst``
