@@ -31,3 +31,7 @@ EQUIV_SCRIPT = $(PROJECT_DIR)/tools/equiv.sh
 
 # Proves a netlist file equal to the RTL: netlist, work folder, RTL files.
 EQUIV_NETLIST_SCRIPT = $(PROJECT_DIR)/tools/equiv_netlist.sh
+
+# Proves one module of a changed RTL equal to the same module of the golden RTL: module, work
+# folder, golden files, --, changed files.
+EQUIV_RTL_SCRIPT = $(PROJECT_DIR)/tools/equiv_rtl.sh
