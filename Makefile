@@ -113,8 +113,8 @@ include eco/eco.mk
 # The derivative is synthesized from the patched copy (eco/eco.mk) with its lanes' operands
 # rewritten (eco/compact_lanes.patch, specification, Release 3.1, Power), in its own build
 # folder, so that releases 2.2 and 2.3 keep their netlists. The rewrite changes no register
-# and no function: the flow's equivalence check proves the derivative's placed netlist
-# against release 2.3's patched RTL (FLOW_RTL).
+# and no function: the flow's equivalence check proves the rewritten lane equal to release
+# 2.3's lane and the derivative's placed netlist equal to its own RTL (see EQUIVALENCE).
 ifeq ($(VARIANT),compact)
 COMPACT_LANE = $(BUILD)/src/rtl/ce_lane.sv
 SYNTH_RTL = $(patsubst $(ECO_SRC)/rtl/ce_lane.sv,$(COMPACT_LANE),$(ECO_RTL))
@@ -340,9 +340,43 @@ check-final: $(FINAL_RESULTS)/6_final.odb
 	grep -E "^(spares|chains|placed design check)" $(CHECKS_DIR)/check_final_placed.txt
 
 # EQUIVALENCE
-# The last netlist of the CI flow, with scan stitched, against the RTL.
-equiv: $(RESULTS)/3_place.odb
-	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv $(FLOW_RTL)
+# The last netlist of the CI flow, with scan stitched, against the RTL. The derivative's is
+# proved against its own RTL, and its rewritten lane against release 2.3's lane, which
+# together prove it equal to release 2.3's patched RTL. The checker leaves the proof in one
+# step against release 2.3's RTL undecided (equiv-direct, outside CI).
+ifeq ($(VARIANT),compact)
+EQUIV_SOURCES = $(patsubst $(PROJECT_DIR)/%,%,$(SYNTH_RTL))
+EQUIV_BEFORE = lane-equiv
+else
+EQUIV_SOURCES = $(FLOW_RTL)
+EQUIV_BEFORE =
+endif
+
+.PHONY: equiv equiv-direct lane-equiv lane-equiv-fails
+
+equiv: $(RESULTS)/3_place.odb $(EQUIV_BEFORE)
+	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv $(EQUIV_SOURCES)
+
+equiv-direct: $(RESULTS)/3_place.odb
+	$(EQUIV_SCRIPT) $(RESULTS)/3_place.odb $(BUILD)/equiv_direct $(FLOW_RTL)
+
+LANE_GOLDEN = $(ECO_SRC)/rtl/guahayona_pkg.sv $(ECO_SRC)/rtl/ce_clock_gate.sv $(ECO_SRC)/rtl/ce_lane.sv
+LANE_BAD = $(BUILD)/lane_equiv_bad/ce_lane.sv
+
+lane-equiv: $(BUILD)/synth.hash
+	$(if $(COMPACT_LANE),,$(error lane-equiv needs VARIANT=compact))
+	$(EQUIV_RTL_SCRIPT) ce_lane $(BUILD)/lane_equiv $(LANE_GOLDEN) -- $(filter-out %/ce_lane.sv,$(LANE_GOLDEN)) \
+	  $(COMPACT_LANE)
+
+# The proof must fail on a rewritten lane that adds its pending carry to a drained sum.
+lane-equiv-fails: $(BUILD)/synth.hash
+	$(if $(COMPACT_LANE),,$(error lane-equiv-fails needs VARIANT=compact))
+	@mkdir -p $(dir $(LANE_BAD))
+	patch -s -o $(LANE_BAD) $(COMPACT_LANE) < tests/cases/lane_drain_carry.patch
+	@if $(EQUIV_RTL_SCRIPT) ce_lane $(BUILD)/lane_equiv_bad $(LANE_GOLDEN) -- $(filter-out %/ce_lane.sv,$(LANE_GOLDEN)) \
+	  $(LANE_BAD) > $(BUILD)/lane_equiv_bad.txt; then \
+	  echo "the lane proof passed a lane that adds its carry to a drained sum"; exit 1; fi
+	grep "equivalence: FAIL (exit 1)" $(BUILD)/lane_equiv_bad.txt
 
 # SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
@@ -410,7 +444,7 @@ ci: signoff-ci sim flow-ci check-floorplan-fails check-placed-fails equiv early 
   port-edges port-edges-fails
 	$(MAKE) --no-print-directory VARIANT=base reset-state reset-state-fails
 	$(MAKE) --no-print-directory VARIANT=compact flow-ci check-floorplan-fails check-placed-fails compact-checks-fail \
-	  equiv early
+	  equiv lane-equiv-fails early
 
 
 # RESET STATE

@@ -1565,9 +1565,11 @@ If three different, well-founded attempts miss the goal under delays, it stays l
 The breakdown (run record 40) puts 89% of the glitch power in the ripple of the lower ten bits of each lane's adder and in the drain and load multiplexer behind it, which passes the ripple on to the sum registers.
 The lane's inputs arrive within about 40 ps of each other, so balancing the broadcast symbol can recover at most about 0.5 mW, and a wider carry network costs more at zero delay than it saves.
 The fix is therefore the lane's own structure: a drain loads the sum through the adder's base input, with both terms and the pending carry forced to zero, so that the adder drives the registers directly and the multiplexer goes.
-The rewritten lane is equivalent to release 2.3's patched RTL.
+The rewritten lane is equivalent to release 2.3's lane.
 The derivative is synthesized from a copy of that RTL with its lane patched, in its own build folder, so that releases 2.2 and 2.3 keep their netlists and their layouts.
-Sign-off's design stays the patched RTL and its bench runs on the derivative's own synthesized and final netlists; the flow's equivalence check proves the derivative's placed netlist, scan stitched, equal to the patched RTL, and sign-off's own proves the final netlist equal to the synthesized one.
+Sign-off's design stays the patched RTL and its bench runs on the derivative's own synthesized and final netlists.
+The flow's equivalence check proves the rewritten lane equal to release 2.3's lane, and the derivative's placed netlist, scan stitched, equal to its own RTL, which together prove the netlist equal to the patched RTL; sign-off's own check proves the final netlist equal to the synthesized one.
+The checker leaves the proof of the placed netlist against the patched RTL in one step undecided (run record 46).
 
 Clock start of the timed runs
 -----------------------------
