@@ -511,7 +511,7 @@ Overflow is global-route overflow in gcell edges, DRC the router's count, area t
      - ``r45_port_edges.rst``
    * - 46
      - 18f7f9b
-     - CI: the derivative's one-step equivalence check, placed netlist against release 2.3's patched RTL, ends INCONCLUSIVE (exit 2) with the tools installed on 2026-12-27, also at 5d7b8c3, on the same synthesized netlist as release 3.1's; split into the rewritten lane against release 2.3's lane (EQUIVALENT in 3 s, NOT-EQUIVALENT on a bad lane) and the placed netlist against its own RTL (EQUIVALENT in 29 s)
+     - CI: the derivative's one-step equivalence check, placed netlist against release 2.3's patched RTL, ends with no answer (exit 2) with the tools installed on 2026-12-27, also at 5d7b8c3, on the same synthesized netlist as release 3.1's; split into the rewritten lane against release 2.3's lane (equal in 3 s, a bad lane found to differ) and the placed netlist against its own RTL (equal in 29 s)
      - 
      - 
      - 
